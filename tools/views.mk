@@ -82,3 +82,38 @@ $(VIEWS_DIR)/spe_%.lib: $(VIEWS_DIR)/timing_%.sha256
 
 views-clean:
 	rm -rf $(VIEWS_DIR)
+
+# ----------------------------------------------------------------------------
+# Checks of the views
+# ----------------------------------------------------------------------------
+
+VIEWS_TIMER  ?= sta
+VIEWS_YOSYS  ?= yosys
+ROUTE_DIR    ?= $(BUILD_DIR)/route
+
+# Clock-to-output of the models is compared at this output, clock pin
+# transition (ps) and load (fF).
+VIEWS_REGISTERED_OUTPUT = weight_ready
+VIEWS_PIN_TRANSITION    = 20
+VIEWS_PIN_LOAD          = 5
+
+# The model sessions time the routed wires with the libraries and constraints
+# of the routing stage, but read parasitics extracted again after fill and
+# leave the input ports without a driving cell. On this layout that moved the
+# worst slacks by 0.1 ps (setup, SS) and 0.3 ps (hold, FF), and the driving
+# cell adds only about 1 ps at an input port (ahb_wdata at FF). A model timed
+# on other wires or constraints differs by far more: the global-route
+# estimate gave 10 ps less setup slack at SS, and dropping the hold
+# uncertainty adds 8 ps at FF. The tolerance in ps lies between the two.
+VIEWS_SLACK_TOLERANCE = 5
+
+.PHONY: views-check
+
+views-check: views
+	$(PYTHON) scripts/check_views.py --design $(DESIGN) --views $(VIEWS_DIR) \
+	  --final-def $(FINAL_DIR)/spe.def --final-gds $(FINAL_DIR)/spe.gds --route-report $(ROUTE_DIR)/route.rpt \
+	  --sdc $(SDC_FILE) --physical-cells '$(PHYSICAL_CELLS)' --registered-output $(VIEWS_REGISTERED_OUTPUT) \
+	  --transition $(VIEWS_PIN_TRANSITION) --load $(VIEWS_PIN_LOAD) --slack-tolerance $(VIEWS_SLACK_TOLERANCE) \
+	  --timer '$(VIEWS_TIMER) -no_init -no_splash -exit' --timer-script scripts/views_check.tcl \
+	  --yosys '$(VIEWS_YOSYS)' --report $(VIEWS_DIR)/views_check.rpt
+SIGNOFF_INPUTS += views-check
