@@ -81,12 +81,13 @@ ci-signoff:
 # Committed pictures
 # ----------------------------------------------------------------------------
 
-# The README's layout picture and the congestion picture of the routed block,
-# copied from the final stage's pictures.
+# The README's layout picture and the congestion and spare cell pictures of
+# the routed block, copied from the final stage's pictures.
 doc-pictures: $(BUILD_DIR)/final/spe.png
 	mkdir -p doc/images
 	cp $(BUILD_DIR)/final/spe_small.png doc/images/spe_layout.png
 	cp $(BUILD_DIR)/final/spe_congestion_small.png doc/images/spe_congestion.png
+	cp $(BUILD_DIR)/final/spe_spares.png doc/images/spe_spares.png
 
 # ----------------------------------------------------------------------------
 # Sign-off

@@ -46,6 +46,17 @@ foreach inst [$block getInsts] {
 # registers. LVT buffers hold the insertion delay to about 230 ps at SS,
 # which keeps the 5% derate on the tree small. The upper half of the levels
 # gets the rule of double spacing, the leaf nets none.
+#
+# The tree builder stops at a register that may not be touched, so the spare
+# flops are released for the build and held again after it.
+set spare_flops {}
+foreach inst [$block getInsts] {
+  if {[string match $::env(SPARE_PATTERN) [$inst getName]] && [[$inst getMaster] isSequential]} {
+    $inst setDoNotTouch 0
+    lappend spare_flops $inst
+  }
+}
+
 clock_tree_synthesis \
   -buf_list        $::env(CTS_BUFFERS) \
   -root_buf        $::env(CTS_ROOT_BUFFER) \
@@ -53,6 +64,10 @@ clock_tree_synthesis \
   -max_skew        $::env(CTS_SKEW) \
   -apply_ndr       half
 report_cts -out_file $out_dir/cts_tree.rpt
+
+foreach inst $spare_flops {
+  $inst setDoNotTouch 1
+}
 
 # ----------------------------------------------------------------------------
 # Bank clock pins on the register tree

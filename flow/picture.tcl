@@ -32,6 +32,11 @@ save_image -area $area -width 1600 ${out}_slices.png
 gui::set_display_controls "Nets/Signal" visible false
 gui::set_display_controls "Nets/Clock" visible false
 save_image -area $area -width 640 ${out}_small.png
+# Spare cell groups
+gui::clear_highlights -1
+select -type Inst -name "$::env(SPARE_PATTERN)" -highlight 1
+gui::clear_selections
+save_image -area $area -width 800 ${out}_spares.png
 gui::set_display_controls "Nets/Signal" visible true
 gui::set_display_controls "Nets/Clock" visible true
 gui::clear_highlights -1

@@ -3,7 +3,7 @@
 # Placement with electrical and setup repair at SS
 # ============================================================================
 
-set input_db $::env(BUILD_DIR)/scan/scan_stitch.odb
+set input_db $::env(BUILD_DIR)/scan/spare_cells.odb
 source [file join [file dirname [info script]] load.tcl]
 set out_dir $build/place
 file mkdir $out_dir

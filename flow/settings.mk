@@ -72,6 +72,26 @@ export SLICE_ROW_FILL = 0.75
 export SLICE_LIMIT    = 90
 
 # ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+# Eleven groups of 32 cells, about 1% of the placed cells. The kit has no
+# two-input multiplexer, so AO22 with a spare inverter serves as one.
+export SPARE_TILE_UNITS   = gen_lane[%d].u_lane_control gen_bank[%d].u_bank_arbiter
+export SPARE_TILE_BANK    = gen_bank[%d].u_sram.u_ram
+export SPARE_UNIT_GROUPS  = capture:u_weight_port result:u_requantizer,u_result_port \
+                            registers:u_registers,u_register_bridge,u_ahb_slave
+export SPARE_CELLS        = INVx2:4 BUFx2:3 NAND2x1:4 NOR2x1:4 AND2x2:2 OR2x2:2 AOI22x1:2 \
+                            OAI22x1:2 AO22x1:2 XOR2x1:2 XNOR2x1:1 DFFHQNx1:4
+export SPARE_FLAVOR       = L
+export SPARE_TIE          = TIELOx1
+export SPARE_TIE_FANOUT   = 24
+export SPARE_DEFAULT_CLOCK = clk_core
+export SPARE_FLOP_CLOCKS  = registers:hclk,clk_core
+export SPARE_PATTERN      = spare_*
+export SPARE_REACH        = 12
+
+# ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
 

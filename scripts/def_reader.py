@@ -173,7 +173,8 @@ def read_lef(paths):
 
 def read_settings(path):
     settings = {}
-    for line in Path(path).read_text().splitlines():
+    text = re.sub(r"\\\n\s*", " ", Path(path).read_text())
+    for line in text.splitlines():
         match = re.match(r"^\s*(?:export\s+)?([A-Z_0-9]+)\s*[:?]?=\s*(.*?)\s*$", line)
         if match:
             settings[match.group(1)] = match.group(2)

@@ -5,6 +5,7 @@
 # ============================================================================
 
 import argparse
+import fnmatch
 import sys
 from pathlib import Path
 
@@ -59,6 +60,8 @@ def main():
     parser.add_argument("--chains", type=int, default=16)
     parser.add_argument("--include", required=True, help="chain lengths for the testbench")
     parser.add_argument("--report", required=True)
+    parser.add_argument("--spares", default="",
+                        help="name pattern of the spare flip-flops, which stay off the chains")
     args = parser.parse_args()
 
     try:
@@ -87,15 +90,22 @@ def main():
 
     registers = [name for name, item in netlist.instances.items()
                  if reader.FLOP_CELLS.match(item.cell) or reader.LATCH_CELLS.match(item.cell)]
-    off_chain = sorted(name for name in registers if name not in owner)
+    spares = sorted(name for name in registers
+                    if args.spares and fnmatch.fnmatchcase(name, args.spares))
+    for name in spares:
+        if name in owner:
+            faults.append(f"spare flip-flop {name} is on a chain")
+    off_chain = sorted(name for name in registers if name not in owner and name not in spares)
     if off_chain:
         faults.append(f"{len(off_chain)} registers on no chain, first {off_chain[0]}")
 
     report = [f"{'chain':<6} {'clock':<16} {'flops':>6} {'inverted':>8}  first ... last"]
     report += [f"{index:<6} {clock:<16} {length:>6} {parity:>8}  {first} ... {last}"
                for index, clock, length, parity, first, last in rows]
+    report += [f"spare: {name} ({netlist.instances[name].cell}) off the chains, "
+               f"a spare flip-flop for metal-only fixes" for name in spares]
     report += [f"fault: {fault}" for fault in faults]
-    report.append(f"registers {len(registers)}, on chains {len(owner)}")
+    report.append(f"registers {len(registers)}, on chains {len(owner)}, spares {len(spares)}")
     Path(args.report).parent.mkdir(parents=True, exist_ok=True)
     Path(args.report).write_text("\n".join(report) + "\n")
 
@@ -112,7 +122,7 @@ def main():
         print(f"SCAN FAIL: {len(faults)} faults in the chains of {args.netlist}, see {args.report}")
         return 1
     print(f"scan chains: {args.chains} chains of {min(lengths)} to {max(lengths)} flops, "
-          f"{len(owner)} of {len(registers)} registers")
+          f"{len(owner)} of {len(registers)} registers, {len(spares)} spare flip-flops off the chains")
     return 0
 
 
