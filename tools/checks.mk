@@ -106,7 +106,8 @@ scan-check: $(SCAN_NETLIST) $(CELL_MODELS)
 	@mkdir -p $(SCAN_CHECK_DIR)
 	@rm -f $(SCAN_CHECK_DIR)/scan_chains.svh
 	@$(PYTHON) scripts/scan_chains.py --netlist $(SCAN_NETLIST) --lef $(CELL_LEFS) \
-	  --include $(SCAN_CHECK_DIR)/scan_chains.svh --report $(SCAN_CHECK_DIR)/chains.rpt
+	  --include $(SCAN_CHECK_DIR)/scan_chains.svh --report $(SCAN_CHECK_DIR)/chains.rpt \
+	  $(if $(SPARE_PATTERN),--spares '$(SPARE_PATTERN)')
 	@status=0; $(POPPY) sim $(NETLIST_OPTIONS) +incdir+$(SCAN_CHECK_DIR) $(SCAN_NETLIST) tb/spe_scan_tb.sv \
 	  --top spe_scan_tb > $(SCAN_CHECK_DIR)/shift.log 2>&1 || status=$$?; \
 	  $(call simulation_result,scan $(SCAN_NETLIST),$(SCAN_CHECK_DIR)/shift.log)

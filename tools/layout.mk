@@ -34,8 +34,10 @@ GRID_SETTINGS      = STRAPS_M5 STRAPS_M6 STRAPS_M7 STRAPS_M8 STRAPS_M9 BANK_STRA
                      BANK_HALO_X BANK_HALO_Y
 SCAN_SETTINGS      = SCAN_CHAINS SCAN_SYNC_FIRST_STAGE
 SLICE_SETTINGS     = SLICE_LANE SLICE_GROUPS SLICE_ROW_FILL BANK_HALO_X
+SPARE_SETTINGS     = SPARE_TILE_UNITS SPARE_TILE_BANK SPARE_UNIT_GROUPS SPARE_CELLS SPARE_FLAVOR SPARE_TIE \
+                     SPARE_TIE_FANOUT SPARE_DEFAULT_CLOCK SPARE_FLOP_CLOCKS
 PLACE_SETTINGS     = PLACE_DENSITY SETUP_MARGIN POWER_ACTIVITY SEED
-CTS_SETTINGS       = CLOCK_WIRE_LAYER CTS_BUFFERS CTS_ROOT_BUFFER CTS_SINK_SLEW CTS_SKEW \
+CTS_SETTINGS       = SPARE_PATTERN CLOCK_WIRE_LAYER CTS_BUFFERS CTS_ROOT_BUFFER CTS_SINK_SLEW CTS_SKEW \
                      CTS_BANK_BUFFER CTS_BANK_LEAD CTS_BANK_REACH CTS_BANK_TRIALS SETUP_MARGIN HOLD_MARGIN \
                      PORT_BUFFER
 ROUTE_SETTINGS     = SETUP_MARGIN HOLD_MARGIN PORT_BUFFER
@@ -86,7 +88,7 @@ $(FLOORPLAN_DIR)/power_grid.def: $(FLOORPLAN_DIR)/power_grid.sha256
 # Scan, slices and global placement
 # ----------------------------------------------------------------------------
 
-scan: $(SCAN_DIR)/scan_stitch.def $(SCAN_DIR)/slice_check.rpt
+scan: $(SCAN_DIR)/spare_cells.def $(SCAN_DIR)/slice_check.rpt
 
 $(SCAN_DIR)/scan_swap.sha256: $(FLOORPLAN_DIR)/power_grid.def flow/scan_swap.tcl $(FLOW_COMMON) FORCE
 	$(call refresh_stamp)
@@ -114,13 +116,19 @@ $(SCAN_DIR)/scan_stitch.sha256: $(SCAN_DIR)/global_place.def flow/scan_stitch.tc
 $(SCAN_DIR)/scan_stitch.def: $(SCAN_DIR)/scan_stitch.sha256
 	$(call run_stage,flow/scan_stitch.tcl,$(SCAN_DIR)/scan_stitch.log)
 
+$(SCAN_DIR)/spare_cells.sha256: $(SCAN_DIR)/scan_stitch.def flow/spare_cells.tcl $(FLOW_COMMON) FORCE
+	$(call refresh_stamp,$(SPARE_SETTINGS))
+
+$(SCAN_DIR)/spare_cells.def: $(SCAN_DIR)/spare_cells.sha256
+	$(call run_stage,flow/spare_cells.tcl,$(SCAN_DIR)/spare_cells.log)
+
 # ----------------------------------------------------------------------------
 # Placement with timing repair
 # ----------------------------------------------------------------------------
 
-place: $(PLACE_DIR)/spe.def $(PLACE_DIR)/slice_check.rpt
+place: $(PLACE_DIR)/spe.def $(PLACE_DIR)/slice_check.rpt $(PLACE_DIR)/spare_check.rpt
 
-$(PLACE_DIR)/place.sha256: $(SCAN_DIR)/scan_stitch.def $(SLICE_SITES) flow/place.tcl $(FLOW_COMMON) FORCE
+$(PLACE_DIR)/place.sha256: $(SCAN_DIR)/spare_cells.def $(SLICE_SITES) flow/place.tcl $(FLOW_COMMON) FORCE
 	$(call refresh_stamp,$(PLACE_SETTINGS))
 
 $(PLACE_DIR)/spe.def: $(PLACE_DIR)/place.sha256
@@ -130,7 +138,7 @@ $(PLACE_DIR)/spe.def: $(PLACE_DIR)/place.sha256
 # Clock tree
 # ----------------------------------------------------------------------------
 
-cts: $(CTS_DIR)/spe.def $(CTS_DIR)/slice_check.rpt
+cts: $(CTS_DIR)/spe.def $(CTS_DIR)/slice_check.rpt $(CTS_DIR)/spare_check.rpt
 
 $(CTS_DIR)/cts.sha256: $(PLACE_DIR)/spe.def flow/cts.tcl $(FLOW_COMMON) $(FLOW_REPORT) $(SDC_FILE) FORCE
 	$(call refresh_stamp,$(CTS_SETTINGS))
@@ -142,7 +150,7 @@ $(CTS_DIR)/spe.def: $(CTS_DIR)/cts.sha256
 # Routing
 # ----------------------------------------------------------------------------
 
-route: $(ROUTE_DIR)/spe.def $(ROUTE_DIR)/slice_check.rpt
+route: $(ROUTE_DIR)/spe.def $(ROUTE_DIR)/slice_check.rpt $(ROUTE_DIR)/spare_check.rpt
 
 $(ROUTE_DIR)/global_route.sha256: $(CTS_DIR)/spe.def flow/global_route.tcl $(FLOW_COMMON) $(FLOW_REPORT) \
     $(SDC_FILE) FORCE
@@ -162,7 +170,7 @@ $(ROUTE_DIR)/spe.def: $(ROUTE_DIR)/detailed_route.sha256
 # Fill, final views and stream
 # ----------------------------------------------------------------------------
 
-final: $(FINAL_DIR)/spe.def $(FINAL_DIR)/spe.gds $(FINAL_DIR)/slice_check.rpt
+final: $(FINAL_DIR)/spe.def $(FINAL_DIR)/spe.gds $(FINAL_DIR)/slice_check.rpt $(FINAL_DIR)/spare_check.rpt
 
 $(FINAL_DIR)/final.sha256: $(ROUTE_DIR)/spe.def flow/final.tcl $(FLOW_COMMON) FORCE
 	$(call refresh_stamp,FILL_CELLS PHYSICAL_CELLS)
@@ -260,7 +268,22 @@ $(PLACE_DIR)/slice_check.rpt: $(PLACE_DIR)/slice_check.sha256
 	$(PYTHON) scripts/slice_placement.py --def $(PLACE_DIR)/spe.def \
 	  --sites $(SLICE_SITES) --stage place --report $@
 
-layout-check: $(PLACE_DIR)/floorplan_check.rpt
+# $(call spare_check_rules,folder,stage,def,log) checks the spare cell groups
+# of a stage's DEF and adds the result to the stage's log.
+define spare_check_rules
+$(1)/spare_check.sha256: $(3) scripts/spare_cells.py scripts/def_reader.py flow/settings.mk FORCE
+	$$(call refresh_stamp)
+
+$(1)/spare_check.rpt: $(1)/spare_check.sha256
+	$(PYTHON) scripts/spare_cells.py --def $(3) --stage $(2) --report $$@ | tee -a $(4)
+endef
+
+$(eval $(call spare_check_rules,$(PLACE_DIR),place,$(PLACE_DIR)/spe.def,$(PLACE_DIR)/place.log))
+$(eval $(call spare_check_rules,$(CTS_DIR),cts,$(CTS_DIR)/spe.def,$(CTS_DIR)/cts.log))
+$(eval $(call spare_check_rules,$(ROUTE_DIR),route,$(ROUTE_DIR)/spe.def,$(ROUTE_DIR)/detailed_route.log))
+$(eval $(call spare_check_rules,$(FINAL_DIR),final,$(FINAL_DIR)/spe.def,$(FINAL_DIR)/final.log))
+
+layout-check: $(PLACE_DIR)/floorplan_check.rpt $(PLACE_DIR)/spare_check.rpt
 
 $(PLACE_DIR)/floorplan_check.sha256: $(FLOORPLAN_DIR)/floorplan.def $(PLACE_DIR)/spe.def \
     scripts/check_floorplan.py scripts/def_reader.py flow/settings.mk FORCE
@@ -281,7 +304,7 @@ PICTURE_STAGES = floorplan/power_grid scan/global_place place/spe final/spe
 layout-pictures: $(foreach stage,$(PICTURE_STAGES),$(BUILD_DIR)/$(stage).png)
 
 $(BUILD_DIR)/%.picture.sha256: $(BUILD_DIR)/%.def flow/picture.tcl FORCE
-	$(call refresh_stamp,$(SLICE_SETTINGS))
+	$(call refresh_stamp,$(SLICE_SETTINGS) SPARE_PATTERN)
 
 $(BUILD_DIR)/%.png: $(BUILD_DIR)/%.picture.sha256
 	@PICTURE_DEF=$(BUILD_DIR)/$*.def PICTURE_OUT=$(BUILD_DIR)/$* PICTURE_ROUTE=$(if $(filter place/% final/%,$*),1,0) \
