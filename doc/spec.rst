@@ -546,13 +546,53 @@ at most one retry cycle, and ``cycles_loading`` must be at most
 4.9 Cell budget
 ---------------
 
-The estimate is about 50,000 placed cells, and the limit is twice that. LANES
-is set after the first synthesis to come nearest the estimate. SLVT cells may
-make up at most 35% of all cells, and LVT cells are unrestricted.
+The first estimate was about 50,000 placed cells. LANES is set after the first
+synthesis to come nearest the estimate. The first synthesis gave 29,925 cells
+at eight lanes, so LANES is set to its maximum of 8, and no logic was added to
+reach the estimate. At RTL freeze the planned size was corrected to about
+35,000 placed cells, and the limit is twice that, 70,000. SLVT cells may make
+up at most 35% of all cells, and LVT cells are unrestricted.
 
-The first synthesis gave 29,925 cells at eight lanes, and the routed block has
-35,285 placed cells. LANES is therefore set to its maximum of 8, and the block
-stays below the estimate; no logic was added to reach it.
+4.10 Spare cells
+----------------
+
+A metal-only fix needs gates already in the layout, near the logic that a late
+fix is most likely to touch. About 1% of the placed cells is set aside for
+this. With about 35,000 placed cells that is 350 cells, in eleven groups of 32:
+one in each of the eight tiles, beside lane k's control and bank k's arbiter,
+and one each beside the weight port capture, the requantizer and result port,
+and the AHB-Lite registers and bridge.
+
+Every group holds the same kinds, chosen for the fixes that these units would
+need: inversion and buffering of a control bit, a gated or forced enable, a
+changed compare or parity, a selection between two sources and a retimed bit.
+The kit has no two-input multiplexer, so AO22 with one of the group's inverters
+serves as one. The following table lists one group.
+
+=========== ======= ==========================================
+Cell        Count   Typical use
+=========== ======= ==========================================
+INVx2       4       inversion, multiplexer select
+BUFx2       3       buffering, delay on a hold path
+NAND2x1     4       enables and gating
+NOR2x1      4       enables and gating
+AND2x2      2       enables
+OR2x2       2       forced conditions
+AOI22x1     2       two-term conditions
+OAI22x1     2       two-term conditions
+AO22x1      2       two-input multiplexer
+XOR2x1      2       compare, parity
+XNOR2x1     1       compare
+DFFHQNx1    4       retimed or added state bit
+=========== ======= ==========================================
+
+The spares are LVT, which is the flavor of the registers. Their inputs are
+tied low through TIELOx1 cells, each serving at most 24 pins. The gates and tie
+cells are marked so that repair neither removes nor resizes them. The spare
+flip-flops are clocked by ``clk_core``, except that two of the four in the
+register group are on ``hclk``. They have no reset and are not on a scan
+chain, because a fix that uses one will restitch nothing. The tree builder
+balances them with the other registers.
 
 5. RTL freeze
 =============
@@ -561,5 +601,5 @@ The RTL is frozen at commit ``c1d3579``, the last commit that changed
 ``rtl/``. At the floorplan of the frozen RTL, 4,824 um2 of standard cells and
 2,809 um2 of SRAM at 54% starting utilization (54.1% after snapping to
 the placement grid) give a 2:1 die of
-171.18 x 85.59 um (14,651 um2), which is the outline proposed as the goal on
-``die_area_um2``.
+171.18 x 85.59 um (14,651 um2). This outline is frozen, and the limits hold it
+as the goal ``die_area_um2`` of at most 14,652 um2.
