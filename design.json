@@ -36,13 +36,13 @@
       "+test=workload",
       "+test=loading",
       "+test=random +seed=1",
-      "+test=random +seed=2",
       "+test=vpr1",
       "+test=idle",
       "+test=swap",
       "+test=errors",
       "+test=requant",
       "+test=registers",
+      "+test=fairness",
       "+test=reset_core",
       "+test=reset_fabric"
     ]
