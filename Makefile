@@ -21,7 +21,7 @@ $(shell test -e build || mkdir -p build)
 
 RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
-.PHONY: synth equivalence equivalence-place early ci ci-signoff signoff model-test bench doc-pictures FORCE
+.PHONY: synth equivalence equivalence-place early formal ci ci-signoff signoff model-test bench doc-pictures FORCE
 FORCE:
 
 # ----------------------------------------------------------------------------
@@ -64,6 +64,18 @@ model-test:
 bench:
 	$(SIGNOFF) run $(CONFIG) --only design,bench --out $(BUILD_DIR)/bench
 
+# The round-robin bound of one bank arbiter, proved unbounded. The task
+# tight asks for one cycle less and must fail, which shows the bound exact.
+SBY ?= sby
+
+formal:
+	@mkdir -p $(BUILD_DIR)/formal
+	$(SBY) -f --prefix $(BUILD_DIR)/formal/arbiter formal/arbiter_bound.sby > $(BUILD_DIR)/formal/arbiter.log 2>&1 \
+	  || { tail -n 20 $(BUILD_DIR)/formal/arbiter.log; exit 1; }
+	@grep -q "arbiter_bound.*DONE (PASS" $(BUILD_DIR)/formal/arbiter.log
+	@grep -q "arbiter_tight.*DONE (FAIL" $(BUILD_DIR)/formal/arbiter.log
+	@echo "formal: round-robin bound of LANES cycles proved, LANES - 1 refuted"
+
 early: $(PLACE_DEF)
 	$(SIGNOFF) run $(CONFIG) --early $(PLACE_DEF) --out $(BUILD_DIR)/early
 
@@ -72,7 +84,7 @@ early: $(PLACE_DEF)
 # ----------------------------------------------------------------------------
 
 # CI calls 'make -k ci', so a failed step skips only the steps behind it.
-ci: ci-signoff model-test place place-check equivalence-place early layout-check
+ci: ci-signoff model-test formal place place-check equivalence-place early layout-check
 
 ci-signoff:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD_DIR)/ci
