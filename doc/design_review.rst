@@ -74,9 +74,11 @@ R9   The banks block M1 to M4. Crossbar wires   medium   A macro-free band of ab
 
 The cases below were found after the plan review, L1 to L5 by reading the plan
 and L6 and L7 while designing: L6 by the reference model and L7 by a unit
-simulation of the register bridge. Each is settled by the interface
-specification, by the RTL or, for L5, by the floorplan of the design
-specification, as the table shows.
+simulation of the register bridge. C1 to C6 were found after the first
+sign-off by reading the landed design and by a second draw of mutants
+(``--seed 2``), whose survivors showed the test gaps C1 and C3 to C5. Each
+case is settled by the interface specification, by the RTL or, for L5 and C2,
+by the layout, as the table shows.
 
 ==== ========================================== ======== ======================================== ==============================
 ID   Case                                       Severity Settled by                               Covered by
@@ -114,6 +116,44 @@ L7   A register read when the core reset        medium   The core side of the br
      registers' reset values, and the fabric
      side can still see the acknowledge and
      answer OKAY with wrong data.
+C1   Round robin was required, but no bound was medium   The interface specification states the   +test=fairness, with sustained
+     stated or checked. A bank pointer that              bound. A requester is granted before any conflict on each bank in turn.
+     never moves starves the load port behind            other requester of its bank is granted   Weight and load beats are
+     eight reading lanes, and a mask bit stuck           twice, so it waits at most LANES cycles. checked to be at most
+     at 0 lets the load port pass one lane               The RTL already met it.                  LANES + 1 cycles apart.
+     twice. Every stream of the bench still
+     completed.
+C2   The layout had no spare cells. A late bug  medium   Eleven groups of 32 spare cells, one in  Spare cell check after
+     in a block placed 64 times on a die then            each tile and one each beside the weight placement, clock tree, routing
+     needs new masks for every layer, since a            capture, the requantizer and result port and fill; scan check lists the
+     metal-only fix has no gate to connect to.           and the AHB-Lite registers, placed after spare flops; views check
+                                                         global placement with inputs tied low.   counts them in spe.v.
+C3   A lane FIFO that runs empty just after a   medium   No change. Row state is loaded only when +test=vpr1, rows of two
+     header is popped shows the previous row's           an entry is popped.                      vectors with a pause after
+     header at its head. Row state loaded from                                                    each header.
+     the head without a pop takes the old
+     scale. No run paused a stream of
+     two-vector rows there.
+C4   hresetn falls during a VPR write after the low      No change. The bridge samples the write  +test=reset_fabric, with
+     first edge of its data phase, and the               data only at the first edge of the data  ahb_wdata changed as hresetn
+     master changes ahb_wdata. A bridge that             phase.                                   falls.
+     samples the write data at a later edge
+     writes the new value. No run changed the
+     data at the reset.
+C5   After a core reset the result register     low      No change. Each requantizer stage loads  Every bench run, from each
+     follows the requantizer output while no             only with a valid row, so result_data    core reset to the first result
+     row is valid. A last stage loaded without           stays zero until the first result.       after it.
+     a valid row shows 7F on result_data before
+     the first result. No run checked
+     result_data while result_valid was low.
+C6   From a random start, the held-beat         low      No change, since the assertion is for    Listed only, not analysed
+     assertion of the load port fired at the             simulation only and the RTL is frozen. A further.
+     first edge in one Verilator build                   run that starts without reset must not
+     (+verilator+rand+reset+1), before the               judge it.
+     reset had acted. The bench holds
+     rst_core_n low from time 0, and the sign-
+     off runs from random starts have not hit
+     it.
 ==== ========================================== ======== ======================================== ==============================
 
 3. Items checked without a finding

@@ -232,9 +232,10 @@ timing, since a stream that follows section 5.4 never reads the slot that is
 being loaded. The beat is
 complete when every lane has issued its entry.
 
-A requester that keeps requesting is served within ``LANES + 1`` cycles of
-contention for its bank. The ``CONFLICTS`` register counts the cycles in which
-at least one lane lost arbitration.
+A requester that keeps requesting a bank is granted before any other
+requester of that bank is granted twice, so a lane or the load port waits at
+most ``LANES`` cycles (8) for its grant. The ``CONFLICTS`` register counts the
+cycles in which at least one lane lost arbitration.
 
 5.6 Results
 -----------
@@ -385,7 +386,8 @@ to 256, flags and counters cleared). The SRAM contents are kept but are no
 longer ready, so a token must be loaded again. While the core is in reset,
 ``weight_ready`` and ``load_ready`` are low, ``result_valid`` is low, and AHB
 accesses seen after the core reset has reached the ``hclk`` domain complete
-with ERROR. An access that was in flight when the core reset began completes
+with ERROR. ``result_data`` is 0 from the core reset until the first result
+after it. An access that was in flight when the core reset began completes
 either with OKAY and correct read data or with ERROR. A write in flight may or
 may not have been performed before the reset cleared the registers.
 

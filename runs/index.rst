@@ -22,4 +22,5 @@ r03  5d6e0e2               placement 31,966      +33.3    0.0      n/a    n/a   
 r04  52fc7db               route     35,285      +22.1    0.0      +8.7   1 edge   0     5,952.0  r04_clock_tree_and_route.rst
 r05  7cd6b10               sign-off  35,285      +31.8    0.0      +8.0   1 edge   0     5,952.0  r05_signoff.rst
 r06  2628c9e               checks    n/a         n/a      n/a      n/a    n/a      n/a   n/a      r06_own_checks.rst
+r07  48ade27               mutants   n/a         n/a      n/a      n/a    n/a      n/a   n/a      r07_round_robin_bound.rst
 ==== ===================== ========= =========== ======== ======== ====== ======== ===== ======== ==========
