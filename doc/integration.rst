@@ -274,8 +274,8 @@ have a budget of 500 ps outside on either clock. ``scan_enable`` has no arc
 in the models, because it is a constant in functional mode. It must settle
 before a shift or capture clock starts.
 
-7. Reset and scan
-=================
+7. Reset, scan and spare cells
+==============================
 
 7.1 Resets
 ----------
@@ -296,8 +296,8 @@ The block has 16 chains, from ``scan_in[k]`` to ``scan_out[k]``.
 ``scan_enable`` selects the scan input of every scan flop and opens the test
 enable of every clock gate. It is 0 in functional operation and 1 during
 shift. The chains, traced from the final netlist, are listed in the following
-table. Every one of the 8,469 registers is on a chain, and the banks are not
-scanned.
+table. Every one of the 8,469 functional registers is on a chain, and the banks
+are not scanned. The 44 spare flip-flops of section 7.3 are on no chain.
 
 ============================ ========== ========== =====================
 Chains                       Clock      Flops      Data at ``scan_out``
@@ -310,6 +310,46 @@ Chains                       Clock      Flops      Data at ``scan_out``
 A chain holds registers of one clock only, so chain 5 shifts on ``hclk`` and
 the others on ``clk_core``. A load of 559 shift cycles fills every chain,
 chain 5 with the last 97 bits shifted into it.
+
+7.3 Spare cells
+---------------
+
+The block holds 352 spare cells for metal-only fixes, in eleven groups of 32
+(interface specification and block specification, section 4.10). Each group
+has four each of INVx2, NAND2x1, NOR2x1 and DFFHQNx1, three BUFx2, two each of
+AND2x2, OR2x2, AOI22x1, OAI22x1, AO22x1 and XOR2x1, and one XNOR2x1, all LVT.
+The inputs of every spare gate and the data input of every spare flip-flop
+are tied low through the group's three TIELOx1 cells. The spare flip-flops
+have no reset and take their clock from the tree, ``clk_core`` in every group
+except ``registers``, where two are on ``hclk``. Instance names are
+``spare_<group>_<cell>_<index>``, for example ``spare_tile3_ao22x1_1``, and
+the tie cells are ``spare_<group>_tie_<index>``. The groups stand as listed in
+the following table (final layout, coordinates in um from the die's lower
+left corner).
+
+============= ==================================== ============= ===========
+Group         Beside                               x range       y range
+============= ==================================== ============= ===========
+``tile0``     lane 0 control, bank 0 arbiter       9.02-17.12    20.52-22.14
+``tile1``     lane 1 control, bank 1 arbiter       33.21-41.15   20.25-21.87
+``tile2``     lane 2 control, bank 2 arbiter       54.00-61.45   19.44-21.87
+``tile3``     lane 3 control, bank 3 arbiter       70.63-78.46   21.60-24.84
+``tile4``     lane 4 control, bank 4 arbiter       91.48-98.66   20.79-23.22
+``tile5``     lane 5 control, bank 5 arbiter       115.02-124.09 20.79-22.68
+``tile6``     lane 6 control, bank 6 arbiter       136.19-144.13 20.79-22.68
+``tile7``     lane 7 control, bank 7 arbiter       155.09-162.81 21.60-23.49
+``capture``   weight port capture                  77.11-84.40   2.97-4.32
+``result``    requantizer and result port          145.21-152.17 76.68-77.76
+``registers`` AHB-Lite slave, bridge and registers 51.19-58.16   79.92-81.27
+============= ==================================== ============= ===========
+
+A tile's group stands at the south-west corner of its bank, where the bank's
+address and control pins meet the arbiter's multiplexer and the lane control
+below it. The released netlist ``spe.v`` holds every spare, so a metal-only
+fix starts from it. ``make`` checks the groups after placement, clock tree,
+routing and fill, and fails on a spare that is missing, resized, unplaced,
+more than 12 um from its group or, while unused, not tied low. The picture
+``doc/images/spe_spares.png`` shows them in the final layout.
 
 8. Rules for the top
 ====================
