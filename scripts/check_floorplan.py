@@ -44,6 +44,9 @@ class Check:
         if not passed:
             self.failures += 1
 
+    def note(self, detail):
+        self.lines.append(f"note  {detail}")
+
 
 def edge_of(pin, die):
     left, bottom, right, top = die
@@ -288,9 +291,15 @@ def scan_successors(placed, loads, pin_nets, net):
 def check_scan(check, placed, settings, macros):
     drivers, loads, pin_nets = drivers_and_loads(placed, macros)
     flops = {name for name, c in placed.components.items() if c.master.startswith("SDF")}
-    plain = [name for name, c in placed.components.items() if re.match(r"(DFF|DHL|DLL)", c.master)]
-    check.item("scan_flops", not plain, f"{len(flops)} scan flops" if not plain
-               else f"{len(plain)} registers without scan, first {plain[0]}")
+    # Spare flip-flops stay off the chains, and are listed by name.
+    spare_pattern = settings.get("SPARE_PATTERN", "")
+    registers = [name for name, c in placed.components.items() if re.match(r"(DFF|DHL|DLL)", c.master)]
+    spares = sorted(name for name in registers if spare_pattern and fnmatch.fnmatchcase(name, spare_pattern))
+    plain = sorted(name for name in registers if name not in spares)
+    check.item("scan_flops", not plain, f"{len(flops)} scan flops, {len(spares)} spare flip-flops off the chains"
+               if not plain else f"{len(plain)} registers without scan, first {plain[0]}")
+    for name in spares:
+        check.note(f"spare flip-flop {name} ({placed.components[name].master}) off the chains")
 
     # scan_enable reaches every SE pin through buffers alone, as a tree.
     enables = [(n, "SE") for n, c in placed.components.items()
