@@ -424,7 +424,21 @@ class Checks:
         for group, members in sorted(groups.items()):
             self.details.append(f"  {group:<12} {len(members):4d}  " + " ".join(sorted(name for name, _ in members)))
         summary = ", ".join(f"{group} {len(members)}" for group, members in sorted(groups.items()))
-        return True, f"{len(self.cache['spares'])} spare cells in {len(groups)} groups" + (f" ({summary})" if summary else "")
+        figure = f"{len(self.cache['spares'])} spare cells in {len(groups)} groups" + (f" ({summary})" if summary else "")
+
+        # The netlist of a fix must hold every spare of the layout, with its cell.
+        placed = {name: master for name, master in self.layout()["components"].items()
+                  if name.startswith("spare_")}
+        listed = dict(self.cache["spares"])
+        missing = sorted(set(placed) - set(listed))
+        changed = sorted(name for name in set(placed) & set(listed) if placed[name] != listed[name])
+        if not placed:
+            return False, figure + ", but the final layout holds no spare cell"
+        if missing or changed:
+            first = (missing + changed)[0]
+            return False, f"{figure}; {len(missing)} of the layout's spares missing and {len(changed)} " \
+                          f"with another cell, first {first}"
+        return True, figure + ", the same as in the final layout"
 
     # Timing models
     def model_timer(self, corner):
