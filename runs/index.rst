@@ -23,4 +23,5 @@ r04  52fc7db               route     35,285      +22.1    0.0      +8.7   1 edge
 r05  7cd6b10               sign-off  35,285      +31.8    0.0      +8.0   1 edge   0     5,952.0  r05_signoff.rst
 r06  2628c9e               checks    n/a         n/a      n/a      n/a    n/a      n/a   n/a      r06_own_checks.rst
 r07  48ade27               mutants   n/a         n/a      n/a      n/a    n/a      n/a   n/a      r07_round_robin_bound.rst
+r08  6f2d260               sign-off  36,415      +34.4    0.0      +8.4   1 edge   0     6,079.5  r08_signoff.rst
 ==== ===================== ========= =========== ======== ======== ====== ======== ===== ======== ==========
