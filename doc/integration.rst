@@ -21,10 +21,8 @@ block's supply pins.
 Ports, data formats and reset behaviour are given in the interface
 specification. Floorplan, clocking and the derivation of the port budgets
 are given in the design specification. The figures in these notes come from
-the final layout of the whole sign-off run r05, made from commit
-``7cd6b10``. The layout that this revision builds is byte for byte the same,
-and the views were written from it. Power and static drop are the figures of
-run r05 itself.
+the final layout of the whole sign-off run r08, made from commit ``6f2d260``,
+and from the views and reports written from that layout.
 
 2. Hand-off views
 =================
@@ -158,14 +156,14 @@ drop at the block's cells must be shared out between the two levels. Each
 bank is assumed to draw 4 mW, 32 mW for the eight, because the macro abstract
 gives no power. That figure is an estimate.
 
-The whole sign-off run r05 measured 77.97 mW for the block at TT, with the
+The whole sign-off of run r08 measured 78.44 mW for the block at TT, with the
 activity of the throughput workload and with parasitics extracted from the
 final layout. The figure counts 55.17 mW in the banks, the assumed 32 mW
-together with 23.17 mW from the internal power tables of the bank's Liberty
-view. The same run found a worst static drop of 16.5 mV on VDD and 12.8 mV on
-VSS. The check ran at 0.7 V and reports the VDD drop as 2.36%, which is 2.6%
-of 0.63 V and within the 18.9 mV above. Both figures rest on the bank power
-and are estimates.
+together with 23.17 mW from the bank's Liberty view, mostly from its internal
+power tables. The same run found a worst static drop of 16.4 mV on VDD and
+12.8 mV on VSS. The check ran at 0.7 V and reports the VDD drop as 2.35%,
+which is 2.6% of 0.63 V and within the 18.9 mV above. Both figures rest on the
+bank power and are estimates.
 
 5. Clocks
 =========
@@ -179,8 +177,8 @@ root buffer. The following table gives the pin capacitance from the models.
 ============ ======== ========
 Pin          SS (fF)  FF (fF)
 ============ ======== ========
-``clk_core`` 5.23     5.69
-``hclk``     4.20     4.66
+``clk_core`` 2.48     2.94
+``hclk``     4.27     4.72
 ============ ======== ========
 
 The clock pins are pins of the top's clock tree, so the sign-off limit of
@@ -192,15 +190,17 @@ The clock pins are pins of the top's clock tree, so the sign-off limit of
 The clock arrivals inside the block are given in the following table, in ps,
 as the clock report of the final layout measured them. Each figure is the
 mean of early and late arrival, counted from a ``BUFx2_ASAP7_75t_R`` that
-drives the pin, with the range over the sinks in parentheses.
+drives the pin, with the range over the sinks in parentheses. The registers
+include the spare flip-flops of section 7.3, 42 on ``clk_core`` and 2 on
+``hclk``.
 
 ==================== ===== ====================== ====================== ======================
 Sinks                Count SS                     TT                     FF
 ==================== ===== ====================== ====================== ======================
-clk_core registers   8,372 224.8 (210.6 to 236.3) 163.4 (151.8 to 171.5) 129.3 (119.0 to 136.8)
-clk_core banks       8     199.9 (197.0 to 201.5) 145.5 (143.1 to 147.6) 115.2 (112.2 to 118.1)
-clk_core clock gates 152   143.5 (120.0 to 180.5) 105.8 (86.9 to 132.0)  85.0 (68.5 to 105.0)
-hclk registers       97    78.4 (78.0 to 78.9)    57.3 (56.8 to 57.7)    45.7 (45.1 to 46.2)
+clk_core registers   8,414 228.1 (213.5 to 240.4) 169.8 (157.9 to 178.5) 137.2 (126.6 to 144.8)
+clk_core banks       8     205.4 (203.1 to 208.6) 153.9 (151.8 to 155.7) 125.0 (123.0 to 126.5)
+clk_core clock gates 152   146.5 (117.2 to 162.8) 111.9 (89.9 to 124.4)  92.6 (74.7 to 103.5)
+hclk registers       99    74.6 (74.2 to 75.2)    54.0 (53.5 to 54.7)    42.7 (42.0 to 43.4)
 ==================== ===== ====================== ====================== ======================
 
 The banks are clocked ahead of the registers on purpose (design
@@ -211,8 +211,8 @@ their clock-tree arcs give the range in the following table, in ps.
 ============ ================ ================
 Pin          SS early to late FF early to late
 ============ ================ ================
-``clk_core`` 168.2 to 220.3   102.0 to 133.2
-``hclk``     57.6 to 62.6     38.0 to 41.4
+``clk_core`` 187.8 to 241.0   116.9 to 147.3
+``hclk``     53.8 to 58.0     35.1 to 38.2
 ============ ================ ================
 
 5.3 Balance at the top
@@ -221,8 +221,8 @@ Pin          SS early to late FF early to late
 The port budgets count from the mean clock arrival at the block's registers.
 The top must therefore bring each clock edge to the block's pin ahead of the
 registers outside that talk to the block's ports, by about the register
-latency of section 5.2. That is 225 ps at SS and 129 ps at FF for
-``clk_core``, and 78 ps and 46 ps for ``hclk``. A timer that reads the models
+latency of section 5.2. That is 228 ps at SS and 137 ps at FF for
+``clk_core``, and 75 ps and 43 ps for ``hclk``. A timer that reads the models
 sees this latency in their clock-tree arcs. A tree that balances the block's
 clock pin like the clock pin of a register leaves the block's registers late
 by the whole insertion delay.
@@ -245,25 +245,25 @@ the late arrival at SS and the early arrival at FF.
 ==================================== ======== ====== ========== ========== ======= ======= ========= =========
 Ports                                Clock    Budget Arrival SS Arrival FF Hold SS Hold FF Output SS Output FF
 ==================================== ======== ====== ========== ========== ======= ======= ========= =========
-``weight_data``                      clk_core 650    -20        15         123     87
-``weight_valid``                     clk_core 650    31         33         122     84
-``weight_ready``                     clk_core 650                                          354       182
-``load_data``, ``load_valid``        clk_core 450    -148       -74        133     90
-``load_ready``                       clk_core 450                                          491       244
-``result_ready``                     clk_core 400    -147       -66        113     79
-``result_valid``, ``result_data``    clk_core 400                                          384       189
-AHB-Lite inputs                      hclk     1,000  -257       -114       10      14
-AHB-Lite outputs                     hclk     1,000                                        257       103
+``weight_data``                      clk_core 650    -7         25         127     96
+``weight_valid``                     clk_core 650    29         36         122     90
+``weight_ready``                     clk_core 650                                          379       199
+``load_data``, ``load_valid``        clk_core 450    -135       -65        148     99
+``load_ready``                       clk_core 450                                          492       249
+``result_ready``                     clk_core 400    -169       -66        116     86
+``result_valid``, ``result_data``    clk_core 400                                          414       204
+AHB-Lite inputs                      hclk     1,000  -261       -117       5       10
+AHB-Lite outputs                     hclk     1,000                                        269       100
 ==================================== ======== ====== ========== ========== ======= ======= ========= =========
 
 A top whose registers at these ports are clocked at the block's mean register
 arrival (section 5.2), and whose paths outside take at most the budget and at
 least 0 ps, meets every row at both corners with 30 ps of setup and 8 ps of
-hold uncertainty. For example, a weight input launched at 225 ps and arriving
-650 ps later at SS comes 125 ps before the capturing edge, where the model
-and the setup uncertainty ask for 50 ps. The least margin is in the hold of
-the AHB-Lite inputs at FF. They must hold for 14 ps plus 8 ps of uncertainty,
-and the ``hclk`` registers outside are clocked at 45.7 ps, which leaves
+hold uncertainty. For example, a weight input launched at 228 ps and arriving
+650 ps later at SS comes 122 ps before the capturing edge, where the model
+and the setup uncertainty ask for 37 ps. The least margin is in the hold of
+the AHB-Lite inputs at FF. They must hold for 10 ps plus 8 ps of uncertainty,
+and the ``hclk`` registers outside are clocked at 42.7 ps, which leaves
 24 ps.
 
 6.2 Scan ports
@@ -379,7 +379,7 @@ and are estimates:
 * the slack of every path into and out of the banks
 * the bank clock arrivals in section 5.2
 * the 4 mW per bank in section 4.3, and the static drop that follows from it
-* the minimum period of ``clk_core`` in the models, 978.5 ps at SS, which an
+* the minimum period of ``clk_core`` in the models, 972.3 ps at SS, which an
   adder-tree path of a lane sets on this layout and a bank path could set on
   another
 
@@ -390,23 +390,47 @@ bank view.
 10. Checks of the views
 =======================
 
-The views of the current layout were checked as listed in the following
-table. These checks are not part of ``make views``.
+``make views-check`` runs after ``make views`` and checks the views against
+the final layout. It writes one line for each check to
+``views/views_check.rpt``, and it fails on any failed check, on a missing
+input and on a report that it cannot read. It is part of ``make signoff``.
+The checks and their results on the current layout are listed in the
+following table. The routed slacks are read from ``route/route.rpt`` of the
+detailed route stage, the last stage that times the layout, because the final
+stage only adds fill. The model and routed slacks may differ by at most 5 ps.
+Parasitics extracted after fill and inputs without a driving cell move them
+by about 1 ps, while a model timed on other wires or constraints differs by
+8 ps or more.
 
 ================================================ =======================================================
 Check                                            Result
 ================================================ =======================================================
-``spe.lef`` against the final DEF                same outline, 643 pins (641 signal, 2 supply) with
-                                                 equal layers and shapes
-``spe.gds`` against the final GDS                equal, top cell ``spe`` of 171.18 um by 85.59 um
-``spe.v`` linked with the SS cells and the bank  35,293 instances and 641 ports, no missing cell
-Both models read by OpenSTA and by Yosys         no error, with setup, hold, clock-to-output,
-                                                 clock-tree and minimum-period arcs
-Clock to output of ``weight_ready``              FF 192 ps below SS 354 ps (late arcs, 20 ps, 5 fF)
-Slack in the model sessions against routing      setup at SS 22.2 ps (routing 22.1), hold at FF 8.4 ps
-                                                 (routing 8.7)
+``spe.lef`` against the final DEF                same outline of 171.18 um by 85.59 um, 641 signal pins
+                                                 (164 on M4, 477 on M5) and 2 supply pins with 16
+                                                 shapes, with equal names, directions, layers and
+                                                 shapes
+``spe.gds`` against the final GDS                byte for byte equal, top cell ``spe`` of 171.18 um by
+                                                 85.59 um
+``spe.v`` linked with the SS cells and the bank  36,423 instances and 641 ports, no missing cell,
+                                                 instances, cells and ports equal to the final DEF
+                                                 without tap, fill and decap cells
+Spare cells in ``spe.v``                         385 in 11 groups of 35, which are 352 spares and 33
+                                                 tie cells
+Both models read by OpenSTA and by Yosys         641 pins, no error or warning, with 553 setup, 550
+                                                 hold, 154 clock-to-output, 2 clock-tree and 2
+                                                 minimum-period arcs
+Minimum period in the models                     ``clk_core`` 972.3 ps at SS and 538.3 ps at FF against
+                                                 1,000 ps, ``hclk`` 498.6 ps and 259.1 ps against
+                                                 2,000 ps
+Clock to output of ``weight_ready``              FF below SS, late 209.1 ps against 379.1 ps, early
+                                                 199.5 ps against 354.8 ps (20 ps, 5 fF)
+Slack in the model sessions against routing      setup at SS 27.7 ps (routing 27.7 ps), hold at FF
+                                                 8.5 ps (routing 8.6 ps)
 ================================================ =======================================================
 
 The views were not tried in a top, since this repository holds none. Flat
 timing of a top with ``spe.spef``, models of the shift mode and antenna data
-in the abstract were not made. The kit has no antenna rules.
+in the abstract were not made. The kit has no antenna rules. The row of spare
+cells only counts them by group, and it fails only when the netlist cannot be
+read. The spare check of the layout stages (section 7.3) holds each group to
+its cells.
