@@ -20,4 +20,6 @@ Document              Contents
                       cover them
 ``integration.rst``   integration notes: hand-off views, pins, power, clocks, port
                       budgets, resets and scan for the chip top
+``release.rst``       release note of version 1.0: views, sign-off verdict and
+                      known limits
 ===================== ==============================================================

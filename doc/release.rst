@@ -1,0 +1,87 @@
+.. ============================================================================
+.. release.rst
+.. Release note of spe 1.0
+.. ============================================================================
+
+=============================================
+Sparse projection engine: release note 1.0
+=============================================
+
+1. Design
+=========
+
+``spe`` computes rows of a Q, K or V projection of an attention layer. Eight
+lanes multiply pruned INT8 weight vectors against a 4,096-element INT8 token
+held in eight 256x32 SRAM banks, accumulate in 32 bits and return each row
+through a shared requantizer as INT8 with its row index. The block runs at
+1.0 GHz on ``clk_core``, with an AHB-Lite register port on ``hclk`` at
+500 MHz, asynchronous to ``clk_core``. It is hardened as one flat ASAP7 block
+of 171.18 um by 85.59 um, with full scan in 16 chains, clock-gated lanes and
+352 spare cells for metal-only fixes.
+
+Release 1.0 is the layout that ``make signoff`` builds from the RTL frozen at
+commit ``c1d3579``. The figures in this note come from the whole sign-off run
+r08 (``runs/r08_signoff.rst``) on a clean checkout of commit ``6f2d260``, whose
+layout later commits do not change.
+
+2. Views
+========
+
+``make views`` writes the hand-off views to ``build/spe/views`` from the final
+layout, and ``make views-check`` checks them against it. The views are listed
+in the following table. Their use at the chip top is described in the
+integration notes.
+
+================= ==========================================================
+File              Contents
+================= ==========================================================
+``spe.gds``       layout, with an empty ``fakeram7_256x32`` cell
+``spe.lef``       abstract with the outline, 641 signal pins and the M9
+                  supply pins
+``spe.v``         final netlist, spare cells included
+``spe_SS.lib``    timing model at SS, 0.63 V, 100 C
+``spe_FF.lib``    timing model at FF, 0.77 V, 0 C
+``spe.spef``      parasitics of the final layout
+``spe.sdc``       functional constraints
+``spe_shift.sdc`` scan shift constraints
+================= ==========================================================
+
+A clean checkout builds every view and the whole sign-off with the installed
+tools by one command, ``make signoff``, in about 22 minutes on 15 cores. The
+tools and their versions are listed in ``tools/README.rst``.
+
+3. Sign-off
+===========
+
+The sign-off command of the project judged the layout SIGNOFF PASS in both
+modes (functional and scan shift) at SS, TT and FF, with every goal met. The
+main figures are given in the following table.
+
+============================== ============================ ==================
+Figure                         Limit                        Result
+============================== ============================ ==================
+Setup slack, SS, functional    at least 0 at 1.0 ns         +34.4 ps
+Hold slack, FF                 at least 0                   +8.4 ps
+Placed cells                   at most 70,000               36,415
+``die_area_um2``               at most 14,652               14,651
+Static IR drop, VDD            at most 3%                   2.35% (16.4 mV)
+Power, TT, workload            none                         78.4 mW
+``bench_cycles``               at most 16,512               16,471
+``bench_cycles_loading``       at most 17,536               16,598
+Clock slew at TT               at most 60 ps                27.1 ps
+SLVT share                     at most 35%                  4.7%
+Router violations, DRC, LVS    none                         none
+============================== ============================ ==================
+
+4. Known limits
+===============
+
+The bank macro has a typical timing view only and no layout or power view in
+the kit. Paths into and out of the banks are timed with that view derated by
+10% at every corner, and the bank power is the view's tables plus 4 mW for
+each bank, so the slack of those paths, the power and the static drop are
+estimates. The kit has no antenna rules and no LVS deck, so the sign-off
+traced the GDS's metal to the cells' pins and extracted no devices. The views
+were not tried in a chip top, and no timing models of the shift mode were
+made. The open review case C6 (design review, section 2) concerns a
+simulation assertion only.

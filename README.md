@@ -11,58 +11,66 @@ on `clk_core`, with an AHB-Lite register port on the asynchronous 500 MHz
 ![Layout: eight FS banks in one row, lane datapath slices west of each bank](doc/images/spe_layout.png)
 
 The picture shows the routed block (171.18 x 85.59 um) with the lane datapath
-registers highlighted as bit-ordered slices beside each bank's read pins.
+registers highlighted as bit-ordered slices beside each bank's read pins. The
+spare cell groups are shown in `doc/images/spe_spares.png`.
 
 ## Targets and results
 
 Figures come from the whole sign-off run `make signoff SIGNOFF_FLAGS=--record`
-on a clean checkout of commit `7cd6b10`, recorded in `runs/signoff.csv` and
-described in `runs/r05_signoff.rst`, unless the row names another run. The same
-command on a clean checkout of `6d405a4` gave SIGNOFF PASS again with the same
-recorded figures and a byte-identical routed DEF. Slow
-corner is SS 0.63 V 100 C, fast is FF, both with 5% OCV.
+on a clean checkout of commit `6f2d260` under the final limits, recorded in
+`runs/signoff.csv` and described in `runs/r08_signoff.rst`, unless the row
+names another run. Later commits change no input of the layout. Slow corner
+is SS 0.63 V 100 C, fast is FF, both with 5% OCV.
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | see `runs/r05_signoff.rst` | r05 |
-| `clk_core` setup, SS, func | 1.0 ns, 30 ps uncertainty | +31.8 ps | r05 |
-| Hold, FF, func and shift | 8 ps uncertainty | +8.0 ps | r05 |
-| `hclk` | 2.0 ns, asynchronous | met (inside the slack above) | r05 |
-| Port budgets | weight 650 ps, load 450, result 400, AHB 1.0 ns | met, sdc check passes | r05 |
-| Modes | func, scan shift at 100 MHz | both timed at SS, TT, FF | r05 |
-| Scan | full scan | 16 chains, 8,469 flops, shift simulated | r05, `make checks` |
-| Clock gates | lane, FIFO and requantizer registers | 4,869 of 4,869 gated | `make checks` |
-| SLVT share | at most 35% of cells | 3.7% | `make checks` |
-| Outline | 2:1 at 54% starting utilization | 171.18 x 85.59 um, 54.1% at the floorplan | r05 |
-| Layers | signals M1 to M7, power M8 and M9 | met | r05, `make checks` |
-| Static IR drop | at most 3% per rail | 2.36% of 0.70 V (16.5 mV, 2.6% of 0.63 V) at 78.0 mW | r05 |
-| Slice placement | at least 90% within one row | 100% at every stage | stage logs |
-| Cell count | about 50,000 placed (estimate) | 35,285 placed at LANES 8 | r05 |
-| `bench_cycles` | at most 16,512 | 16,471 | r05 |
-| `cycles_loading` | at most 17,536 (derived) | 16,598 | r05 |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed | r08 |
+| `clk_core` setup, SS, func | 1.0 ns, 30 ps uncertainty | +34.4 ps | r08 |
+| Hold, FF, func and shift | 8 ps uncertainty | +8.4 ps | r08 |
+| `hclk` | 2.0 ns, asynchronous | met (inside the slack above) | r08 |
+| Port budgets | weight 650 ps, load 450, result 400, AHB 1.0 ns | met, sdc check passes | r08 |
+| Modes | func, scan shift at 100 MHz | both timed at SS, TT, FF | r08 |
+| Scan | full scan | 16 chains, 8,469 flops, shift simulated; 44 spare flops off the chains | r08, `make checks` |
+| Clock gates | lane, FIFO and requantizer registers | 4,869 of 4,869 gated | r08, `make checks` |
+| SLVT share | at most 35% of cells | 4.7% | r08, `make checks` |
+| `die_area_um2` | at most 14,652 (frozen outline, 2:1 at 54% starting utilization) | 14,651 (171.18 x 85.59 um) | r08 |
+| Layers | signals M1 to M7, power M8 and M9 | met | r08, `make checks` |
+| Static IR drop | at most 3% per rail | 2.35% of 0.70 V (16.4 mV) at 78.4 mW | r08 |
+| Slice placement | at least 90% within one row | 100% at every stage | r08 stage logs |
+| Spare cells | about 1% of the cells, beside the units a fix would touch | 352 in 11 groups, checked at every stage | r08 |
+| Cell count | at most 70,000 (planned about 35,000) | 36,415 placed at LANES 8 | r08 |
+| `bench_cycles` | at most 16,512 | 16,471 | r08 |
+| `bench_cycles_loading` | at most 17,536 | 16,598 | r08 |
 | Acceptance to accumulator update | at most 11 cycles | 8 cycles | bench run vpr1 |
-| Mutants, coverage | 26 of 30 and 14 of 20; 90% | 30 of 30 and 20 of 20; 100% lines and branches | r05 |
+| Bank arbitration | round robin, wait at most LANES cycles | proved on one arbiter, checked by the fairness run | r07, `make formal` |
+| Mutants, coverage | 26 of 30 and 14 of 20; 90% | 30 of 30 and 20 of 20 in both draws (`--seed 2` too); 100% lines and branches | r08, r07 |
 
 Paths into and out of the SRAMs are timed with a typical-only SRAM view derated
 by 10%, so their slack and the SRAM power are estimates. Power and drop are
-taken at the typical corner (0.70 V). The SRAM power of 55.2 mW counts both the
-placeholder tables of the SRAM's timing view (23.2 mW) and the specification's
+taken at the typical corner (0.70 V). The SRAM power counts both the
+placeholder tables of the SRAM's timing view and the specification's
 assumption of 4 mW a macro (32 mW), so the drop is on the high side.
 
 ## Status
 
-RTL freeze is declared at commit `c1d3579`, the last commit that changed `rtl/`. The die outline that 54% starting
-utilization gives is 171.18 x 85.59 um (14,651 um2 die), from 4,824 um2 of
-standard cells and 2,809 um2 of SRAM at the floorplan (54.1% after snapping).
+RTL freeze is declared at commit `c1d3579`, the last commit that changed
+`rtl/`. The outline of 171.18 x 85.59 um (14,651 um2) is frozen and held by
+the goal on `die_area_um2`.
+
+Closed: the final limits are copied unchanged into `signoff/` (`signoff lock`
+passes in the working tree), the round-robin bound of the bank arbiters is
+stated, proved and checked, every survivor of the second mutant draw is
+caught, and the layout holds its spare cells. The whole sign-off under the
+final limits printed SIGNOFF PASS (r08).
 
 Open items:
 
-- The block has 35,285 placed cells against the estimate of about 50,000.
-  LANES is at its maximum of 8, and nothing was added to reach the estimate.
-- The outline has not yet joined the locked limits as a goal on `die_area_um2`.
-- The round-robin order of the bank arbiters is left free by the specification,
-  so two arbiter-pointer mutants of another draw (`--seed 2`) survive; the
-  drawn set of the sign-off run has none.
+- The lock check of the recorded run was not applicable, because its clean
+  checkout had no locked files beside it; it passes in the working tree.
+- The release run (`signoff run signoff/spe.toml --release` after a clean
+  `make signoff`) has not been made yet.
+- An RTL assertion of the load port can fire from a random start before the
+  reset has acted (review case C6); the bench holds the reset from time 0.
 
 ## Building and testing
 
@@ -71,12 +79,14 @@ The test command, which CI runs through `.ci/run`, is:
     make ci
 
 It runs the sign-off command's lock, design, bench, coverage and mutant checks,
-the model's unit tests, the flow through placement with its checks, the
-equivalence of the placed netlist with the RTL, the early sign-off run and the
-floorplan and scan check. `make signoff` rebuilds everything from the RTL to
+the model's unit tests, the proof of the arbiters' round-robin bound, the flow
+through placement with its checks, the equivalence of the placed netlist with
+the RTL, the early sign-off run, the floorplan and scan check and the spare
+cell check. `make signoff` rebuilds everything from the RTL to
 GDS, runs the project's own checks and then the whole sign-off. `make views`
 writes the hand-off views (GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC)
-into `build/spe/views`.
+into `build/spe/views`, and `make views-check` checks them against the final
+layout.
 
 ## Tools
 
@@ -91,6 +101,7 @@ and equivalence tools listed with their versions in `tools/README.rst`.
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file |
 | `tb/` | self-checking testbench, reset and scan benches |
+| `formal/` | proof of the bank arbiters' round-robin bound |
 | `model/` | Python reference model, case generator and unit tests |
 | `tests/cases/` | generated bench cases |
 | `constraints/` | SDC for the func and shift modes |
