@@ -22,7 +22,8 @@ Ports, data formats and reset behaviour are given in the interface
 specification. Floorplan, clocking and the derivation of the port budgets
 are given in the design specification. The figures in these notes come from
 the final layout of the whole sign-off run r08, made from commit ``6f2d260``,
-and from the views and reports written from that layout.
+and from the views and reports written from that layout. The release run r09
+of version 1.0 (commit ``5c310f7``) built the same layout byte for byte.
 
 2. Hand-off views
 =================

@@ -19,10 +19,12 @@ through a shared requantizer as INT8 with its row index. The block runs at
 of 171.18 um by 85.59 um, with full scan in 16 chains, clock-gated lanes and
 352 spare cells for metal-only fixes.
 
-Release 1.0 is the layout that ``make signoff`` builds from the RTL frozen at
-commit ``c1d3579``. The figures in this note come from the whole sign-off run
-r08 (``runs/r08_signoff.rst``) on a clean checkout of commit ``6f2d260``, whose
-layout later commits do not change.
+Release 1.0 is commit ``5c310f7``, with the RTL frozen at commit
+``c1d3579``. The figures in this note come from its release run r09
+(``runs/r09_release.rst``): ``make signoff`` and then ``signoff run
+signoff/spe.toml --release`` on a clean checkout with an empty build folder.
+They equal those of the recorded run r08 (``runs/signoff.csv``), whose
+routed layout is byte for byte the same.
 
 2. Views
 ========
@@ -54,8 +56,10 @@ tools and their versions are listed in ``tools/README.rst``.
 ===========
 
 The sign-off command of the project judged the layout SIGNOFF PASS in both
-modes (functional and scan shift) at SS, TT and FF, with every goal met. The
-main figures are given in the following table.
+modes (functional and scan shift) at SS, TT and FF, once in ``make signoff``
+and once under the release bars, each with 29 checks passed, the locked
+limits compared and every goal met. The main figures are given in the
+following table.
 
 ============================== ============================ ==================
 Figure                         Limit                        Result

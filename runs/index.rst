@@ -24,4 +24,5 @@ r05  7cd6b10               sign-off  35,285      +31.8    0.0      +8.0   1 edge
 r06  2628c9e               checks    n/a         n/a      n/a      n/a    n/a      n/a   n/a      r06_own_checks.rst
 r07  48ade27               mutants   n/a         n/a      n/a      n/a    n/a      n/a   n/a      r07_round_robin_bound.rst
 r08  6f2d260               sign-off  36,415      +34.4    0.0      +8.4   1 edge   0     6,079.5  r08_signoff.rst
+r09  5c310f7               release   36,415      +34.4    0.0      +8.4   1 edge   0     6,079.5  r09_release.rst
 ==== ===================== ========= =========== ======== ======== ====== ======== ===== ======== ==========

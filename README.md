@@ -16,34 +16,35 @@ spare cell groups are shown in `doc/images/spe_spares.png`.
 
 ## Targets and results
 
-Figures come from the whole sign-off run `make signoff SIGNOFF_FLAGS=--record`
-on a clean checkout of commit `6f2d260` under the final limits, recorded in
-`runs/signoff.csv` and described in `runs/r08_signoff.rst`, unless the row
-names another run. Later commits change no input of the layout. Slow corner
-is SS 0.63 V 100 C, fast is FF, both with 5% OCV.
+Figures come from the release run of version 1.0 on a clean checkout of
+commit `5c310f7`: `make signoff` followed by `signoff run signoff/spe.toml
+--release`, described in `runs/r09_release.rst`. Its figures equal those that
+the recorded run r08 (`runs/r08_signoff.rst`, `runs/signoff.csv`) wrote, and
+its routed layout is byte for byte the same. Slow corner is SS 0.63 V 100 C,
+fast is FF, both with 5% OCV.
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed | r08 |
-| `clk_core` setup, SS, func | 1.0 ns, 30 ps uncertainty | +34.4 ps | r08 |
-| Hold, FF, func and shift | 8 ps uncertainty | +8.4 ps | r08 |
-| `hclk` | 2.0 ns, asynchronous | met (inside the slack above) | r08 |
-| Port budgets | weight 650 ps, load 450, result 400, AHB 1.0 ns | met, sdc check passes | r08 |
-| Modes | func, scan shift at 100 MHz | both timed at SS, TT, FF | r08 |
-| Scan | full scan | 16 chains, 8,469 flops, shift simulated; 44 spare flops off the chains | r08, `make checks` |
-| Clock gates | lane, FIFO and requantizer registers | 4,869 of 4,869 gated | r08, `make checks` |
-| SLVT share | at most 35% of cells | 4.7% | r08, `make checks` |
-| `die_area_um2` | at most 14,652 (frozen outline, 2:1 at 54% starting utilization) | 14,651 (171.18 x 85.59 um) | r08 |
-| Layers | signals M1 to M7, power M8 and M9 | met | r08, `make checks` |
-| Static IR drop | at most 3% per rail | 2.35% of 0.70 V (16.4 mV) at 78.4 mW | r08 |
-| Slice placement | at least 90% within one row | 100% at every stage | r08 stage logs |
-| Spare cells | about 1% of the cells, beside the units a fix would touch | 352 in 11 groups, checked at every stage | r08 |
-| Cell count | at most 70,000 (planned about 35,000) | 36,415 placed at LANES 8 | r08 |
-| `bench_cycles` | at most 16,512 | 16,471 | r08 |
-| `bench_cycles_loading` | at most 17,536 | 16,598 | r08 |
+| Sign-off verdict | SIGNOFF PASS, also under `--release` | SIGNOFF PASS, 29 checks passed in both runs | r09 |
+| `clk_core` setup, SS, func | 1.0 ns, 30 ps uncertainty | +34.4 ps | r09 |
+| Hold, FF, func and shift | 8 ps uncertainty | +8.4 ps | r09 |
+| `hclk` | 2.0 ns, asynchronous | met (inside the slack above) | r09 |
+| Port budgets | weight 650 ps, load 450, result 400, AHB 1.0 ns | met, sdc check passes | r09 |
+| Modes | func, scan shift at 100 MHz | both timed at SS, TT, FF | r09 |
+| Scan | full scan | 16 chains, 8,469 flops, shift simulated; 44 spare flops off the chains | r09, `make checks` |
+| Clock gates | lane, FIFO and requantizer registers | 4,869 of 4,869 gated | r09, `make checks` |
+| SLVT share | at most 35% of cells | 4.7% | r09, `make checks` |
+| `die_area_um2` | at most 14,652 (frozen outline, 2:1 at 54% starting utilization) | 14,651 (171.18 x 85.59 um) | r09 |
+| Layers | signals M1 to M7, power M8 and M9 | met | r09, `make checks` |
+| Static IR drop | at most 3% per rail | 2.35% of 0.70 V (16.4 mV) at 78.4 mW | r09 |
+| Slice placement | at least 90% within one row | 100% at every stage | r09 stage logs |
+| Spare cells | about 1% of the cells, beside the units a fix would touch | 352 in 11 groups, checked at every stage | r09 |
+| Cell count | at most 70,000 (planned about 35,000) | 36,415 placed at LANES 8 | r09 |
+| `bench_cycles` | at most 16,512 | 16,471 | r09 |
+| `bench_cycles_loading` | at most 17,536 | 16,598 | r09 |
 | Acceptance to accumulator update | at most 11 cycles | 8 cycles | bench run vpr1 |
 | Bank arbitration | round robin, wait at most LANES cycles | proved on one arbiter, checked by the fairness run | r07, `make formal` |
-| Mutants, coverage | 26 of 30 and 14 of 20; 90% | 30 of 30 and 20 of 20 in both draws (`--seed 2` too); 100% lines and branches | r08, r07 |
+| Mutants, coverage | 26 of 30 and 14 of 20; 90% | 30 of 30 and 20 of 20 in both draws (`--seed 2` too); 100% lines and branches | r09, r07 |
 
 Paths into and out of the SRAMs are timed with a typical-only SRAM view derated
 by 10%, so their slack and the SRAM power are estimates. Power and drop are
@@ -51,26 +52,36 @@ taken at the typical corner (0.70 V). The SRAM power counts both the
 placeholder tables of the SRAM's timing view and the specification's
 assumption of 4 mW a macro (32 mW), so the drop is on the high side.
 
+## Release 1.0
+
+Version 1.0 is commit `5c310f7`. Its clean-checkout `make signoff` and the
+`--release` run both printed SIGNOFF PASS with nothing open, the lock
+compared and every goal met (`runs/r09_release.rst`). The hand-off views
+(GDS, LEF, netlist with the spare cells, SDC by mode, Liberty at SS and FF)
+are built by `make views` and checked by `make views-check`, and
+`doc/release.rst` is the release note. The slack of paths through the SRAMs,
+the power and the static drop are estimates, because the SRAM has a
+typical-only timing view and no power view. Later commits change only
+documents and records.
+
 ## Status
 
 RTL freeze is declared at commit `c1d3579`, the last commit that changed
 `rtl/`. The outline of 171.18 x 85.59 um (14,651 um2) is frozen and held by
 the goal on `die_area_um2`.
 
-Closed: the final limits are copied unchanged into `signoff/` (`signoff lock`
-passes in the working tree), the round-robin bound of the bank arbiters is
-stated, proved and checked, every survivor of the second mutant draw is
-caught, and the layout holds its spare cells. The whole sign-off under the
-final limits printed SIGNOFF PASS (r08).
+Closed: the final limits are copied unchanged into `signoff/` and the lock
+check passes, the round-robin bound of the bank arbiters is stated, proved
+and checked, every survivor of the second mutant draw is caught, the layout
+holds its spare cells, and the block is signed off and released as 1.0.
 
 Open items:
 
-- The lock check of the recorded run was not applicable, because its clean
-  checkout had no locked files beside it; it passes in the working tree.
-- The release run (`signoff run signoff/spe.toml --release` after a clean
-  `make signoff`) has not been made yet.
 - An RTL assertion of the load port can fire from a random start before the
-  reset has acted (review case C6); the bench holds the reset from time 0.
+  reset has acted (design review, case C6). The bench holds the reset from
+  time 0, and no sign-off run has hit it.
+- The views were not tried in a chip top, and no timing models of the shift
+  mode were made (integration notes, section 10).
 
 ## Building and testing
 
