@@ -30,7 +30,7 @@ at the same commit. The verdict lines of the main checks are given below::
   PASS  gatesim      24 of 24 items passed
   PASS  mutants      2 of 2 items passed
   PASS  goals        3 of 3 items passed
-  N/A   lock         there is no ../shared/lock, so nothing was compared
+  N/A   lock         (no locked files beside the checkout, so nothing was compared)
   SIGNOFF PASS spe: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
 
 The lock was not compared in this run, because the clean checkout stood in a
