@@ -11,20 +11,10 @@ SHELL         := /bin/bash
 PYTHON     ?= python3
 SIGNOFF    ?= signoff
 CONFIG     := signoff/spe.toml
-ECO_CONFIG := signoff/spe_eco1.toml
 FLOW_HOME  ?= /opt/orfs/flow
 export FLOW_HOME
 
 export BUILD_DIR ?= build/spe
-
-# The patched design.json of version 1.1 names its files below this folder,
-# so it does not move.
-export ECO_DIR = build/eco1
-
-# The hand-off views are those of the ECO layout, and their models are held
-# to the ECO's timing summary.
-VIEWS_LAYOUT       = $(ECO_DIR)
-VIEWS_ROUTE_REPORT = $(ECO_DIR)/final/eco.rpt
 
 # A fresh checkout has no build link, so build/ is made a plain folder.
 $(shell test -e build || mkdir -p build)
@@ -54,7 +44,6 @@ endef
 
 include tools/synth.mk
 -include tools/layout.mk
-include tools/eco.mk
 -include tools/views.mk
 include tools/check.mk
 -include tools/checks.mk
@@ -95,9 +84,7 @@ early: $(PLACE_DEF)
 # ----------------------------------------------------------------------------
 
 # CI calls 'make -k ci', so a failed step skips only the steps behind it.
-# The patched sources of version 1.1 get the bench and the model's tests.
-ci: ci-signoff model-test formal place place-check equivalence-place early layout-check \
-    eco-source eco-ci-signoff eco-model-test
+ci: ci-signoff model-test formal place place-check equivalence-place early layout-check
 
 ci-signoff:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD_DIR)/ci
@@ -106,15 +93,13 @@ ci-signoff:
 # Committed pictures
 # ----------------------------------------------------------------------------
 
-# The README's layout picture, the congestion and spare cell pictures of
-# the routed block and the picture of the 1.1 change, copied from the final
-# stages' pictures.
-doc-pictures: $(BUILD_DIR)/final/spe.png $(ECO_DIR)/final/spe_eco1.png
+# The README's layout picture and the congestion and spare cell pictures of
+# the routed block, copied from the final stage's pictures.
+doc-pictures: $(BUILD_DIR)/final/spe.png
 	mkdir -p doc/images
 	cp $(BUILD_DIR)/final/spe_small.png doc/images/spe_layout.png
 	cp $(BUILD_DIR)/final/spe_congestion_small.png doc/images/spe_congestion.png
 	cp $(BUILD_DIR)/final/spe_spares.png doc/images/spe_spares.png
-	cp $(ECO_DIR)/final/spe_eco1.png doc/images/spe_eco1.png
 
 # ----------------------------------------------------------------------------
 # Sign-off
@@ -123,23 +108,14 @@ doc-pictures: $(BUILD_DIR)/final/spe.png $(ECO_DIR)/final/spe_eco1.png
 # Layout stages to GDS add themselves to SIGNOFF_INPUTS.
 SIGNOFF_INPUTS += synth
 
-# The released layout is built first. Its checks, the synthesis of 1.1, the
-# ECO with its checks, equivalence and views, and both sign-off runs then all
-# run, and any one failing fails the target. Steps that read the ECO layout
-# are skipped when it could not be made. SIGNOFF_FLAGS=--record renews
-# runs/signoff.csv.
+# The layout is built first. Its checks, the views check and the sign-off
+# run then all run, and any one failing fails the target.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 SIGNOFF_FLAGS ?=
-ECO_STEPS      = eco-checks eco-equivalence views-check
 
 signoff: $(SIGNOFF_INPUTS)
 	status=0; \
 	$(MAKE) -k checks || status=1; \
-	$(MAKE) eco-synth || status=1; \
-	if $(MAKE) eco; then \
-	  for step in $(ECO_STEPS); do $(MAKE) -k $$step || status=1; done; \
-	else \
-	  status=1; echo "signoff: no ECO layout, so $(ECO_STEPS) did not run"; \
-	fi; \
+	$(MAKE) -k views-check || status=1; \
 	$(SIGNOFF) run $(CONFIG) -D build=$(BUILD_DIR) --out $(BUILD_DIR)/signoff $(SIGNOFF_FLAGS) || status=1; \
-	$(SIGNOFF) run $(ECO_CONFIG) --out $(ECO_DIR)/signoff $(SIGNOFF_FLAGS) || status=1; \
 	exit $$status

@@ -135,11 +135,3 @@ export FILL_CELLS     = $(foreach vt,$(VT_LIST),$(foreach cell,$(FILL_MASTERS),$
 export PHYSICAL_CELLS = TAPCELL_ASAP7_75t_L DECAP* FILLER*
 CELL_GDS              = $(foreach vt,$(VT_LIST),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 STREAM_TECH           = $(PLATFORM_DIR)/KLayout/asap7.lyt
-
-# ----------------------------------------------------------------------------
-# Metal-only change of version 1.1
-# ----------------------------------------------------------------------------
-
-# The two nets between the register and result spare groups run on these
-# layers, so that M7 and the grid above keep their 1.0 masks.
-export ECO_LONG_LAYERS = M4-M6

@@ -62,8 +62,6 @@ def main():
     parser.add_argument("--report", required=True)
     parser.add_argument("--spares", default="",
                         help="name pattern of the spare flip-flops, which stay off the chains")
-    parser.add_argument("--flag", default=None,
-                        help="flag register that an ECO added from a spare flip-flop, off the chains")
     args = parser.parse_args()
 
     try:
@@ -92,23 +90,12 @@ def main():
 
     registers = [name for name, item in netlist.instances.items()
                  if reader.FLOP_CELLS.match(item.cell) or reader.LATCH_CELLS.match(item.cell)]
-    flags = []
-    if args.flag is not None:
-        if not args.flag:
-            faults.append("no flag register named")
-        elif args.flag not in registers:
-            faults.append(f"flag register {args.flag} is not a register of the netlist")
-        elif args.flag in owner:
-            faults.append(f"flag register {args.flag} is on chain {owner[args.flag]}")
-        else:
-            flags.append(args.flag)
     spares = sorted(name for name in registers
-                    if args.spares and fnmatch.fnmatchcase(name, args.spares) and name not in flags)
+                    if args.spares and fnmatch.fnmatchcase(name, args.spares))
     for name in spares:
         if name in owner:
             faults.append(f"spare flip-flop {name} is on a chain")
-    off_chain = sorted(name for name in registers
-                       if name not in owner and name not in spares and name not in flags)
+    off_chain = sorted(name for name in registers if name not in owner and name not in spares)
     if off_chain:
         faults.append(f"{len(off_chain)} registers on no chain, first {off_chain[0]}")
 
@@ -117,11 +104,8 @@ def main():
                for index, clock, length, parity, first, last in rows]
     report += [f"spare: {name} ({netlist.instances[name].cell}) off the chains, "
                f"a spare flip-flop for metal-only fixes" for name in spares]
-    report += [f"flag: {name} ({netlist.instances[name].cell}) off the chains, "
-               f"the flag register of the ECO" for name in flags]
     report += [f"fault: {fault}" for fault in faults]
-    report.append(f"registers {len(registers)}, on chains {len(owner)}, spares {len(spares)}, "
-                  f"flag registers {len(flags)}")
+    report.append(f"registers {len(registers)}, on chains {len(owner)}, spares {len(spares)}")
     Path(args.report).parent.mkdir(parents=True, exist_ok=True)
     Path(args.report).write_text("\n".join(report) + "\n")
 
@@ -137,10 +121,8 @@ def main():
             print(f"  {fault}")
         print(f"SCAN FAIL: {len(faults)} faults in the chains of {args.netlist}, see {args.report}")
         return 1
-    flagged = f", flag register {flags[0]} off the chains" if flags else ""
     print(f"scan chains: {args.chains} chains of {min(lengths)} to {max(lengths)} flops, "
-          f"{len(owner)} of {len(registers)} registers, {len(spares)} spare flip-flops off the chains"
-          f"{flagged}")
+          f"{len(owner)} of {len(registers)} registers, {len(spares)} spare flip-flops off the chains")
     return 0
 
 

@@ -1,167 +1,0 @@
-# ----------------------------------------------------------------------------
-# spe_eco1.toml
-# Sign-off configuration of the metal-only ECO 1.1
-# ----------------------------------------------------------------------------
-
-include = "signoff/spe.limits.toml"
-design  = "build/eco1/src/design.json"
-
-[vars]
-eco = "build/eco1"
-
-[files]
-synth = "$eco/synth/spe.v"
-def   = "$eco/final/spe.def"
-gds   = "$eco/final/spe.gds"
-
-[[macro]]
-name = "fakeram7_256x32"
-
-[[mode]]
-name = "func"
-sdc  = ["constraints/spe_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/spe_shift.sdc"]
-
-# ----------------------------------------------------------------------------
-# Frozen layout
-# ----------------------------------------------------------------------------
-
-# The layers listed stay exactly as released. The change may rewire M1 to M6
-# and the vias V1 to V5 between them (design specification, section 6.4), so
-# M7, the supply mesh on M8 and M9 and the vias from V6 up are held.
-[frozen]
-start  = "build/spe/final/spe.def"
-keep   = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
-layers = ["V6", "M7", "V7", "M8", "V8", "M9"]
-reason = "version 1.1 is a metal-only change on spare cells of the released layout; it rewires M1 to M6 and their vias, and leaves every cell, pin, the clock tree, M7 and the supply mesh as 1.0 has them"
-
-# ----------------------------------------------------------------------------
-# Port budgets outside the locked functional entries
-# ----------------------------------------------------------------------------
-
-[[timing.port]]
-name     = "scan_in*"
-input_ns = [0.0, 0.5]
-
-[[timing.port]]
-name      = "scan_out*"
-output_ns = [0.0, 0.5]
-
-[[timing.port]]
-name      = "weight_*"
-modes     = ["shift"]
-input_ns  = [0.0, 0.65]
-output_ns = [0.0, 0.65]
-
-[[timing.port]]
-name      = "load_*"
-modes     = ["shift"]
-input_ns  = [0.0, 0.45]
-output_ns = [0.0, 0.45]
-
-[[timing.port]]
-name      = "result_*"
-modes     = ["shift"]
-input_ns  = [0.0, 0.40]
-output_ns = [0.0, 0.40]
-
-[[timing.port]]
-name      = "ahb_*"
-modes     = ["shift"]
-input_ns  = [0.0, 1.0]
-output_ns = [0.0, 1.0]
-
-# ----------------------------------------------------------------------------
-# Goals of the specification beyond the locked ones
-# ----------------------------------------------------------------------------
-
-# 512 rows of 256 vectors at 8 lanes while the next token loads
-[[goal]]
-figure = "bench_cycles_loading"
-max    = 17536
-
-# ----------------------------------------------------------------------------
-# Goals of the ECO
-# ----------------------------------------------------------------------------
-
-# A metal-only change adds, removes, moves and resizes no cell.
-[[goal]]
-figure = "cells_added"
-max    = 0
-
-[[goal]]
-figure = "cells_removed"
-max    = 0
-
-[[goal]]
-figure = "cells_moved"
-max    = 0
-
-[[goal]]
-figure = "cells_resized"
-max    = 0
-
-# The 70 nets that the change touches and up to 10 neighbours that the
-# router moves (design specification, section 6.4)
-[[goal]]
-figure = "nets_rerouted"
-max    = 80
-
-# ----------------------------------------------------------------------------
-# Logic added after synthesis
-# ----------------------------------------------------------------------------
-
-[[inserted]]
-hold   = { scan_enable = 0 }
-ports  = ["scan_in*", "scan_out*"]
-stage  = "layout"
-reason = "scan flops are swapped in and the 16 chains stitched by location after the first global placement"
-
-# ----------------------------------------------------------------------------
-# Structure
-# ----------------------------------------------------------------------------
-
-[[allow]]
-what   = "constant_output"
-names  = ["result_data[24]", "result_data[25]", "result_data[26]", "result_data[27]",
-          "result_data[28]", "result_data[29]", "result_data[30]", "result_data[31]"]
-reason = "the result word's top byte is zero by the specification (doc/interface.rst section 3.3)"
-
-[[allow]]
-what   = "unread_input"
-names  = ["ahb_trans[0]"]
-reason = "a slave needs only HTRANS[1] to tell NONSEQ and SEQ from IDLE and BUSY, and treats SEQ like NONSEQ"
-
-# ----------------------------------------------------------------------------
-# Clock-domain crossings
-# ----------------------------------------------------------------------------
-
-[[crossing]]
-scheme = "reset"
-from   = ["rst_core_n"]
-to     = ["u_core_reset_sync.stage1", "u_register_bridge.u_core_reset_sync.stage1"]
-reason = "the core reset pin is asynchronous; it enters clk_core and, for the bridge's view of the core reset, hclk through two-stage synchronizers"
-
-[[crossing]]
-scheme = "reset"
-from   = ["hresetn"]
-to     = ["u_fabric_reset_sync.stage1"]
-reason = "the fabric reset pin is asynchronous and enters hclk through a two-stage synchronizer"
-
-[[crossing]]
-scheme = "synchroniser"
-from   = ["u_register_bridge.request", "u_register_bridge.acknowledge"]
-reason = "request and acknowledge of the bridge's four-phase handshake, each through a two-stage synchronizer"
-
-[[crossing]]
-scheme = "qualified"
-from   = ["u_register_bridge.bundle_addr", "u_register_bridge.bundle_wdata", "u_register_bridge.bundle_write"]
-reason = "address, write data and direction are held from before the request rises until the acknowledge is seen, and the core samples them only after its synchronized request"
-
-[[crossing]]
-scheme = "qualified"
-from   = ["u_register_bridge.bundle_rdata"]
-reason = "read data is loaded before the acknowledge rises and held until the request falls, and the hclk side samples it only after its synchronized acknowledge"
