@@ -104,17 +104,12 @@ xcheck-netlist: $(XCHECK_NETLIST) $(CELL_MODELS)
 
 SCAN_CHECK_DIR = $(CHECKS_DIR)/scan
 
-# An ECO names its flag register on a 'flag' line of its report. That flop is
-# left off the chains on purpose, so the chain check is told its name.
-SCAN_FLAG_REPORT ?=
-
-scan-check: $(SCAN_NETLIST) $(CELL_MODELS) $(SCAN_FLAG_REPORT)
+scan-check: $(SCAN_NETLIST) $(CELL_MODELS)
 	@mkdir -p $(SCAN_CHECK_DIR)
 	@rm -f $(SCAN_CHECK_DIR)/scan_chains.svh
 	@$(PYTHON) scripts/scan_chains.py --netlist $(SCAN_NETLIST) --lef $(CELL_LEFS) \
 	  --include $(SCAN_CHECK_DIR)/scan_chains.svh --report $(SCAN_CHECK_DIR)/chains.rpt \
-	  $(if $(SPARE_PATTERN),--spares '$(SPARE_PATTERN)') \
-	  $(if $(SCAN_FLAG_REPORT),--flag "$$(awk '$$1 == "flag" {print $$2}' $(SCAN_FLAG_REPORT))")
+	  $(if $(SPARE_PATTERN),--spares '$(SPARE_PATTERN)')
 	@status=0; $(POPPY) sim $(NETLIST_OPTIONS) +incdir+$(SCAN_CHECK_DIR) $(SCAN_NETLIST) $(TB_DIR)/spe_scan_tb.sv \
 	  --top spe_scan_tb > $(SCAN_CHECK_DIR)/shift.log 2>&1 || status=$$?; \
 	  $(call simulation_result,scan $(SCAN_NETLIST),$(SCAN_CHECK_DIR)/shift.log)

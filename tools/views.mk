@@ -3,8 +3,8 @@
 # Hand-off views of spe written by laypnr
 # ============================================================================
 
-# The views are written from the final layout in VIEWS_LAYOUT, which the
-# Makefile sets to the folder of the ECO.
+# The views are written from the final layout in VIEWS_LAYOUT, which an ECO
+# can set to its own folder.
 VIEWS_LAYOUT  ?= $(BUILD_DIR)
 VIEWS_DIR      = $(VIEWS_LAYOUT)/views
 VIEWS_FINAL    = $(VIEWS_LAYOUT)/final
