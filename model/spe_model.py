@@ -30,6 +30,11 @@ ERR_VECTOR         = 0x200
 ERR_SLOT           = 0x400
 ERR_CONFIG         = 0x800
 ERROR_FLAGS        = 0xF00
+SATURATED          = 0x1000
+STICKY_FLAGS       = ERROR_FLAGS | SATURATED
+
+ID_PREFIX          = 0x5350
+REVISION           = 0x01
 
 
 class StreamError(Exception):
@@ -40,7 +45,7 @@ class StreamError(Exception):
 # Requantizer
 # ----------------------------------------------------------------------------
 
-def requantize(accumulator, scale, shift):
+def rounded_quotient(accumulator, scale, shift):
     if not -(1 << 31) <= accumulator < (1 << 31):
         raise ValueError(f"accumulator {accumulator} is not a signed 32-bit value")
     if not 0 <= scale < (1 << 16):
@@ -57,7 +62,20 @@ def requantize(accumulator, scale, shift):
         if remainder > half or (remainder == half and quotient & 1):
             quotient += 1
 
-    return max(-128, min(127, quotient))
+    return quotient
+
+
+def requantize(accumulator, scale, shift):
+    return max(-128, min(127, rounded_quotient(accumulator, scale, shift)))
+
+
+def clips(accumulator, scale, shift):
+    """Whether the row's value is clipped, which sets the saturated flag."""
+    return not -128 <= rounded_quotient(accumulator, scale, shift) <= 127
+
+
+def identification(lanes=LANES, revision=REVISION):
+    return (ID_PREFIX << 16) | (revision << 8) | lanes
 
 
 # ----------------------------------------------------------------------------
@@ -214,6 +232,7 @@ class SpeModel:
         self.lane_state = [LaneState() for _ in range(self.lanes)]
         self.results = [[] for _ in range(self.lanes)]
         self.result_stream = []
+        self.result_clips = []
 
     # Registers
 
@@ -250,8 +269,12 @@ class SpeModel:
         self.vpr = value
         return True
 
-    def clear_flags(self, mask):
-        self.flags &= ~(mask & ERROR_FLAGS)
+    def identification(self):
+        return identification(self.lanes)
+
+    def clear_flags(self, mask, raised=0):
+        # A flag raised at the edge of the clearing write stays set.
+        self.flags = (self.flags & ~(mask & STICKY_FLAGS)) | (raised & STICKY_FLAGS)
 
     # Loading
 
@@ -377,8 +400,12 @@ class SpeModel:
 
         header = state.header
         value = requantize(state.accumulator, header.scale, header.shift)
+        clipped = clips(state.accumulator, header.scale, header.shift)
+        if clipped:
+            self.flags |= SATURATED
         self.results[lane].append((header.row, value))
         self.result_stream.append((lane, header.row, value))
+        self.result_clips.append(clipped)
         self.results_sent += 1
         state.open = False
         return mark
