@@ -146,14 +146,14 @@ C5   After a core reset the result register     low      No change. Each requant
      a valid row shows 7F on result_data before
      the first result. No run checked
      result_data while result_valid was low.
-C6   From a random start, the held-beat         low      No change, since the assertion is for    Listed only, not analysed
-     assertion of the load port fired at the             simulation only and the RTL is frozen. A further.
-     first edge in one Verilator build                   run that starts without reset must not
-     (+verilator+rand+reset+1), before the               judge it.
-     reset had acted. The bench holds
-     rst_core_n low from time 0, and the sign-
-     off runs from random starts have not hit
-     it.
+C6   From a random start, the held-beat         low      Each RTL assertion judges only once a    Runs +test=registers from all
+     assertion of the load port fired at the             flag set by the core reset is high. The  ones and from random values
+     first edge (+verilator+rand+reset+1),               flag has a start value of 0 and no       (extra bench of the sign-off
+     before the reset had acted. The bench               loads, so synthesis removes it and the   configuration, in the coverage
+     holds rst_core_n low from time 0, and               netlist is unchanged. The four other     and mutants checks). Both
+     the sign-off runs from random starts had            assertions of that form have the same    failed before the fix (r13).
+     not hit it. From random values (seed 1)             guard.
+     the lane datapath's assertion fired too.
 ==== ========================================== ======== ======================================== ==============================
 
 3. Review of version 1.1

@@ -71,6 +71,18 @@ figure = "bench_cycles_loading"
 max    = 17536
 
 # ----------------------------------------------------------------------------
+# Runs from a random start
+# ----------------------------------------------------------------------------
+
+# The bench holds both resets from time 0, but the design starts from all
+# ones and from random values here, as in the gate-level runs. These runs
+# count in the coverage and mutants checks, where every run must pass.
+[[extra_bench]]
+top      = "spe_tb"
+files    = ["tb/spe_tb.sv"]
+plusargs = ["+test=registers +verilator+rand+reset+1", "+test=registers +verilator+rand+reset+2"]
+
+# ----------------------------------------------------------------------------
 # Logic added after synthesis
 # ----------------------------------------------------------------------------
 
