@@ -159,8 +159,8 @@ C6   From a random start, the held-beat         low      Each RTL assertion judg
 3. Review of version 1.1
 ========================
 
-The metal-only change of version 1.1 (design specification, section 6) was
-reviewed before it was made, from the requirements, the specifications, the
+The metal-only change of version 1.1 (release notes, sections 1.1.2 and
+1.1.3) was reviewed before it was made, from the requirements, the specifications, the
 RTL patch and a trial run of the layout script. The review worked the flag at
 its set and clear edges, a core reset in the middle of a row, reads during
 traffic, the new paths at SS and FF and what the frozen layout allows. Its
@@ -187,21 +187,21 @@ E3   The trial reported only paths through the  low      The stage reports the p
      never failed on slack.
 E4   The router may move neighbours' wires,     low      The clock tree's cells, places and       frozen clock_tree and the
      clock nets too, and the script counted no           sinks are frozen, and rerouted nets      goal nets_rerouted at
-     rerouted nets.                                      have a bound of 80 (section 6.4).        sign-off
+     rerouted nets.                                      have a bound of 80.                      sign-off
 E5   The database was written before the        low      It is written under temporary names and  the ECO stage fails without a
      router violations were counted, so a                renamed only once every check holds.     database
      failed run left a complete-looking one.
 E6   With the flag register off the chains,     low      Stated in the design specification,      scan check names the flag
-     about 20 new cells are observed only                section 6.3: two capture pulses, and     register; no layout change
+     about 20 new cells are observed only                section 6.3 of 1.1: two capture pulses,  register; no layout change
      through it. A single capture loads an               bit 12 masked in single-capture
      unknown into the read data bit 12 when              patterns.
      STATUS is addressed.
-E7   The change relies on each tapped register  low      Stated in section 6.2.                   equivalence of the changed
+E7   The change relies on each tapped register  low      Stated in the 1.1 specification.         equivalence of the changed
      holding its RTL value, so that QN is its                                                     netlist with the 1.1 RTL
      inverse.
 ==== ========================================== ======== ======================================== ==============================
 
-The review found no fault in the logic. The clip detection of section 6.2 was
+The review found no fault in the logic. The clip detection of the change was
 compared with the RTL over all 2,048 states of the stage 3 registers that it
 reads, and with the arithmetic of the interface specification (section 4) over
 200,232 products at shifts 0 to 63. The decode, read data and flag logic was
@@ -210,6 +210,10 @@ set and a clear in the same cycle, clears beside other flags, a write of 0 to
 bit 12 and bit 12 written to other addresses. The set edge, the core reset in
 the middle of a row and reads of every address matched the RTL and the
 interface specification.
+
+E1 to E7 concern the 1.1 layout only. From version 2.0 the flag is a register
+of the RTL (design specification, section 6) on a scan chain, and the
+change's scripts are no longer on main.
 
 4. Items checked without a finding
 ==================================

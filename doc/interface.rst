@@ -334,8 +334,10 @@ Offset  Name       Access Reset        Contents
 ======= ========== ====== ============ ==================================================
 
 ``ID`` holds 0x5350 in bits 31:16, the revision in bits 15:8 and LANES in bits
-7:0. The revision is 0x00 in version 1.0, which reads 0x53500008, and 0x01
-from version 1.1 on, which reads 0x53500108.
+7:0. The revision counts revisions of the register interface, not of the
+layout. It is 0x00 in version 1.0, which reads 0x53500008, and 0x01 from
+version 1.1 on, which reads 0x53500108. Version 2.0 has the registers of 1.1,
+so its revision stays 0x01.
 
 The ``STATUS`` bits are listed in the next table. Unlisted bits read 0.
 

@@ -22,18 +22,44 @@ ports or registers changed.
 1.1.2 Scope of the change
 -------------------------
 
-The change is metal-only. ``make`` rebuilds the 1.0 layout from the released
-RTL and scripts and checks its routed and final DEF against the release's
-hashes. ``flow/eco1.tcl`` then rewires 34 spares of the register and result
-groups (design specification, section 6) and reroutes the 70 nets that it
-touches on M1 to M6. The sign-off configuration ``signoff/spe_eco1.toml``
-holds the 1.0 layout frozen: no cell was added, removed, moved or resized,
-pins, outline, placement, base layers and clock tree are unchanged, M7 and the
-supply layers are unchanged, and 71 nets were rerouted against a bound of 80.
-The 1.1 RTL, bench and model are the patch ``eco/eco1.patch``; the RTL is
-synthesized only as the reference for equivalence.
+The change is metal-only. ``make`` rebuilt the 1.0 layout from the released
+RTL and scripts and checked its routed and final DEF against the release's
+hashes. The ECO script then rewired 34 spares of the register and result
+groups and rerouted the 70 nets that it touched on M1 to M6. The sign-off
+configuration of the change held the 1.0 layout frozen: no cell was added,
+removed, moved or resized, pins, outline, placement, base layers and clock
+tree were unchanged, M7 and the supply layers were unchanged, and 71 nets were
+rerouted against a bound of 80. The 1.1 RTL, bench and model were a patch,
+and the RTL was synthesized only as the reference for equivalence.
 
-1.1.3 Figures
+1.1.3 Logic and spares
+----------------------
+
+The script found every register by its RTL name, every spare by its group and
+cell, and the core reset by tracing its buffer tree. The registers entered
+the change through their QN pins, because the scan flops have no Q, which
+relies on synthesis keeping every register at its RTL polarity. The address
+decode, the read data terms and the clear were built in the register group,
+beside the bridge. The clip detection and the flag were built in the result
+group, beside the requantizer's stage 3 registers. A quotient ``q`` was taken
+as clipped when it lay outside the 9-bit range or when its bits 8 and 7
+differed, except where rounding added one to a quotient whose low seven bits
+were all ones, which takes 127 out of range and brings -129 back to -128. The
+flag was set when the stage 4 clock gate's enable was high, which is the
+cycle in which a row moves into stage 4, and its reset came from the core
+reset tree.
+
+The flag register was a spare DFFHQNx1 of the result group, off the scan
+chains, since stitching it would have changed a chain and every pattern of
+it for one register. About 20 of the new cells were observed only through
+it and need two capture pulses. The two nets between the groups were held to
+M4 to M6, so that M7 and the grid above kept their 1.0 masks. The change took
+18 spares of the register group and 16 of the result group, and 318 of the
+352 spares stayed free. The worst new setup path, the core reset into the
+flag, had about 290 ps of slack at SS, and the worst new hold path about
+43 ps at FF.
+
+1.1.4 Figures
 -------------
 
 Release 1.1 is commit ``655afe1``. On a clean checkout of it, ``make
@@ -61,12 +87,20 @@ Mutants                        26 of 30, 14 of 20           30 of 30, 20 of 20
 Router violations, DRC, LVS    none                         none
 ============================== ============================ ==================
 
-1.1.4 Not run
+1.1.5 Not run
 -------------
 
 The flag register is off the scan chains, and no pattern set was generated
 for the new cells, which need two capture pulses. The views of 1.1 were not
 tried in a chip top, as for 1.0. Review case C6 is not changed by the patch.
+
+1.1.6 Rebuilding
+----------------
+
+Main no longer builds the 1.0 database, so the 1.1 change is rebuilt from its
+own commit. A clean checkout of ``655afe1`` with an empty build folder, then
+``make signoff``, rebuilds the 1.0 layout, makes the change and signs off
+both.
 
 Release 1.0
 ===========
@@ -151,5 +185,11 @@ each bank, so the slack of those paths, the power and the static drop are
 estimates. The kit has no antenna rules and no LVS deck, so the sign-off
 traced the GDS's metal to the cells' pins and extracted no devices. The views
 were not tried in a chip top, and no timing models of the shift mode were
-made. The open review case C6 (design review, section 2) concerns a
-simulation assertion only.
+made. Review case C6 (design review, section 2) was open in 1.0 and 1.1. It
+concerns a simulation assertion only and is fixed in the sources after 1.1.
+
+1.0.5 Rebuilding
+----------------
+
+A clean checkout of ``5c310f7`` with an empty build folder, then ``make
+signoff``, rebuilds the 1.0 layout and signs it off.

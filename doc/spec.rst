@@ -597,126 +597,26 @@ balances them with the other registers.
 5. RTL freeze
 =============
 
-The RTL is frozen at commit ``c1d3579``, the last commit that changed
-``rtl/``. At the floorplan of the frozen RTL, 4,824 um2 of standard cells and
+The RTL of version 1.0 was frozen at commit ``c1d3579``. At the floorplan of
+the frozen RTL, 4,824 um2 of standard cells and
 2,809 um2 of SRAM at 54% starting utilization (54.1% after snapping to
 the placement grid) give a 2:1 die of
 171.18 x 85.59 um (14,651 um2). This outline is frozen, and the limits hold it
-as the goal ``die_area_um2`` of at most 14,652 um2.
+as the goal ``die_area_um2`` of at most 14,652 um2. Version 2.0 adds the
+saturation flag of section 6 to the RTL and keeps this outline.
 
-6. Metal-only change of version 1.1
-===================================
+6. Saturation flag
+==================
 
-6.1 Scope
----------
-
-Version 1.1 adds the ``saturated`` flag in ``STATUS`` bit 12 and the revision
-field of ``ID`` (doc/interface.rst section 6.2). It is made on the routed
-database of version 1.0 with spare cells alone. No cell is added, removed,
-moved or resized, the clock tree keeps its cells and sinks, and only the
-wiring of the nets that the change touches is redone. The 1.0 RTL stays as
-released, and the 1.1 RTL is a patch (``eco/eco1.patch``) that is synthesized
-only as the reference for equivalence. ``flow/eco1.tcl`` makes the change. It
-finds every register by its RTL name, every spare by its group and cell, and
-the core reset by tracing its buffer tree, so it names no generated net and
-no place. The flag register is a spare with a name of its own. The sign-off
-equivalence pairs it with the RTL's ``u_registers.saturated`` by behaviour,
-and the project's equivalence check reads a copy of the netlist in which the
-register carries the RTL name.
-
-6.2 Logic
----------
-
-The registers enter the change through their QN pins, because the scan flops
-have no Q. This relies on every tapped register holding its RTL value, which
-synthesis keeps by its same-polarity option. Equivalence checking of the
-changed netlist would show a register held inverted. With ``a`` the bridge's address register, ``access`` the register
-access strobe of the bridge and ``q`` the requantizer's stage 3 quotient, the
-change computes the following.
-
-1. ``select_even = access & (a[9:2] == 0) & ~a[0]``, the access strobe of
-   ``ID`` and ``STATUS``.
-2. The read data register's bit 8 takes ``old | (select_even & ~a[1])``, and
-   bit 12 takes ``old | (select_even & a[1] & saturated)``, where ``old`` is
-   its 1.0 input. Both old read values are 0 at these addresses.
-3. ``saturated_clear = select_even & a[1] & write & wdata[12]``.
-4. ``clipped = ~in_range | (~q[8] ^ (~q[7] & ~edge))``, with
-   ``edge = (q[6:0] == 127) & guard``. With ``edge`` the rounding adds one to
-   a quotient whose low seven bits are all ones, which takes 127 out of range
-   and brings -129 back to -128. Otherwise a quotient is out of range when
-   its bits 8 and 7 differ.
-5. ``saturated_next = reset_n & ((stage4_enable & clipped) | (saturated & ~saturated_clear))``.
-
-``access`` is rebuilt from the request synchronizer, the acknowledge register
-and the core reset, which gives the same strobe as the bridge's own.
-``stage4_enable`` is the enable net of the requantizer's stage 4 clock gate,
-which is high in the cycle in which a row moves into stage 4, and during the
-core reset. The reset term clears the flag in that case, so the flag is set
-exactly as the RTL's ``advance & stage3_valid & clipped``.
-
-The kit's spares have two inputs, so AOI22 and OAI22 with both inputs of a
-pair on one net serve as NOR2 and NAND2. The next table lists the spares that
-the change takes from each group.
-
-========== ===== ======================================================
-Group      Cells Cells used
-========== ===== ======================================================
-registers  18    4 NAND2, 4 NOR2, 2 OAI22, 2 AOI22, 2 AO22, 2 OR2,
-                 1 INV, 1 AND2
-result     16    4 NOR2, 2 NAND2, 2 OR2, 2 AND2, 1 XOR2, 3 INV,
-                 1 AOI22, 1 DFFHQN
-========== ===== ======================================================
-
-The other nine groups, and 14 cells of the register group and 16 of the
-result group, stay free (318 of 352).
-
-6.3 Flag register
------------------
-
-The flag is held in a spare DFFHQNx1 of the result group, which the tree
-already clocks from ``clk_core``. It has no reset pin, so the synchronous
-reset is the ``reset_n`` term of its input, taken from the net of the core
-reset tree whose driver lies nearest to the group. The register stays off
-the scan chains. Stitching it would need a multiplexer of two spares in
-front of its input and a chain net cut and rewired, which changes a chain
-length and every pattern of that chain, for one register. Its input logic is
-still controlled from scanned registers, and its output is observed through
-the read data register's bit 12, which is on a chain. About 20 of the new
-cells are therefore observed only through the flag, and a fault in them
-needs two capture pulses: the first loads the flag, the second takes it into
-bit 12. A single capture loads an unknown into bit 12 whenever ``STATUS`` is
-addressed, so a test program masks that bit in single-capture patterns. The scan check names it
-beside the spare flip-flops and fails on any other register off a chain.
-
-6.4 Placement and wiring
-------------------------
-
-The address decode, the read data terms and the clear are built in the
-register group, beside the bridge. The clip detection and the flag are built
-in the result group, beside the requantizer's stage 3 registers. Each gate
-takes the free spare of its kind nearest to the pins that it connects. Two
-nets cross between the groups, ``saturated_clear`` and the flag's output,
-about 95 um each. They are held to M4 to M6, and the other touched nets stay below
-M7 without a range, so that M7 and the grid above keep their 1.0 masks. A
-range for all nets would not serve, because the router then takes every net
-that has wire on M7 as new (1,256 nets in a trial).
-
-The change touches 70 signal nets: the 34 new outputs of the spares, the 6
-tie nets of the two groups, the 2 old read data nets, and 28 nets that gain a
-load (the 10 address bits, write, write data bit 12, request and
-acknowledge, two core reset nets, the nine quotient bits, in_range, guard
-and the stage 4 enable). A net that loses a pin is routed again whole. A net
-that only gains a load keeps its wires, and the router adds the branch. The
-router may also move a few neighbours to make room, so the sign-off bound on
-rerouted nets is the 70 touched nets and 10 neighbours, 80 in all, which is
-0.2% of the 38,991 signal nets.
-
-6.5 Timing
-----------
-
-The new paths start at registers, so the long nets carry early signals. The
-worst new setup path is the core reset into the flag register, with about
-290 ps of slack at SS, and the worst new hold path is a read data register
-through its AO22 back to itself, with about 43 ps at FF. The paths from the
-address and write data registers on ``hclk`` into ``clk_core`` registers are
-held by the bridge's existing constraints (section 2.2).
+The ``saturated`` flag of ``STATUS`` bit 12 and the revision field of ``ID``
+(interface specification, section 6.2) came with version 1.1, which made them
+as a metal-only change on spare cells of the 1.0 layout (release notes,
+section 1.1.2). From version 2.0 they are part of the RTL. The requantizer
+flags a row whose rounded quotient lies outside -128 to 127 as the row moves
+into its last stage, and ``spe_registers`` holds the flag in the register
+``u_registers.saturated``. That register is built like the other registers of
+the map. Synthesis maps it, the scan swap replaces it by a scan flop, the
+stitching puts it on a ``clk_core`` chain, and the clock tree clocks it, so
+neither the scan check nor the equivalence check treats it apart. The layout
+of 2.0 is made afresh from the RTL and keeps its own 352 spare cells
+(section 4.10).
