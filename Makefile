@@ -102,6 +102,44 @@ doc-pictures: $(BUILD_DIR)/final/spe.png
 	cp $(BUILD_DIR)/final/spe_spares.png doc/images/spe_spares.png
 
 # ----------------------------------------------------------------------------
+# Hold buffer and power diagnosis
+# ----------------------------------------------------------------------------
+
+# Tables of the hold buffers, of hold slack at the flow's repair stages
+# against sign-off, and of power by group, kind and unit. They read the stage
+# databases, the views' parasitics and the sign-off run that make signoff
+# leaves in BUILD_DIR, and change nothing there.
+DIAGNOSIS_DIR  = $(BUILD_DIR)/diagnosis
+SIGNOFF_DIR    = $(BUILD_DIR)/signoff
+DIAGNOSIS_LEFS = $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+                 $(FLOW_HOME)/platforms/asap7/lef/fakeram7_256x32.lef
+HOLD_DIR       = $(DIAGNOSIS_DIR)/hold
+TIMER         ?= sta
+
+.PHONY: diagnosis
+
+diagnosis:
+	@test -f $(SIGNOFF_DIR)/report.json || { echo "diagnosis: no sign-off run in $(SIGNOFF_DIR)"; exit 1; }
+	@mkdir -p $(HOLD_DIR)
+	$(PYTHON) scripts/hold_buffers.py --netlist $(BUILD_DIR)/final/spe.v --lef $(DIAGNOSIS_LEFS) --out $(HOLD_DIR)
+	ARRIVAL_CORNER=FF ARRIVAL_NETLIST=$(BUILD_DIR)/final/spe.v ARRIVAL_SPEF=$(BUILD_DIR)/views/spe.spef \
+	  ARRIVAL_SDC=constraints/spe_func.sdc ARRIVAL_OUT=$(HOLD_DIR) \
+	  ARRIVAL_ENDPOINTS=$(HOLD_DIR)/functional_endpoints.txt ARRIVAL_THROUGH=$(HOLD_DIR)/functional_through.txt \
+	  $(TIMER) -no_splash -no_init -threads 4 -exit scripts/clock_arrivals.tcl > $(HOLD_DIR)/clock_arrivals.log 2>&1 \
+	  || { tail -n 20 $(HOLD_DIR)/clock_arrivals.log; exit 1; }
+	$(PYTHON) scripts/hold_timing.py --netlist $(BUILD_DIR)/final/spe.v --lef $(DIAGNOSIS_LEFS) \
+	  --holds $(HOLD_DIR)/hold_buffers.tsv --arrivals $(HOLD_DIR)/clock_arrivals.tsv \
+	  --scan-checks $(HOLD_DIR)/scan_checks.tsv --paths $(HOLD_DIR)/hold_paths.tsv \
+	  --points $(HOLD_DIR)/hold_path_points.tsv --out $(HOLD_DIR)
+	$(PYTHON) scripts/hold_correlation.py measure --tool $(LAYOUT_TOOL) --build $(BUILD_DIR) \
+	  --out $(DIAGNOSIS_DIR)/correlation
+	$(PYTHON) scripts/hold_correlation.py tables --build $(BUILD_DIR) --sessions $(DIAGNOSIS_DIR)/correlation \
+	  --signoff $(SIGNOFF_DIR)/timing/func/FF/sta.tsv --joined $(DIAGNOSIS_DIR)/correlation/hold_joined.tsv \
+	  > $(DIAGNOSIS_DIR)/hold_correlation.txt
+	$(PYTHON) scripts/power_breakdown.py --signoff $(SIGNOFF_DIR) --netlist $(BUILD_DIR)/final/spe.v \
+	  --def $(BUILD_DIR)/final/spe.def --report $(DIAGNOSIS_DIR)/power_breakdown.txt
+
+# ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
 
