@@ -21,16 +21,16 @@ block's supply pins.
 Ports, data formats and reset behaviour are given in the interface
 specification. Floorplan, clocking and the derivation of the port budgets
 are given in the design specification. The figures in these notes come from
-the final layout of the whole sign-off run r08, made from commit ``6f2d260``,
-and from the views and reports written from that layout. The release run r09
-of version 1.0 (commit ``5c310f7``) built the same layout byte for byte.
+the final layout of run r13, in which ``make signoff`` on a clean checkout of
+commit ``66e90db`` ended in SIGNOFF PASS, and from the views and reports
+written from that layout.
 
-Version 1.1 is a metal-only change of that layout (section 7.4). It keeps
-every cell, pin, the clock tree, M7 and the supply mesh of 1.0, so the
-outline, pins, supply, clock latency and port timing below hold for both
-versions. Its sign-off, and the release run r12 of version 1.1 (commit ``655afe1``),
-gave the same worst slacks, power and drop as 1.0's. The views are those of
-1.1.
+Version 2.0 takes the function of 1.1 (the ``saturated`` flag and the
+revision field of ``ID``) into the RTL and lays the block out afresh with the
+floorplan, pins and supply grid of 1.0, so its abstract ``spe.lef`` is the
+same file as that of 1.0 and 1.1, with the same outline, pin positions and
+supply pins, while its cells, clock tree, clock latencies and port timing are
+new. Version 2.0 has not been released.
 
 2. Hand-off views
 =================
@@ -39,10 +39,10 @@ gave the same worst slacks, power and drop as 1.0's. The views are those of
 ---------
 
 ``make views`` writes the views in the following table to
-``build/eco1/views``, written from the final layout of 1.1. The rules are in ``tools/views.mk`` and the scripts in
-``flow/views.tcl`` and ``flow/timing_model.tcl``. Every view is written again
-when the final layout, the constraints or a script changes, and a run takes
-about 25 s.
+``build/spe/views`` from the final layout. The rules are in
+``tools/views.mk`` and the scripts in ``flow/views.tcl`` and
+``flow/timing_model.tcl``. Every view is written again when the final layout,
+the constraints or a script changes, and a run takes about 20 s.
 
 ================= ==========================================================
 File              Contents
@@ -164,14 +164,14 @@ drop at the block's cells must be shared out between the two levels. Each
 bank is assumed to draw 4 mW, 32 mW for the eight, because the macro abstract
 gives no power. That figure is an estimate.
 
-The whole sign-off of run r08 measured 78.44 mW for the block at TT, with the
+The sign-off of run r13 measured 78.02 mW for the block at TT, with the
 activity of the throughput workload and with parasitics extracted from the
-final layout. The figure counts 55.17 mW in the banks, the assumed 32 mW
-together with 23.17 mW from the bank's Liberty view, mostly from its internal
-power tables. The same run found a worst static drop of 16.4 mV on VDD and
-12.8 mV on VSS. The check ran at 0.7 V and reports the VDD drop as 2.35%,
-which is 2.6% of 0.63 V and within the 18.9 mV above. Both figures rest on the
-bank power and are estimates.
+final layout. The figure counts 55.16 mW in the banks, the assumed 32 mW
+together with 23.16 mW from the bank's Liberty view, of which 21.52 mW comes
+from its internal power tables. The same run found a worst static drop of
+17.4 mV on VDD and 11.6 mV on VSS. The check ran at 0.7 V and reports the
+drops as 2.49% and 1.65%. The VDD drop is 2.8% of 0.63 V and within the
+18.9 mV above. Both figures rest on the bank power and are estimates.
 
 5. Clocks
 =========
@@ -185,8 +185,8 @@ root buffer. The following table gives the pin capacitance from the models.
 ============ ======== ========
 Pin          SS (fF)  FF (fF)
 ============ ======== ========
-``clk_core`` 2.48     2.94
-``hclk``     4.27     4.72
+``clk_core`` 5.45     5.91
+``hclk``     4.13     4.59
 ============ ======== ========
 
 The clock pins are pins of the top's clock tree, so the sign-off limit of
@@ -205,10 +205,10 @@ include the spare flip-flops of section 7.3, 42 on ``clk_core`` and 2 on
 ==================== ===== ====================== ====================== ======================
 Sinks                Count SS                     TT                     FF
 ==================== ===== ====================== ====================== ======================
-clk_core registers   8,414 228.1 (213.5 to 240.4) 169.8 (157.9 to 178.5) 137.2 (126.6 to 144.8)
-clk_core banks       8     205.4 (203.1 to 208.6) 153.9 (151.8 to 155.7) 125.0 (123.0 to 126.5)
-clk_core clock gates 152   146.5 (117.2 to 162.8) 111.9 (89.9 to 124.4)  92.6 (74.7 to 103.5)
-hclk registers       99    74.6 (74.2 to 75.2)    54.0 (53.5 to 54.7)    42.7 (42.0 to 43.4)
+clk_core registers   8,415 216.4 (199.8 to 228.2) 158.1 (146.5 to 167.5) 125.8 (115.4 to 134.2)
+clk_core banks       8     193.4 (190.6 to 196.1) 141.7 (139.2 to 144.4) 112.9 (110.3 to 115.7)
+clk_core clock gates 152   135.1 (101.4 to 172.0) 100.4 (75.2 to 126.6)  81.4 (61.0 to 101.7)
+hclk registers       99    73.3 (72.7 to 73.8)    53.0 (52.3 to 53.6)    41.8 (41.0 to 42.4)
 ==================== ===== ====================== ====================== ======================
 
 The banks are clocked ahead of the registers on purpose (design
@@ -219,8 +219,8 @@ their clock-tree arcs give the range in the following table, in ps.
 ============ ================ ================
 Pin          SS early to late FF early to late
 ============ ================ ================
-``clk_core`` 187.8 to 241.0   116.9 to 147.3
-``hclk``     53.8 to 58.0     35.1 to 38.2
+``clk_core`` 160.4 to 213.8   98.9 to 131.1
+``hclk``     53.4 to 57.8     34.6 to 37.6
 ============ ================ ================
 
 5.3 Balance at the top
@@ -229,8 +229,8 @@ Pin          SS early to late FF early to late
 The port budgets count from the mean clock arrival at the block's registers.
 The top must therefore bring each clock edge to the block's pin ahead of the
 registers outside that talk to the block's ports, by about the register
-latency of section 5.2. That is 228 ps at SS and 137 ps at FF for
-``clk_core``, and 75 ps and 43 ps for ``hclk``. A timer that reads the models
+latency of section 5.2. That is 216 ps at SS and 126 ps at FF for
+``clk_core``, and 73 ps and 42 ps for ``hclk``. A timer that reads the models
 sees this latency in their clock-tree arcs. A tree that balances the block's
 clock pin like the clock pin of a register leaves the block's registers late
 by the whole insertion delay.
@@ -253,25 +253,25 @@ the late arrival at SS and the early arrival at FF.
 ==================================== ======== ====== ========== ========== ======= ======= ========= =========
 Ports                                Clock    Budget Arrival SS Arrival FF Hold SS Hold FF Output SS Output FF
 ==================================== ======== ====== ========== ========== ======= ======= ========= =========
-``weight_data``                      clk_core 650    -7         25         127     96
-``weight_valid``                     clk_core 650    29         36         122     90
-``weight_ready``                     clk_core 650                                          379       199
-``load_data``, ``load_valid``        clk_core 450    -135       -65        148     99
-``load_ready``                       clk_core 450                                          492       249
-``result_ready``                     clk_core 400    -169       -66        116     86
-``result_valid``, ``result_data``    clk_core 400                                          414       204
-AHB-Lite inputs                      hclk     1,000  -261       -117       5       10
-AHB-Lite outputs                     hclk     1,000                                        269       100
+``weight_data``                      clk_core 650    -26        12         114     83
+``weight_valid``                     clk_core 650    27         31         106     80
+``weight_ready``                     clk_core 650                                          340       179
+``load_data``, ``load_valid``        clk_core 450    -168       -85        139     91
+``load_ready``                       clk_core 450                                          466       234
+``result_ready``                     clk_core 400    -232       -95        103     81
+``result_valid``, ``result_data``    clk_core 400                                          372       182
+AHB-Lite inputs                      hclk     1,000  -297       -137       5       10
+AHB-Lite outputs                     hclk     1,000                                        248       98
 ==================================== ======== ====== ========== ========== ======= ======= ========= =========
 
 A top whose registers at these ports are clocked at the block's mean register
 arrival (section 5.2), and whose paths outside take at most the budget and at
 least 0 ps, meets every row at both corners with 30 ps of setup and 8 ps of
-hold uncertainty. For example, a weight input launched at 228 ps and arriving
-650 ps later at SS comes 122 ps before the capturing edge, where the model
-and the setup uncertainty ask for 37 ps. The least margin is in the hold of
+hold uncertainty. For example, a weight input launched at 216 ps and arriving
+650 ps later at SS comes 134 ps before the capturing edge, where the model
+and the setup uncertainty ask for 56 ps. The least margin is in the hold of
 the AHB-Lite inputs at FF. They must hold for 10 ps plus 8 ps of uncertainty,
-and the ``hclk`` registers outside are clocked at 42.7 ps, which leaves
+and the ``hclk`` registers outside are clocked at 41.8 ps, which leaves
 24 ps.
 
 6.2 Scan ports
@@ -304,14 +304,15 @@ The block has 16 chains, from ``scan_in[k]`` to ``scan_out[k]``.
 ``scan_enable`` selects the scan input of every scan flop and opens the test
 enable of every clock gate. It is 0 in functional operation and 1 during
 shift. The chains, traced from the final netlist, are listed in the following
-table. Every one of the 8,469 functional registers is on a chain, and the banks
-are not scanned. The 44 spare flip-flops of section 7.3 are on no chain.
+table. Every one of the 8,470 functional registers is on a chain, the
+``saturated`` flag among them, and the banks are not scanned. The 44 spare
+flip-flops of section 7.3 are on no chain.
 
 ============================ ========== ========== =====================
 Chains                       Clock      Flops      Data at ``scan_out``
 ============================ ========== ========== =====================
-0 to 4, 6, 7, 9 to 14        clk_core   558 each   as shifted in
-8, 15                        clk_core   559 each   inverted
+0 to 3, 6 to 9, 11 to 14     clk_core   558 each   as shifted in
+4, 10, 15                    clk_core   559 each   inverted
 5                            hclk       97         inverted
 ============================ ========== ========== =====================
 
@@ -338,48 +339,32 @@ left corner).
 ============= ==================================== ============= ===========
 Group         Beside                               x range       y range
 ============= ==================================== ============= ===========
-``tile0``     lane 0 control, bank 0 arbiter       9.02-17.12    20.52-22.14
-``tile1``     lane 1 control, bank 1 arbiter       33.21-41.15   20.25-21.87
-``tile2``     lane 2 control, bank 2 arbiter       54.00-61.45   19.44-21.87
-``tile3``     lane 3 control, bank 3 arbiter       70.63-78.46   21.60-24.84
-``tile4``     lane 4 control, bank 4 arbiter       91.48-98.66   20.79-23.22
-``tile5``     lane 5 control, bank 5 arbiter       115.02-124.09 20.79-22.68
-``tile6``     lane 6 control, bank 6 arbiter       136.19-144.13 20.79-22.68
-``tile7``     lane 7 control, bank 7 arbiter       155.09-162.81 21.60-23.49
-``capture``   weight port capture                  77.11-84.40   2.97-4.32
-``result``    requantizer and result port          145.21-152.17 76.68-77.76
-``registers`` AHB-Lite slave, bridge and registers 51.19-58.16   79.92-81.27
+``tile0``     lane 0 control, bank 0 arbiter       9.72-17.55    20.52-22.14
+``tile1``     lane 1 control, bank 1 arbiter       32.35-41.36   20.79-22.14
+``tile2``     lane 2 control, bank 2 arbiter       50.49-58.86   20.25-21.87
+``tile3``     lane 3 control, bank 3 arbiter       70.85-75.76   25.92-28.89
+``tile4``     lane 4 control, bank 4 arbiter       91.53-99.41   21.60-24.57
+``tile5``     lane 5 control, bank 5 arbiter       115.40-122.69 20.79-22.14
+``tile6``     lane 6 control, bank 6 arbiter       137.48-144.56 19.44-21.33
+``tile7``     lane 7 control, bank 7 arbiter       155.25-160.97 21.87-23.76
+``capture``   weight port capture                  79.22-85.54   2.43-4.05
+``result``    requantizer and result port          144.72-151.15 76.95-78.03
+``registers`` AHB-Lite slave, bridge and registers 51.52-59.08   80.73-82.35
 ============= ==================================== ============= ===========
 
 A tile's group stands at the south-west corner of its bank, where the bank's
 address and control pins meet the arbiter's multiplexer and the lane control
-below it. The released netlist ``spe.v`` holds every spare, so a metal-only
-fix starts from it. ``make`` checks the groups after placement, clock tree,
+below it. The netlist view ``spe.v`` holds every spare, so a metal-only fix
+starts from it. ``make`` checks the groups after placement, clock tree,
 routing and fill, and fails on a spare that is missing, resized, unplaced,
 more than 12 um from its group or, while unused, not tied low. The picture
 ``doc/images/spe_spares.png`` shows them in the final layout.
 
-7.4 Spares used by version 1.1
-------------------------------
+7.4 Free spares
+---------------
 
-Version 1.1 takes 34 spares for the ``saturated`` flag and the revision field
-(design specification, section 6): 18 of the ``registers`` group and 16 of the
-``result`` group, among them the flag register ``spare_result_dffhqnx1_0``,
-which stays off the scan chains. The spares that are left are listed in the
-following table. The netlist view holds them all, tied low as before.
-
-============= ==== ==================================================================
-Group         Free Free cells
-============= ==== ==================================================================
-``tile0-7``   32   each, every cell of the group
-``capture``   32   every cell of the group
-``result``    16   3 BUFx2, 2 NAND2x1, 2 AO22x1, 1 XOR2x1, 1 XNOR2x1, 1 INVx2,
-                   1 AOI22x1, 2 OAI22x1, 3 DFFHQNx1
-``registers`` 14   3 BUFx2, 3 INVx2, 1 AND2x2, 2 XOR2x1, 1 XNOR2x1, 4 DFFHQNx1
-                   (two on ``hclk``)
-============= ==== ==================================================================
-
-In all, 318 of the 352 spares are free.
+Every one of the 352 spares is free in this layout, in the groups of
+section 7.3, and each is tied low as described there.
 
 8. Rules for the top
 ====================
@@ -409,9 +394,9 @@ and are estimates:
 * the slack of every path into and out of the banks
 * the bank clock arrivals in section 5.2
 * the 4 mW per bank in section 4.3, and the static drop that follows from it
-* the minimum period of ``clk_core`` in the models, 972.3 ps at SS, which an
-  adder-tree path of a lane sets on this layout and a bank path could set on
-  another
+* the minimum period of ``clk_core`` in the models, 980.2 ps at SS, which a
+  path from the result collector into the requantizer sets on this layout and
+  a bank path could set on another
 
 No data arc of the models passes through a bank, because every port meets a
 register first. The port figures of section 6 therefore do not rest on the
@@ -429,8 +414,8 @@ following table. The routed slacks are read from ``route/route.rpt`` of the
 detailed route stage, the last stage that times the layout, because the final
 stage only adds fill. The model and routed slacks may differ by at most 5 ps.
 Parasitics extracted after fill and inputs without a driving cell move them
-by about 1 ps, while a model timed on other wires or constraints differs by
-8 ps or more.
+by a few picoseconds (3.1 ps in hold on this layout), while a model timed on
+other wires or constraints differs by 8 ps or more.
 
 ================================================ =======================================================
 Check                                            Result
@@ -441,26 +426,27 @@ Check                                            Result
                                                  shapes
 ``spe.gds`` against the final GDS                byte for byte equal, top cell ``spe`` of 171.18 um by
                                                  85.59 um
-``spe.v`` linked with the SS cells and the bank  36,423 instances and 641 ports, no missing cell,
-                                                 instances, cells and ports equal to the final DEF
-                                                 without tap, fill and decap cells
+``spe.v`` linked with the SS cells and the bank  36,638 instances (36,630 cells and 8 banks) and
+                                                 641 ports, no missing cell, instances, cells and
+                                                 ports equal to the final DEF without tap, fill and
+                                                 decap cells
 Spare cells in ``spe.v``                         385 in 11 groups of 35, which are 352 spares and 33
-                                                 tie cells
+                                                 tie cells, the same as in the final layout
 Both models read by OpenSTA and by Yosys         641 pins, no error or warning, with 553 setup, 550
                                                  hold, 154 clock-to-output, 2 clock-tree and 2
                                                  minimum-period arcs
-Minimum period in the models                     ``clk_core`` 972.3 ps at SS and 538.3 ps at FF against
-                                                 1,000 ps, ``hclk`` 498.6 ps and 259.1 ps against
+Minimum period in the models                     ``clk_core`` 980.2 ps at SS and 553.7 ps at FF against
+                                                 1,000 ps, ``hclk`` 560.9 ps and 284.5 ps against
                                                  2,000 ps
-Clock to output of ``weight_ready``              FF below SS, late 209.1 ps against 379.1 ps, early
-                                                 199.5 ps against 354.8 ps (20 ps, 5 fF)
-Slack in the model sessions against routing      setup at SS 27.7 ps (routing 27.7 ps), hold at FF
-                                                 8.5 ps (routing 8.6 ps)
+Clock to output of ``weight_ready``              FF below SS, late 188.4 ps against 339.9 ps, early
+                                                 178.5 ps against 314.1 ps (20 ps, 5 fF)
+Slack in the model sessions against routing      setup at SS 19.8 ps (routing 19.8 ps), hold at FF
+                                                 5.3 ps (routing 8.4 ps)
 ================================================ =======================================================
 
 The views were not tried in a top, since this repository holds none. Flat
 timing of a top with ``spe.spef``, models of the shift mode and antenna data
 in the abstract were not made. The kit has no antenna rules. The row of spare
-cells only counts them by group, and it fails only when the netlist cannot be
-read. The spare check of the layout stages (section 7.3) holds each group to
-its cells.
+cells fails when a spare of the final layout is missing from the netlist or
+has another cell there. The spare check of the layout stages (section 7.3)
+holds each group to its cells.

@@ -28,4 +28,5 @@ r09  5c310f7               release   36,415      +34.4    0.0      +8.4   1 edge
 r10  eb2ff9d               eco trial 36,415      +27.7    0.0      +8.6   n/a      0     6,079.5  r10_eco1.rst
 r11  856d8eb               sign-off  36,415      +34.4    0.0      +8.4   n/a      0     6,079.5  r11_eco1_signoff.rst
 r12  655afe1               release   36,415      +34.4    0.0      +8.4   n/a      0     6,079.5  r12_release_1_1.rst
+r13  66e90db               sign-off  36,630      +30.9    0.0      +7.5   2 edges  0     6,068.9  r13_folded_sources.rst
 ==== ===================== ========= =========== ======== ======== ====== ======== ===== ======== ==========
