@@ -29,4 +29,5 @@ r10  eb2ff9d               eco trial 36,415      +27.7    0.0      +8.6   n/a   
 r11  856d8eb               sign-off  36,415      +34.4    0.0      +8.4   n/a      0     6,079.5  r11_eco1_signoff.rst
 r12  655afe1               release   36,415      +34.4    0.0      +8.4   n/a      0     6,079.5  r12_release_1_1.rst
 r13  66e90db               sign-off  36,630      +30.9    0.0      +7.5   2 edges  0     6,068.9  r13_folded_sources.rst
+r14  layout of r13         diagnosis 36,630      n/a      n/a      +7.5   n/a      n/a   6,068.9  r14_hold_and_power.rst
 ==== ===================== ========= =========== ======== ======== ====== ======== ===== ======== ==========
