@@ -6,104 +6,96 @@ with an 11-bit index into the activation) against a 4,096-element INT8 token
 held in eight 256x32 SRAM banks, accumulate in 32 bits and send each finished
 row through a shared requantizer as INT8 with its row index. It runs at 1.0 GHz
 on `clk_core`, with an AHB-Lite register port on the asynchronous 500 MHz
-`hclk`, full scan in 16 chains and clock-gated lanes. Version 1.1 adds a
-sticky saturation flag (`STATUS` bit 12) and a revision field in `ID`, made as
-a metal-only change on the spare cells of the 1.0 layout.
+`hclk`, full scan in 16 chains and clock-gated lanes. A sticky saturation flag
+(`STATUS` bit 12) and the revision field of `ID` came with version 1.1 as a
+metal-only change. The sources on main hold them in the RTL, and the block is
+laid out afresh from them as the first step of version 2.0, which is not
+released.
 
 ![Layout: eight FS banks in one row, lane datapath slices west of each bank](doc/images/spe_layout.png)
 
-The picture shows the routed block (171.18 x 85.59 um) with the lane datapath
-registers highlighted as bit-ordered slices beside each bank's read pins. The
-spare cell groups are shown in `doc/images/spe_spares.png`, and the spares and
-nets of the 1.1 change in `doc/images/spe_eco1.png`.
+The picture shows the routed block of run r13 (171.18 x 85.59 um) with the
+lane datapath registers highlighted as bit-ordered slices beside each bank's
+read pins. Its spare cell groups are shown in `doc/images/spe_spares.png`
+and its routing congestion in `doc/images/spe_congestion.png`.
 
 ## Targets and results
 
-Figures come from the release run of version 1.1 on a clean checkout of
-commit `655afe1`: `make signoff`, which signs off the 1.0 layout and the 1.1
-change, followed by `signoff run signoff/spe_eco1.toml --release`, described
-in `runs/r12_release_1_1.rst`. Its figures equal those that the recorded run
-r11 (`runs/r11_eco1_signoff.rst`, `runs/signoff.csv`) wrote, and its changed
-layout is byte for byte the same. Slow corner is SS 0.63 V 100 C, fast is FF,
-both with 5% OCV.
+Figures come from run r13 (`runs/r13_folded_sources.rst`): `make signoff
+SIGNOFF_FLAGS=--record` on a clean checkout of commit `66e90db` with an empty
+build folder, beside the locked limits. It printed SIGNOFF PASS and wrote the
+`spe` rows of `runs/signoff.csv`. Later commits add the diagnosis scripts
+and their make target, and otherwise change only documents and records.
+These figures are not released. Slow
+corner is SS 0.63 V 100 C, fast is FF, both with 5% OCV.
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS for 1.0 and 1.1, also 1.1 under `--release` | SIGNOFF PASS in all three runs | r12 |
-| `clk_core` setup, SS, func | 1.0 ns, 30 ps uncertainty | +34.4 ps | r12 |
-| Hold, FF, func and shift | 8 ps uncertainty | +8.4 ps | r12 |
-| `hclk` | 2.0 ns, asynchronous | met (inside the slack above) | r12 |
-| Port budgets | weight 650 ps, load 450, result 400, AHB 1.0 ns | met, sdc check passes | r12 |
-| Modes | func, scan shift at 100 MHz | both timed at SS, TT, FF | r12 |
-| Metal-only change | no cell added, removed, moved or resized; at most 80 nets rerouted | 0, 0, 0, 0; 71 nets; M7 to M9 unchanged | r12, frozen check |
-| New paths of the change | met at SS and FF | +293.9 ps setup SS, +43.1 ps hold FF | r10 |
-| Equivalence of the change | changed netlist equal to the 1.1 RTL | proved (sign-off equiv and rtl, `make eco-equivalence`) | r12 |
-| Scan | full scan | 16 chains, 8,469 flops, shift simulated; 43 spare flops and the 1.1 flag register off the chains | r12, `make eco-checks` |
-| Clock gates | lane, FIFO and requantizer registers | 4,869 of 4,869 gated | r12 |
-| SLVT share | at most 35% of cells | 4.7% | r12 |
-| `die_area_um2` | at most 14,652 (frozen outline) | 14,651 (171.18 x 85.59 um) | r12 |
-| Layers | signals M1 to M7, power M8 and M9 | met | r12 |
-| Static IR drop | at most 3% per rail | 2.35% of 0.70 V (16.4 mV) at 78.4 mW | r12 |
-| Slice placement | at least 90% within one row | 100% at every stage and after the change | r12 |
-| Spare cells | about 1% of the cells | 352 in 11 groups; 34 used by 1.1, 318 free | r12 |
-| Cell count | at most 70,000 (planned about 35,000) | 36,415 placed at LANES 8 | r12 |
-| `bench_cycles` | at most 16,512 | 16,471 | r12 |
-| `bench_cycles_loading` | at most 17,536 | 16,598 | r12 |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 28 checks, 0 failed | r13 |
+| `clk_core` setup, SS, func | 1.0 ns, 30 ps uncertainty | +30.9 ps | r13 |
+| Hold, FF, func and shift | 8 ps uncertainty | +7.5 ps | r13 |
+| `hclk` | 2.0 ns, asynchronous | met (inside the slack above) | r13 |
+| Port budgets | weight 650 ps, load 450, result 400, AHB 1.0 ns | met, sdc check passes | r13 |
+| Modes | func, scan shift at 100 MHz | both timed at SS, TT, FF; shift setup +171.8 ps at SS | r13 |
+| Equivalence | netlists equal to the RTL | sign-off equiv and rtl pass; placed netlist proved in CI | r13 |
+| Scan | full scan | 16 chains, 8,470 of 8,514 registers, shift simulated; the 44 spare flops off the chains | r13 |
+| Clock gates | lane, FIFO and requantizer registers | 4,869 of 4,869 gated | r13 |
+| SLVT share | at most 35% of cells | 3.4% | r13 |
+| `die_area_um2` | at most 14,652 (frozen outline) | 14,651 (171.18 x 85.59 um) | r13 |
+| Layers | signals M1 to M7, power M8 and M9 | met | r13 |
+| Static IR drop | at most 3% per rail | 2.49% of 0.70 V (17.4 mV) at 78.0 mW | r13 |
+| Slice placement | at least 90% within one row | 100% at every stage | r13 |
+| Spare cells | about 1% of the cells | 352 in 11 groups, all free | r13 |
+| Cell count | at most 70,000 (planned about 35,000) | 36,630 placed at LANES 8, 3,682 of them hold buffers | r13, r14 |
+| `bench_cycles` | at most 16,512 | 16,471 | r13 |
+| `bench_cycles_loading` | at most 17,536 | 16,598 | r13 |
 | Acceptance to accumulator update | at most 11 cycles | 8 cycles | bench run vpr1 |
 | Bank arbitration | round robin, wait at most LANES cycles | proved on one arbiter, checked by the fairness run | r07, `make formal` |
-| Mutants, coverage | 26 of 30 and 14 of 20; 90% | 30 of 30 and 20 of 20 on 1.0 and on 1.1; 100% lines and branches | r12 |
+| Mutants, coverage | 26 of 30 and 14 of 20; 90% | 30 of 30 and 20 of 20; 100% lines and branches | r13 |
 
 Paths into and out of the SRAMs are timed with a typical-only SRAM view derated
 by 10%, so their slack and the SRAM power are estimates. Power and drop are
 taken at the typical corner (0.70 V). The SRAM power counts both the
-placeholder tables of the SRAM's timing view and the specification's
+placeholder tables of the SRAM's timing view (23.2 mW) and the specification's
 assumption of 4 mW a macro (32 mW), so the drop is on the high side.
 
 ## Releases
 
-Version 1.1 is commit `655afe1`, tagged `v1.1`. It is a metal-only change
-of the 1.0 layout, which `make` rebuilds from the released RTL and scripts and
-checks against the release's DEF hashes (`eco/release_1.0.sha256`). The RTL,
-bench and model changes are the patch `eco/eco1.patch`, which make applies to
-a copy in `build/eco1/src`. `flow/eco1.tcl` rewires 34 spares of the register
-and result groups on M1 to M6, and `signoff/spe_eco1.toml` signs the result
-off with the 1.0 layout frozen (`runs/r10_eco1.rst`, `runs/r11_eco1_signoff.rst`, release run `runs/r12_release_1_1.rst`).
-The hand-off views (`make views`) are those of 1.1, with the 318 free spares
-in the netlist. `doc/release.rst` holds the release notes of both versions.
-Later commits change only documents and records.
+| Version | Commit | Tag | Release run | Contents |
+|---|---|---|---|---|
+| 1.1 | `655afe1` | `v1.1` | r12 | saturation flag and `ID` revision as a metal-only change of the 1.0 layout |
+| 1.0 | `5c310f7` | `v1.0` | r09 | the block as first signed off |
 
-Version 1.0 is commit `5c310f7`, tagged `v1.0`, released by run r09.
-
-The slack of paths through the SRAMs, the power and the static drop are
-estimates in both versions, because the SRAM has a typical-only timing view
-and no power view.
+Main no longer builds the 1.0 database or the 1.1 change. Each release is
+rebuilt from a clean checkout of its commit with an empty build folder, by
+`make signoff`. `doc/release.rst` holds the release notes of both, with how
+the 1.1 change was made. The records r08 to r12 and the rows of
+`runs/signoff.csv` for `spe_eco1` stay as those releases left them.
 
 ## Status
 
-RTL freeze is declared at commit `c1d3579`, the last commit that changed
-`rtl/`. The outline of 171.18 x 85.59 um (14,651 um2) is frozen and held by
-the goal on `die_area_um2`.
+The RTL of 1.0 was frozen at commit `c1d3579`. The sources on main add the
+1.1 function to it (commit `4118788`) and the guard of review case C6
+(`d98c9ab`). The outline of 171.18 x 85.59 um (14,651 um2) stays frozen and
+held by the goal on `die_area_um2`.
 
 Closed: the final limits are copied unchanged into `signoff/` and the lock
 check passes, the round-robin bound of the bank arbiters is stated, proved
-and checked, every survivor of the second mutant draw is caught, the layout
-holds its spare cells, the block is signed off and released as 1.0, and the
-saturation flag and revision field are made as a metal-only change, signed
-off and released as 1.1.
+and checked, every survivor of the second mutant draw is caught, the block
+is signed off and released as 1.0 and, with the metal-only change, as 1.1.
+The 1.1 function is in the RTL, with the flag register on a scan chain and
+no name map in the equivalence check. Review case C6 is fixed, and its
+random-start runs, which failed before the fix, are part of the sign-off
+configuration. The fresh layout of these sources is signed off (r13), and
+the hold buffers and power of that layout are diagnosed (r14).
 
 Open items:
 
-- An RTL assertion of the load port can fire from a random start before the
-  reset has acted (design review, case C6). The bench holds the reset from
-  time 0, and no sign-off run has hit it. The 1.0 RTL keeps it, and the 1.1
-  patch does not change it either.
-- The 1.1 flag register is off the scan chains, so about 20 of the new cells
-  are tested only by two-capture patterns (design specification, section
-  6.3).
-- The project's equivalence check of the change names the flag register as
-  in the RTL in its copy of the netlist, because the checker found no
-  relation for the spare's own name (run r10). The sign-off's own equivalence
-  checks pair it without that.
+- The head is not released. Recovering the hold buffers and power that r14
+  finds (about 2,600 hold buffers and 1 mW by its estimates) is the next
+  step of version 2.0, and no layout setting has been changed for it yet.
+- Hold at FF is +7.5 ps in r13 against +8.4 ps in 1.1, met, and the fresh
+  layout has 3,682 hold buffers against 3,426.
 - The views were not tried in a chip top, and no timing models of the shift
   mode were made (integration notes, section 10).
 
@@ -113,18 +105,17 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs the sign-off command's lock, design, bench, coverage and mutant checks,
-the model's unit tests, the proof of the arbiters' round-robin bound, the flow
-through placement with its checks, the equivalence of the placed netlist with
-the RTL, the early sign-off run, the floorplan and scan check and the spare
-cell check, and for version 1.1 it applies the patch and runs the lock,
-design and bench checks of `signoff/spe_eco1.toml` and the patched model's
-unit tests. `make signoff` rebuilds everything from the RTL to
-GDS, makes the 1.1 change (`make eco`), runs the project's own checks on both
-layouts, the equivalence of the change and both whole sign-off runs.
-`make views` writes the hand-off views (GDS, LEF, Liberty at SS and FF,
-netlist, SPEF, SDC) of the 1.1 layout into `build/eco1/views`, and
-`make views-check` checks them against it.
+It runs the sign-off command's lock, design, bench, coverage and mutant checks
+(with the two random-start runs), the model's unit tests, the proof of the
+arbiters' round-robin bound, the flow through placement with its checks, the
+equivalence of the placed netlist with the RTL, the early sign-off run, the
+floorplan and scan check and the spare cell check. It took 7.4 minutes on a
+clean clone of `66e90db`. `make signoff` rebuilds everything from the RTL to
+GDS, runs the project's own checks, writes and checks the hand-off views and
+runs the whole sign-off. `make views` writes the hand-off views (GDS, LEF,
+Liberty at SS and FF, netlist, SPEF, SDC) into `build/spe/views`, and `make
+views-check` checks them against the layout. `make diagnosis`, after `make
+signoff`, writes the hold buffer, hold correlation and power tables of r14.
 
 ## Tools
 
@@ -138,14 +129,13 @@ and equivalence tools listed with their versions in `tools/README.rst`.
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file |
-| `tb/` | self-checking testbench, reset and scan benches (1.0) |
-| `eco/` | patch of version 1.1 and the release hashes of the 1.0 layout |
+| `tb/` | self-checking testbench, reset and scan benches |
 | `formal/` | proof of the bank arbiters' round-robin bound |
 | `model/` | Python reference model, case generator and unit tests |
-| `tests/cases/` | generated bench cases of 1.0 (those of 1.1 are generated in the build) |
+| `tests/cases/` | bench cases, generated by `model/gen_cases.py` |
 | `constraints/` | SDC for the func and shift modes |
 | `flow/` | layout scripts by stage, and settings |
-| `scripts/` | the project's own checks and reports |
+| `scripts/` | the project's own checks, reports and diagnosis |
 | `tools/` | make includes and scripts of the tool steps |
 | `signoff/` | sign-off configuration and locked limits |
 | `doc/` | specification, interface, design review, integration notes; `doc/images` is written by `make doc-pictures` |
