@@ -186,7 +186,8 @@ The macro total holds 32.00 mW that sign-off adds as the specification's
 at every slew), 1.03 mW leakage and 0.61 mW the switching of the read data
 nets. The view's tables are placeholders and the 4 mW is an assumption, so
 the macro figure, 71% of the total, is an estimate. Each bank counts as
-6.9 mW.
+6.9 mW. The specification assumes 4 mW for a bank in all, so the static drop
+is judged at about 23 mW more than that assumption.
 
 The logic part, 22.86 mW, is split by cell kind in the following table.
 
@@ -272,3 +273,9 @@ The shift mode shares its hold checks at FF, and the SS corner was not
 looked at. Glitch power is left out, since the activity comes from a run
 without cell delays. The clock tree's power was not shared out to the
 registers that it feeds.
+
+Two small findings of the netlist were noted and left as they are, since
+this step changes nothing. The port buffer of ``ahb_trans[0]``
+(``port_buffer5355``), an input that the slave does not read, drives no
+load. The eight constant bits ``result_data[31:24]`` are driven by eight
+buffers from one tie cell.
