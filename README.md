@@ -98,6 +98,12 @@ Open items:
   layout has 3,682 hold buffers against 3,426.
 - The views were not tried in a chip top, and no timing models of the shift
   mode were made (integration notes, section 10).
+- The netlist holds a port buffer on the unread input `ahb_trans[0]` that
+  drives nothing, and eight buffers on the constant bits
+  `result_data[31:24]` (r14). They are left for the recovery step.
+- Sign-off adds the specification's 4 mW a bank on top of the bank view's
+  own 2.9 mW, so power and drop are judged about 23 mW above the
+  specification's assumption (r14).
 
 ## Building and testing
 
