@@ -64,7 +64,8 @@ flag, had about 290 ps of slack at SS, and the worst new hold path about
 
 Release 1.1 is commit ``655afe1``. On a clean checkout of it, ``make
 signoff`` printed SIGNOFF PASS for the 1.0 layout and for the 1.1 change, and
-``signoff run signoff/spe_eco1.toml --release`` printed SIGNOFF PASS with the
+``signoff run signoff/spe_eco1.toml --release`` (a configuration of that
+commit) printed SIGNOFF PASS with the
 lock compared, every goal met and the figures within 2% of the recorded run
 r11 (release run r12, ``runs/r12_release_1_1.rst``). The main figures are
 given in the following table.
