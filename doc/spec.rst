@@ -214,23 +214,70 @@ section 7 of the interface specification.
 The registers in the following table are clock-gated. Every gate is an
 integrated clock gate cell behind ``spe_clock_gate``.
 
-======================== =========================== ==================================
-Registers                Gates                       Functional enable
-======================== =========================== ==================================
-weight capture           one per lane slice          registered ready, duplicate copy
-lane FIFO                one per entry and lane      write of that entry
-lane FIFO pointers       one per lane                push or pop
-lane datapath            one per stage and lane      valid data entering the stage
-lane valid chain         one per lane                any stage valid, or a row taken
-requantizer              one per stage               row entering the stage
-======================== =========================== ==================================
+========================= ========================= ===============================================
+Registers                 Gates                     Functional enable
+========================= ========================= ===============================================
+weight capture            one per lane slice        registered ready, duplicate copy
+lane FIFO                 one per entry and lane    write of that entry
+lane FIFO pointers        one per lane              push or pop
+lane request stage        one per lane              pop of the FIFO head
+lane retry buffer         one per lane              valid request stage without a retry
+lane row header fields    one per lane              pop of a header
+lane vector count         one per lane              pop of a header, or of a vector in an open row
+lane datapath             one per stage and lane    valid data entering the stage
+lane valid chain          one per lane              any stage valid, or a row taken
+bank round-robin pointer  one per bank              any request to the bank
+load port capture         one                       registered ready
+load port write stage     one per half              beat moving into the half
+result chain              one per lane              row moving into the stage
+requantizer valid chain   one                       advance of the requantizer
+requantizer               one per stage             row entering the stage
+========================= ========================= ===============================================
+
+The row header fields are the row index, scale, shift and last flag that a
+header loads and the row's vectors carry into the request stage. The vector
+count loads at every vector of a row, so its gate is open in almost every cycle
+of a projection and closes only at idle entries, stalls and an empty FIFO.
 
 Each enable includes the synchronized reset of its domain, so gated registers
 receive their synchronous reset even when their functional enable is low or
 unknown. The test enable of every gate is ``scan_enable``, which opens all
 gates during shift. An enable is timed against the gate's own clock pin, which
 sits earlier on the tree than the registers it drives, so enables are launched
-from registers near their gate.
+from registers near their gate. The lane control enables are formed from the
+lane's retry register and the head and count of its own FIFO, which stands
+beside it. The bank pointer gate is the exception. Its enable is the bank
+enable, which is formed from the requests of lanes across the die, and it is
+timed like the bank's own enable pin, which also sits early on the tree.
+
+Every register of the lane datapaths, the lane FIFOs, the lane control units
+and the requantizer is gated, except those in the following table. They are
+named by their RTL register, and each stands for its copy in every lane. The
+clock gate check reads this table, so a register added to these units without
+a gate must be listed here with its reason.
+
+============================================== ===============================================
+Ungated register                               Reason
+============================================== ===============================================
+``gen_lane[*].u_lane_control.retry``           registered stall, which loads in every cycle
+``gen_lane[*].u_lane_control.served``          served bit of the beat, which loads in every
+                                               cycle
+``gen_lane[*].u_lane_control.lane_retry``      issue flag, which loads in every cycle
+``gen_lane[*].u_lane_control.lane_fresh``      issue flag, which loads in every cycle
+``gen_lane[*].u_lane_control.request_valid``   loads in every cycle without a retry
+``gen_lane[*].u_lane_control.token_mark``      one-cycle pulse, which loads in every cycle
+``gen_lane[*].u_lane_control.error_header``    one-cycle pulse, which loads in every cycle
+``gen_lane[*].u_lane_control.error_vector``    one-cycle pulse, which loads in every cycle
+``gen_lane[*].u_lane_control.error_slot``      one-cycle pulse, which loads in every cycle
+``gen_lane[*].u_lane_control.row_open``        single bit, loaded by a header and a row's
+                                               final vector, for which a gate costs more than
+                                               its hold mux
+``gen_lane[*].u_lane_control.row_slot``        single bit, loaded by a row's first vector, for
+                                               which a gate costs more than its hold mux
+``gen_lane[*].u_lane_control.reserved``        single bit, set at the issue of a final vector
+                                               and cleared when the row is taken, for which a
+                                               gate costs more than its hold mux
+============================================== ===============================================
 
 2.5 Scan
 --------

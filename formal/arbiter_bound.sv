@@ -25,6 +25,10 @@ module arbiter_bound #(
   logic [7:0]       sram_address;
   logic [31:0]      sram_write_data;
 
+  // Functional mode, in which the pointer's clock gate follows the requests
+  logic             scan_enable;
+  assign scan_enable = 1'b0;
+
 `ifdef MUTANT
   spe_bank_arbiter #(.LANES(LANES), .BANK(3)) dut (.*);
 `else
