@@ -292,6 +292,7 @@ def main():
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--lef", nargs="+", required=True, help="cell and macro LEF files")
     parser.add_argument("--out", required=True, help="folder for the report and tables")
+    parser.add_argument("--max", type=int, help="most hold buffers that pass")
     args = parser.parse_args()
 
     try:
@@ -305,6 +306,11 @@ def main():
     write_outputs(records, args.netlist, Path(args.out))
     print("\n".join(class_table(records)))
     print(f"hold buffers: {len(records)} classified, written to {args.out}")
+    if args.max is not None:
+        if len(records) > args.max:
+            print(f"HOLD FAIL: {len(records)} hold buffers, more than {args.max}")
+            return 1
+        print(f"HOLD PASS: {len(records)} hold buffers, at most {args.max}")
     return 0
 
 
