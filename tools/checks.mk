@@ -34,10 +34,12 @@ SCAN_NETLIST   ?= $(FINAL_NETLIST)
 VT_NETLIST     ?= $(FINAL_NETLIST)
 VT_DEF         ?= $(FINAL_DEF)
 GATE_NETLIST   ?= $(FINAL_NETLIST)
-LAYER_DEF      ?= $(BUILD_DIR)/route/spe.def
+HOLD_NETLIST   ?= $(FINAL_NETLIST)
+LAYER_DEF      ?= $(BUILD_DIR)/hold/spe.def
 
-GATED_REGISTERS = gen_lane[*].u_lane_datapath.* gen_lane[*].u_lane_fifo.* u_requantizer.*
+GATED_REGISTERS = gen_lane[*].u_lane_datapath.* gen_lane[*].u_lane_fifo.* gen_lane[*].u_lane_control.* u_requantizer.*
 SLVT_LIMIT      = 35
+HOLD_LIMIT      = 1500
 SIGNAL_LAYERS   = M1 M2 M3 M4 M5 M6 M7
 SUPPLY_LAYERS   = M1 M2 M3 M4 M5 M6 M7 M8 M9
 MESH_LAYERS     = M8 M9
@@ -71,9 +73,9 @@ else \
 fi
 endef
 
-.PHONY: checks xcheck xcheck-rtl xcheck-netlist scan-check vt-check gate-check layer-check
+.PHONY: checks xcheck xcheck-rtl xcheck-netlist scan-check vt-check gate-check hold-check layer-check
 
-checks: xcheck scan-check vt-check gate-check layer-check
+checks: xcheck scan-check vt-check gate-check hold-check layer-check
 
 $(CELL_MODELS): scripts/cell_models.py
 	@$(PYTHON) scripts/cell_models.py --out $@ $(KIT_MODELS)
@@ -115,17 +117,22 @@ scan-check: $(SCAN_NETLIST) $(CELL_MODELS)
 	  $(call simulation_result,scan $(SCAN_NETLIST),$(SCAN_CHECK_DIR)/shift.log)
 
 # ----------------------------------------------------------------------------
-# Threshold voltage mix, clock gates and routing layers
+# Threshold voltage mix, clock gates, hold buffers and routing layers
 # ----------------------------------------------------------------------------
 
 vt-check: $(VT_NETLIST) $(VT_DEF)
 	@$(PYTHON) scripts/vt_share.py $(if $(VT_NETLIST),--netlist $(VT_NETLIST)) \
 	  $(if $(VT_DEF),--def $(VT_DEF)) --limit $(SLVT_LIMIT)
 
-gate-check: $(GATE_NETLIST)
+gate-check: $(GATE_NETLIST) doc/spec.rst
 	@mkdir -p $(CHECKS_DIR)
 	@$(PYTHON) scripts/clock_gates.py --netlist $(GATE_NETLIST) --lef $(CELL_LEFS) \
-	  --registers $(foreach pattern,$(GATED_REGISTERS),'$(pattern)') --report $(CHECKS_DIR)/clock_gates.rpt
+	  --registers $(foreach pattern,$(GATED_REGISTERS),'$(pattern)') --ungated doc/spec.rst \
+	  --report $(CHECKS_DIR)/clock_gates.rpt
+
+hold-check: $(HOLD_NETLIST)
+	@$(PYTHON) scripts/hold_buffers.py --netlist $(HOLD_NETLIST) --lef $(CELL_LEFS) \
+	  --out $(CHECKS_DIR)/hold --max $(HOLD_LIMIT)
 
 layer-check: $(LAYER_DEF)
 	@mkdir -p $(CHECKS_DIR)
