@@ -64,8 +64,10 @@ model-test:
 bench:
 	$(SIGNOFF) run $(CONFIG) --only design,bench --out $(BUILD_DIR)/bench
 
-# The round-robin bound of one bank arbiter, proved unbounded. The task
-# tight asks for one cycle less and must fail, which shows the bound exact.
+# The round-robin bound of one bank arbiter, proved unbounded, with every
+# grant equal to a reference pointer that holds while no requester asks. The
+# task tight asks for one cycle less and must fail, which shows the bound
+# exact.
 SBY ?= sby
 
 formal:
@@ -74,7 +76,7 @@ formal:
 	  || { tail -n 20 $(BUILD_DIR)/formal/arbiter.log; exit 1; }
 	@grep -q "arbiter_bound.*DONE (PASS" $(BUILD_DIR)/formal/arbiter.log
 	@grep -q "arbiter_tight.*DONE (FAIL" $(BUILD_DIR)/formal/arbiter.log
-	@echo "formal: round-robin bound of LANES cycles proved, LANES - 1 refuted"
+	@echo "formal: round-robin bound of LANES cycles and the reference pointer proved, LANES - 1 refuted"
 
 early: $(PLACE_DEF)
 	$(SIGNOFF) run $(CONFIG) --early $(PLACE_DEF) --out $(BUILD_DIR)/early

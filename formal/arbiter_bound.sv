@@ -1,6 +1,7 @@
 // Round-robin bound of one bank arbiter: while requester WAITER keeps
 // requesting, every other requester is granted at most once and WAITER loses
-// at most LANES cycles.
+// at most LANES cycles. Every grant equals that of a reference pointer, which
+// holds while no requester asks.
 module arbiter_bound #(
   parameter int LANES = 8
 ) (
@@ -60,6 +61,40 @@ module arbiter_bound #(
     end
   end
 
+  // Reference pointer, which holds while no requester asks. Requester j goes
+  // before requester i if only j is at or after the pointer, or if both are
+  // on the same side and j < i.
+  logic [REQUESTERS-1:0] model_mask;
+  logic [REQUESTERS-1:0] model_grant;
+  logic [REQUESTERS-1:0] model_after;
+
+  always_comb begin
+    model_grant = '0;
+    for (int index = 0; index < REQUESTERS; index++) begin
+      logic beaten;
+      beaten = 1'b0;
+      for (int rival = 0; rival < REQUESTERS; rival++) begin
+        if (requests[rival] && rival != index &&
+            ((model_mask[rival] && !model_mask[index]) ||
+             (model_mask[rival] == model_mask[index] && rival < index)))
+          beaten = 1'b1;
+      end
+      model_grant[index] = requests[index] && !beaten;
+    end
+    model_after = '0;
+    for (int index = 1; index < REQUESTERS; index++) begin
+      model_after[index] = model_after[index-1] | model_grant[index-1];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      model_mask <= '1;
+    end else if (|requests) begin
+      model_mask <= (|model_after) ? model_after : '1;
+    end
+  end
+
   always_comb begin
     assume (waiter < REQUESTERS && other < REQUESTERS && other != waiter);
     if (!started)
@@ -75,6 +110,7 @@ module arbiter_bound #(
       assert ((grants & (grants - 1)) == 0);
       assert ((grants & ~requests) == '0);
       assert ((|requests) == (|grants));
+      assert (grants == model_grant);
     end
   end
 endmodule
