@@ -287,9 +287,16 @@ functional mode ``scan_enable`` is 0. Scan flops replace the registers after
 the floorplan, and the 16 chains are stitched by location after the first
 global placement. A chain holds registers of one clock only. The few ``hclk``
 registers form chains of their own, and the ``clk_core`` registers are
-balanced over the rest. The bank macros are not scanned. Neighbours on a chain
-stitched by location can be close enough to fail hold in shift at the fast
-corner, so hold repair covers the shift mode as well.
+balanced over the rest. The bank macros are not scanned.
+
+Once the clock tree is built, the chains are stitched again in the order of
+the tree. The flops of each clock are grouped by the leaf net that clocks
+them, the leaves are ordered by a short path over their centres, and the flops
+of a leaf by a short path over their places. Each clock's sequence is then cut
+into stretches of equal length, given to that clock's chains from west to
+east. A hop between two flops of one leaf sees almost no skew, so few hops
+need hold buffers in shift. A hop from one leaf to the next can still fail
+hold at the fast corner, so hold repair covers the shift mode as well.
 
 3. Floorplan
 ============
@@ -397,6 +404,11 @@ east   ``result_data``, ``result_valid``,               34     beside the requan
 north  AHB-Lite (86), scan (33), ``clk_core``,          123    AHB-Lite pins above the slave,
        ``hclk``, ``rst_core_n``, ``hresetn``                   clocks near the centre
 ====== ================================================ ====== =================================
+
+Every input and output pin has a buffer of its own next to the pin, except in
+two cases. An output with a constant value (``result_data[31:24]``) is driven
+by a tie cell at the pin, and an input that no logic reads (``ahb_trans[0]``)
+has no buffer.
 
 3.6 Layers and power grid
 -------------------------
@@ -641,6 +653,43 @@ register group are on ``hclk``. They have no reset and are not on a scan
 chain, because a fix that uses one will restitch nothing. The tree builder
 balances them with the other registers.
 
+4.11 Hold repair margins
+------------------------
+
+Hold is repaired in three stages of the layout flow, and each stage adds only
+what its own parasitics show to be missing. The hold uncertainty of 8 ps
+stays in the constraints, so every margin below comes on top of it. The
+margins are derived from the correlation of each stage's hold slack with
+sign-off on the 2,842 endpoints behind a hold buffer of the release 1.1
+layout (run record r14, section 4), which is quoted in the following table
+(sign-off slack less stage slack, in ps).
+
+================================ ====== ====== ====== ====== ======
+Stage and parasitics             Mean   Std    Min    1%     5%
+================================ ====== ====== ====== ====== ======
+clock tree, placement estimate   +4.35  5.96   -10.45 -4.24  -2.17
+global route, routing estimate   +0.27  2.25   -8.20  -5.20  -3.50
+detailed route, extracted        -0.77  0.62   -4.17  -2.47  -1.80
+================================ ====== ====== ====== ====== ======
+
+The clock tree stage reads hold 4.35 ps worse than sign-off on average, and
+the global route stage tracks it only to a spread of 2.25 ps. A margin at
+either stage would buy buffers that sign-off does not need, so both repair
+only endpoints that miss, at a margin of 0 ps, and pad no endpoint that
+meets it. The stage on the routed and extracted database tracks sign-off
+within 4.17 ps on every endpoint, and within 2.47 ps on 99% of them. It
+repairs to a margin of 4.5 ps, which covers the largest loss seen. This
+last stage inserts its buffers on the routed block and routes them in an
+incremental round. The margins are set in the following table.
+
+==================================== ========== ====================================
+Stage                                Margin     Endpoints repaired
+==================================== ========== ====================================
+clock tree, placement estimate       0 ps       missing hold only
+global route, routing estimate       0 ps       missing hold only
+routed block, extracted              4.5 ps     below the margin
+==================================== ========== ====================================
+
 5. RTL freeze
 =============
 
@@ -648,8 +697,11 @@ The RTL of version 1.0 was frozen at commit ``c1d3579``. At the floorplan of
 the frozen RTL, 4,824 um2 of standard cells and
 2,809 um2 of SRAM at 54% starting utilization (54.1% after snapping to
 the placement grid) give a 2:1 die of
-171.18 x 85.59 um (14,651 um2). This outline is frozen, and the limits hold it
-as the goal ``die_area_um2`` of at most 14,652 um2. Version 2.0 adds the
+171.18 x 85.59 um (14,651 um2) with 309 rows. This outline is frozen, and the
+limits hold it as the goal ``die_area_um2`` of at most 14,652 um2. From version
+2.0 the floorplan takes the frozen row count from the settings and reports the
+count that the cell area alone would give beside it, so that a smaller netlist
+leaves the outline as it is. Version 2.0 adds the
 saturation flag of section 6 to the RTL and keeps this outline.
 
 6. Saturation flag

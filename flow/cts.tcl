@@ -57,12 +57,26 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Leaf clusters keep the tree builder's own size and span unless the
+# settings give them. A clock slew limit, where set, is what the leaves aim at.
+set clustering {}
+if {$::env(CTS_LEAF_SLEW) ne ""} {
+  set_max_transition $::env(CTS_LEAF_SLEW) -clock_path [all_clocks]
+}
+if {$::env(CTS_CLUSTER_SIZE) ne ""} {
+  lappend clustering -sink_clustering_size $::env(CTS_CLUSTER_SIZE)
+}
+if {$::env(CTS_CLUSTER_DIAMETER) ne ""} {
+  lappend clustering -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER)
+}
+
 clock_tree_synthesis \
   -buf_list        $::env(CTS_BUFFERS) \
   -root_buf        $::env(CTS_ROOT_BUFFER) \
   -max_sink_slew   $::env(CTS_SINK_SLEW) \
   -max_skew        $::env(CTS_SKEW) \
-  -apply_ndr       half
+  -apply_ndr       half \
+  {*}$clustering
 report_cts -out_file $out_dir/cts_tree.rpt
 
 foreach inst $spare_flops {
@@ -170,6 +184,12 @@ close $bank_report
 global_connect
 
 # ----------------------------------------------------------------------------
+# Scan order by leaf
+# ----------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] scan_order.tcl]
+
+# ----------------------------------------------------------------------------
 # Propagated clocks
 # ----------------------------------------------------------------------------
 
@@ -187,8 +207,8 @@ estimate_parasitics -placement
 # hold comes from their Liberty, read at both corners.
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
-buffer_bare_inputs $::env(PORT_BUFFER)
+repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN) -hold_missed_only
+buffer_bare_ports $::env(PORT_BUFFER)
 detailed_placement
 check_placement -verbose
 

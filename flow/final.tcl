@@ -3,7 +3,7 @@
 # Fill, final DEF and netlist of the routed block
 # ============================================================================
 
-set input_db $::env(BUILD_DIR)/route/spe.odb
+set input_db $::env(BUILD_DIR)/hold/spe.odb
 source [file join [file dirname [info script]] load.tcl]
 set out_dir $build/final
 file mkdir $out_dir

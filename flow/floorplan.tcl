@@ -8,6 +8,45 @@ set out_dir $build/floorplan
 file mkdir $out_dir
 
 # ----------------------------------------------------------------------------
+# Constant outputs
+# ----------------------------------------------------------------------------
+
+# Synthesis drives every constant output through a buffer of its own from one
+# tie cell. Each such port gets a tie cell of its own instead, and its net is
+# held from buffering and repair. The scan outputs are left to the stitch.
+set constant_ports 0
+foreach port [$block getBTerms] {
+  set net [$port getNet]
+  if {[$port getIoType] ne "OUTPUT" || $net eq "NULL" || [string match scan_out* [$port getName]]} continue
+  set buffer ""
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} {
+      set buffer [$term getInst]
+    }
+  }
+  if {$buffer eq "" || ![string match BUF* [[$buffer getMaster] getName]]} continue
+  set tie_net [[$buffer findITerm A] getNet]
+  set tie ""
+  foreach term [$tie_net getITerms] {
+    if {[$term isOutputSignal] && [string match TIE* [[[$term getInst] getMaster] getName]]} {
+      set tie $term
+    }
+  }
+  if {$tie eq ""} continue
+
+  odb::dbInst_destroy $buffer
+  set inst [odb::dbInst_create $block [[$tie getInst] getMaster] "constant_$constant_ports"]
+  [$inst findITerm [[$tie getMTerm] getName]] connect $net
+  $net setDoNotTouch 1
+  incr constant_ports
+  if {[llength [$tie_net getITerms]] == 1} {
+    odb::dbInst_destroy [$tie getInst]
+    odb::dbNet_destroy $tie_net
+  }
+}
+puts "floorplan: $constant_ports constant outputs tied at their pins"
+
+# ----------------------------------------------------------------------------
 # Outline
 # ----------------------------------------------------------------------------
 
@@ -39,7 +78,11 @@ set core_target [expr {($cell_area + $bank_area) * 100.0 / $::env(CORE_UTILIZATI
 # side the core height h solves a*h*h + 2m(a-1)*h = area.
 set linear [expr {2.0 * $margin * ($aspect - 1)}]
 set core_height [expr {(-$linear + sqrt($linear * $linear + 4.0 * $aspect * $core_target)) / (2.0 * $aspect)}]
-set rows        [expr {int(round($core_height / $row_height))}]
+set area_rows   [expr {int(round($core_height / $row_height))}]
+
+# The outline is frozen at the row count of the RTL freeze, so a smaller
+# netlist leaves the die as it is and runs at a lower utilization.
+set rows        $::env(CORE_ROWS)
 set core_height [expr {$rows * $row_height}]
 set die_height  [expr {$core_height + 2 * $margin}]
 set die_width   [expr {$aspect * $die_height}]
@@ -234,6 +277,8 @@ write_def $out_dir/floorplan.def
 
 set report [open $out_dir/floorplan.rpt w]
 puts $report [format "%-24s %10.3f x %.3f um" die $die_width $die_height]
+puts $report [format "%-24s %10d" rows $rows]
+puts $report [format "%-24s %10d" rows_from_area $area_rows]
 puts $report [format "%-24s %10.3f x %.3f um at (%.3f, %.3f)" core $core_width $core_height $core_left $core_bottom]
 puts $report [format "%-24s %10.1f um2" cell_area $cell_area]
 puts $report [format "%-24s %10.1f um2" bank_area $bank_area]

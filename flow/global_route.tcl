@@ -35,8 +35,8 @@ write_stage_summary $out_dir/global_route_first.rpt
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
-buffer_bare_inputs $::env(PORT_BUFFER)
+repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN) -hold_missed_only
+buffer_bare_ports $::env(PORT_BUFFER)
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $out_dir/congestion_final.rpt

@@ -96,21 +96,54 @@ proc read_constraints_again {} {
 }
 
 # Gives a buffer to every input port whose net does not lead into exactly
-# one buffer. Setup repair may take out the buffer that buffer_ports placed,
-# and leave the port on logic.
-proc buffer_bare_inputs {buffer_cell} {
+# one buffer, and to every output port that is not alone on the net of a
+# buffer. Setup repair may take out the buffer that buffer_ports placed, and
+# the scan order after the tree ends each chain on a flop of its own choice.
+# An input that nothing reads stays bare, and an output driven by a tie cell
+# keeps the tie at its pin.
+proc buffer_bare_ports {buffer_cell} {
   global block
-  set added 0
+  set inputs 0
+  set outputs 0
+  set master [[ord::get_db] findMaster $buffer_cell]
   foreach port [$block getBTerms] {
     set net [$port getNet]
-    if {[$port getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
     if {[get_clocks -quiet [$port getName]] ne ""} continue
-    set loads [$net getITerms]
-    if {[llength $loads] == 1 && [regexp {^BUF} [[[[lindex $loads 0] getInst] getMaster] getName]]} continue
-    insert_buffer -buffer_cell $buffer_cell -net [get_nets [$net getName]] -buffer_name port_buffer
-    incr added
+    set terms [$net getITerms]
+
+    # Inputs
+    if {[$port getIoType] eq "INPUT"} {
+      if {[llength $terms] == 0} continue
+      if {[llength $terms] == 1 && [regexp {^BUF} [[[[lindex $terms 0] getInst] getMaster] getName]]} continue
+      insert_buffer -buffer_cell $buffer_cell -net [get_nets [$net getName]] -buffer_name port_buffer
+      incr inputs
+      continue
+    }
+
+    # Outputs
+    if {[$port getIoType] ne "OUTPUT" || [llength [$net getBTerms]] != 1} continue
+    set drivers [lmap term $terms {
+      if {![$term isOutputSignal]} continue
+      set term
+    }]
+    if {[llength $drivers] != 1} continue
+    set driver [[lindex $drivers 0] getInst]
+    if {[regexp {^TIE} [[$driver getMaster] getName]]} continue
+    if {[llength $terms] == 1 && [regexp {^BUF} [[$driver getMaster] getName]]} continue
+    regsub -all {[^A-Za-z0-9]+} [$port getName] _ name
+    set inst [odb::dbInst_create $block $master "port_buffer_[string trim $name _]"]
+    set port_net [odb::dbNet_create $block "port_net_[string trim $name _]"]
+    $port disconnect
+    $port connect $port_net
+    [$inst findITerm A] connect $net
+    [$inst findITerm Y] connect $port_net
+    set box [$port getBBox]
+    $inst setLocation [$box xMin] [$box yMin]
+    $inst setPlacementStatus PLACED
+    incr outputs
   }
-  puts "buffer_bare_inputs: $added input ports given a buffer"
+  puts "buffer_bare_ports: $inputs input and $outputs output ports given a buffer"
 }
 
 proc microns {value} {

@@ -36,6 +36,7 @@ export ROUTING_ADJUSTMENT      = 0.25
 export CORE_UTILIZATION = 54
 export DIE_ASPECT       = 2
 export CORE_MARGIN      = 1.08
+export CORE_ROWS        = 309
 export BANK_HALO_X      = 1.08
 export BANK_HALO_Y      = 0.54
 export TAP_DISTANCE     = 25
@@ -106,23 +107,37 @@ export POWER_ACTIVITY  = 0.2
 export CLOCK_WIRE_LAYER = M5
 export CTS_BUFFERS      = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L \
                           BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
-export CTS_ROOT_BUFFER  = BUFx24_ASAP7_75t_L
 export CTS_BANK_BUFFER  = BUFx6f_ASAP7_75t_L
 
-# Times in ps, distances in um
-export CTS_SINK_SLEW    = 60
-export CTS_SKEW         = 30
-export CTS_BANK_LEAD    = 25
-export CTS_BANK_REACH   = 20
-export CTS_BANK_TRIALS  = 4
+# The root cell also heads the tree behind every clock gate. As BUFx24 it put
+# 160 large buffers behind ICGx1 gates, and BUFx6f gave 0.86 mW less clock
+# power with the same register slew.
+export CTS_ROOT_BUFFER  = BUFx6f_ASAP7_75t_L
+
+# Times in ps, distances in um. Empty clustering and leaf slew settings leave
+# the tree builder's own.
+export CTS_SINK_SLEW        = 60
+export CTS_SKEW             = 30
+export CTS_CLUSTER_SIZE     =
+export CTS_CLUSTER_DIAMETER =
+export CTS_LEAF_SLEW        =
+export CTS_BANK_LEAD        = 25
+export CTS_BANK_REACH       = 20
+export CTS_BANK_TRIALS      = 4
 
 # ----------------------------------------------------------------------------
 # Repair behind the clock tree
 # ----------------------------------------------------------------------------
 
-# Hold slack in ps kept at FF, and the buffer for ports that repair left bare
-export HOLD_MARGIN      = 10
-export PORT_BUFFER      = BUFx2_ASAP7_75t_R
+# Hold slack in ps kept at FF beyond the 8 ps uncertainty, by stage, and the
+# buffer for ports that repair left bare. The tree and global route stages
+# repair what their own parasitics show. The routed stage keeps a margin for
+# the difference between its extraction and sign-off's (design
+# specification, section 4.11).
+export CTS_HOLD_MARGIN   = 0
+export ROUTE_HOLD_MARGIN = 0
+export ECO_HOLD_MARGIN   = 4.5
+export PORT_BUFFER       = BUFx2_ASAP7_75t_R
 
 # ----------------------------------------------------------------------------
 # Fill and stream

@@ -24,8 +24,9 @@ STAGES = {
     "cts": ("hold_cts.tsv", "cts/timing_hold_ff.rpt"),
     "global_route": ("hold_global_route.tsv", "route/global_route_hold_ff.rpt"),
     "route": ("hold_route.tsv", "route/route_hold_ff.rpt"),
+    "hold": ("hold_hold.tsv", "hold/hold_hold_ff.rpt"),
 }
-LABELS = {"global_route": "a", "cts": "b", "route": "c", "signoff": "d"}
+LABELS = {"global_route": "a", "cts": "b", "route": "c", "signoff": "d", "hold": "e"}
 
 HOLD_BUFFER = re.compile(r"^hold\d+$")
 SESSION_MAKEFILE = "hold-session:\n\t@$(HOLD_TOOL) -exit scripts/hold_correlation.tcl\n"
@@ -328,7 +329,7 @@ def tables(args):
     total_unmatched = len(set().union(*unmatched.values())) if unmatched else 0
     matched = sorted(end for end in ends if all(end in slacks for slacks in columns.values()))
 
-    order = [stage for stage in ("global_route", "cts", "route") if stage in args.stages] + ["signoff"]
+    order = [stage for stage in ("global_route", "cts", "route", "hold") if stage in args.stages] + ["signoff"]
     print("Hold slack at FF, func mode, in ps")
     print()
     print(f"final netlist          {netlist_path}")
@@ -358,7 +359,7 @@ def tables(args):
                          f"{args.state_tolerance} ps: {', '.join(state_failures)}")
 
     names = {"global_route": "(a) global route", "cts": "(b) clock tree", "route": "(c) detailed route",
-             "signoff": "(d) sign-off"}
+             "hold": "(e) hold repair", "signoff": "(d) sign-off"}
     print(stat_header("Slack per column"))
     for source in order:
         print(stat_row(names[source], [columns[source][end] for end in matched]))

@@ -12,14 +12,15 @@ set databases {
   cts          cts/spe.odb
   global_route route/global_route.odb
   route        route/spe.odb
+  hold         hold/spe.odb
 }
 if {![dict exists $databases $stage]} {
   error "HOLD_STAGE is $stage, not one of [dict keys $databases]"
 }
 set input_db [file join $::env(BUILD_DIR) [dict get $databases $stage]]
-set spef_path [file join $::env(BUILD_DIR) route/spe.spef]
+set spef_path [file join $::env(BUILD_DIR) [file dirname [dict get $databases $stage]] spe.spef]
 set inputs [list $input_db]
-if {$stage eq "route"} {
+if {$stage in {route hold}} {
   lappend inputs $spef_path
 }
 foreach path $inputs {
@@ -48,7 +49,8 @@ switch $stage {
   global_route {
     estimate_parasitics -placement
   }
-  route {
+  route -
+  hold {
     read_spef $spef_path
   }
 }
