@@ -17,6 +17,7 @@ SCAN_DIR      = $(BUILD_DIR)/scan
 PLACE_DIR     = $(BUILD_DIR)/place
 CTS_DIR       = $(BUILD_DIR)/cts
 ROUTE_DIR     = $(BUILD_DIR)/route
+HOLD_REPAIR_DIR = $(BUILD_DIR)/hold
 FINAL_DIR     = $(BUILD_DIR)/final
 SLICE_SITES   = $(SCAN_DIR)/slice_sites.tsv
 
@@ -28,7 +29,7 @@ FLOW_REPORT = flow/report.tcl
 # command line renews that stage and the ones after it, and no other.
 COMMON_SETTINGS    = DESIGN NETLIST SDC_FILE PLATFORM_DIR BANK_MASTER VT_LIST DONT_USE THREADS \
                      MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_ROUTING_LAYER ROUTING_ADJUSTMENT
-FLOORPLAN_SETTINGS = CORE_UTILIZATION DIE_ASPECT CORE_MARGIN BANK_HALO_X BANK_HALO_Y TAP_DISTANCE \
+FLOORPLAN_SETTINGS = CORE_UTILIZATION CORE_ROWS DIE_ASPECT CORE_MARGIN BANK_HALO_X BANK_HALO_Y TAP_DISTANCE \
                      TAP_MASTER PIN_LAYER_HORIZONTAL PIN_LAYER_VERTICAL SCAN_CHAINS
 GRID_SETTINGS      = STRAPS_M5 STRAPS_M6 STRAPS_M7 STRAPS_M8 STRAPS_M9 BANK_STRAPS_M5 \
                      BANK_HALO_X BANK_HALO_Y
@@ -38,11 +39,13 @@ SPARE_SETTINGS     = SPARE_TILE_UNITS SPARE_TILE_BANK SPARE_UNIT_GROUPS SPARE_CE
                      SPARE_TIE_FANOUT SPARE_DEFAULT_CLOCK SPARE_FLOP_CLOCKS
 PLACE_SETTINGS     = PLACE_DENSITY SETUP_MARGIN POWER_ACTIVITY SEED
 CTS_SETTINGS       = SPARE_PATTERN CLOCK_WIRE_LAYER CTS_BUFFERS CTS_ROOT_BUFFER CTS_SINK_SLEW CTS_SKEW \
-                     CTS_BANK_BUFFER CTS_BANK_LEAD CTS_BANK_REACH CTS_BANK_TRIALS SETUP_MARGIN HOLD_MARGIN \
-                     PORT_BUFFER
-ROUTE_SETTINGS     = SETUP_MARGIN HOLD_MARGIN PORT_BUFFER
+                     CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_LEAF_SLEW \
+                     CTS_BANK_BUFFER CTS_BANK_LEAD CTS_BANK_REACH CTS_BANK_TRIALS SETUP_MARGIN CTS_HOLD_MARGIN \
+                     PORT_BUFFER SCAN_CHAINS SCAN_SYNC_FIRST_STAGE
+ROUTE_SETTINGS     = SETUP_MARGIN ROUTE_HOLD_MARGIN PORT_BUFFER
+HOLD_SETTINGS      = ECO_HOLD_MARGIN SEED
 
-.PHONY: floorplan scan place cts route final clock-report layout layout-check layout-pictures layout-clean FORCE
+.PHONY: floorplan scan place cts route hold final clock-report layout layout-check layout-pictures layout-clean FORCE
 FORCE:
 
 # ----------------------------------------------------------------------------
@@ -139,7 +142,8 @@ $(PLACE_DIR)/spe.def: $(PLACE_DIR)/place.sha256
 
 cts: $(CTS_DIR)/spe.def $(CTS_DIR)/slice_check.rpt $(CTS_DIR)/spare_check.rpt
 
-$(CTS_DIR)/cts.sha256: $(PLACE_DIR)/spe.def flow/cts.tcl $(FLOW_COMMON) $(FLOW_REPORT) $(SDC_FILE) FORCE
+$(CTS_DIR)/cts.sha256: $(PLACE_DIR)/spe.def flow/cts.tcl flow/scan_order.tcl $(FLOW_COMMON) $(FLOW_REPORT) \
+    $(SDC_FILE) FORCE
 	$(call refresh_stamp,$(CTS_SETTINGS))
 
 $(CTS_DIR)/spe.def: $(CTS_DIR)/cts.sha256
@@ -166,12 +170,24 @@ $(ROUTE_DIR)/spe.def: $(ROUTE_DIR)/detailed_route.sha256
 	$(call run_stage,flow/detailed_route.tcl,$(ROUTE_DIR)/detailed_route.log)
 
 # ----------------------------------------------------------------------------
+# Hold repair on extracted wires
+# ----------------------------------------------------------------------------
+
+hold: $(HOLD_REPAIR_DIR)/spe.def $(HOLD_REPAIR_DIR)/slice_check.rpt $(HOLD_REPAIR_DIR)/spare_check.rpt
+
+$(HOLD_REPAIR_DIR)/hold.sha256: $(ROUTE_DIR)/spe.def flow/hold_repair.tcl $(FLOW_COMMON) $(FLOW_REPORT) $(SDC_FILE) FORCE
+	$(call refresh_stamp,$(HOLD_SETTINGS))
+
+$(HOLD_REPAIR_DIR)/spe.def: $(HOLD_REPAIR_DIR)/hold.sha256
+	$(call run_stage,flow/hold_repair.tcl,$(HOLD_REPAIR_DIR)/hold.log)
+
+# ----------------------------------------------------------------------------
 # Fill, final views and stream
 # ----------------------------------------------------------------------------
 
 final: $(FINAL_DIR)/spe.def $(FINAL_DIR)/spe.gds $(FINAL_DIR)/slice_check.rpt $(FINAL_DIR)/spare_check.rpt
 
-$(FINAL_DIR)/final.sha256: $(ROUTE_DIR)/spe.def flow/final.tcl $(FLOW_COMMON) FORCE
+$(FINAL_DIR)/final.sha256: $(HOLD_REPAIR_DIR)/spe.def flow/final.tcl $(FLOW_COMMON) FORCE
 	$(call refresh_stamp,FILL_CELLS PHYSICAL_CELLS)
 
 $(FINAL_DIR)/spe.def: $(FINAL_DIR)/final.sha256
@@ -229,9 +245,9 @@ $(FINAL_DIR)/clock_%.rpt: $(FINAL_DIR)/clock.sha256
 
 # Each stage target runs the slice placement check on its own database, so
 # the figure is recorded after every stage.
-layout: scan place cts route final clock-report $(FINAL_DIR)/spe.png
+layout: scan place cts route hold final clock-report $(FINAL_DIR)/spe.png
 
-SIGNOFF_INPUTS += scan place cts route final clock-report
+SIGNOFF_INPUTS += scan place cts route hold final clock-report
 
 # The checks of netlist and layers read the final views.
 FINAL_NETLIST = $(FINAL_DIR)/spe.v
@@ -254,6 +270,7 @@ endef
 
 $(eval $(call slice_check_rules,$(CTS_DIR),cts,$(CTS_DIR)/spe.def,$(CTS_DIR)/cts.log))
 $(eval $(call slice_check_rules,$(ROUTE_DIR),route,$(ROUTE_DIR)/spe.def,$(ROUTE_DIR)/detailed_route.log))
+$(eval $(call slice_check_rules,$(HOLD_REPAIR_DIR),hold,$(HOLD_REPAIR_DIR)/spe.def,$(HOLD_REPAIR_DIR)/hold.log))
 $(eval $(call slice_check_rules,$(FINAL_DIR),final,$(FINAL_DIR)/spe.def,$(FINAL_DIR)/final.log))
 
 $(SCAN_DIR)/slice_check.sha256: $(SCAN_DIR)/scan_stitch.def $(SLICE_SITES) scripts/slice_placement.py \
@@ -285,6 +302,7 @@ endef
 $(eval $(call spare_check_rules,$(PLACE_DIR),place,$(PLACE_DIR)/spe.def,$(PLACE_DIR)/place.log))
 $(eval $(call spare_check_rules,$(CTS_DIR),cts,$(CTS_DIR)/spe.def,$(CTS_DIR)/cts.log))
 $(eval $(call spare_check_rules,$(ROUTE_DIR),route,$(ROUTE_DIR)/spe.def,$(ROUTE_DIR)/detailed_route.log))
+$(eval $(call spare_check_rules,$(HOLD_REPAIR_DIR),hold,$(HOLD_REPAIR_DIR)/spe.def,$(HOLD_REPAIR_DIR)/hold.log))
 $(eval $(call spare_check_rules,$(FINAL_DIR),final,$(FINAL_DIR)/spe.def,$(FINAL_DIR)/final.log))
 
 layout-check: $(PLACE_DIR)/floorplan_check.rpt $(PLACE_DIR)/spare_check.rpt
@@ -325,4 +343,4 @@ endef
 $(eval $(call picture_rules,$(BUILD_DIR)))
 
 layout-clean:
-	rm -rf $(FLOORPLAN_DIR) $(SCAN_DIR) $(PLACE_DIR) $(CTS_DIR) $(ROUTE_DIR) $(FINAL_DIR)
+	rm -rf $(FLOORPLAN_DIR) $(SCAN_DIR) $(PLACE_DIR) $(CTS_DIR) $(ROUTE_DIR) $(HOLD_REPAIR_DIR) $(FINAL_DIR)
