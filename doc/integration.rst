@@ -42,24 +42,28 @@ new. Version 2.0 has not been released.
 ``build/spe/views`` from the final layout. The rules are in
 ``tools/views.mk`` and the scripts in ``flow/views.tcl`` and
 ``flow/timing_model.tcl``. Every view is written again when the final layout,
-the constraints or a script changes, and a run takes about 20 s.
+the constraints or a script changes, and a run takes about 25 s.
 
-================= ==========================================================
-File              Contents
-================= ==========================================================
-``spe.gds``       layout, a copy of the final GDS
-``spe.lef``       abstract: outline, signal pins, M9 supply pins and a
-                  blockage of every layer from M1 to M9 over the die
-``spe.v``         final netlist, without fill, tap and decap cells and
-                  without supply ports
-``spe_SS.lib``    timing model at SS, 0.63 V, 100 C (library ``spe_SS``,
-                  cell ``spe``)
-``spe_FF.lib``    timing model at FF, 0.77 V, 0 C (library ``spe_FF``, cell
-                  ``spe``)
-``spe.spef``      parasitics extracted from the final layout
-``spe.sdc``       functional constraints as the layout was timed
-``spe_shift.sdc`` scan shift constraints as the layout was timed
-================= ==========================================================
+==================== =======================================================
+File                 Contents
+==================== =======================================================
+``spe.gds``          layout, a copy of the final GDS
+``spe.lef``          abstract: outline, signal pins, M9 supply pins and a
+                     blockage of every layer from M1 to M9 over the die
+``spe.v``            final netlist, without fill, tap and decap cells and
+                     without supply ports
+``spe_SS.lib``       functional timing model at SS, 0.63 V, 100 C (library
+                     ``spe_SS``, cell ``spe``)
+``spe_FF.lib``       functional timing model at FF, 0.77 V, 0 C (library
+                     ``spe_FF``, cell ``spe``)
+``spe_shift_SS.lib`` scan shift timing model at SS (library
+                     ``spe_shift_SS``, cell ``spe``)
+``spe_shift_FF.lib`` scan shift timing model at FF (library
+                     ``spe_shift_FF``, cell ``spe``)
+``spe.spef``         parasitics extracted from the final layout
+``spe.sdc``          functional constraints as the layout was timed
+``spe_shift.sdc``    scan shift constraints as the layout was timed
+==================== =======================================================
 
 The eight bank instances in ``spe.gds`` refer to an empty
 ``fakeram7_256x32`` cell, because the kit holds no layout of the macro. The
@@ -76,13 +80,46 @@ clock pin inside the block as its reference. The two files serve flat timing
 of the block's own netlist with ``spe.spef``, not the timing of a top.
 
 Each timing model is written in a session of its own, with only the
-libraries of its corner loaded and parasitics from ``spe.spef``. The models
-describe functional mode (``scan_enable`` at 0). They are written from a copy
-of the functional constraints without ``set_driving_cell``, so every arc
-starts at the block's pin and carries no driver of the block's own choice.
-The latency of each clock tree is in the models as clock-tree arcs of the
-clock pin. The models leave out the exceptions between the two clocks, which
-bound the crossings inside the block (design specification, section 2.2).
+libraries of its corner loaded and parasitics from ``spe.spef``. Each is
+written from a copy of its mode's constraints without ``set_driving_cell``,
+so every arc starts at the block's pin and carries no driver of the block's
+own choice. The latency of each clock tree is in the models as clock-tree
+arcs of the clock pin. The models leave out the exceptions between the two
+clocks, which bound the crossings inside the block (design specification,
+section 2.2).
+
+The delays in the models carry no derate. A top applies its own 5% derates
+of cell delay to the models' arcs, as it does to its own cells. With those
+derates, the clock to output of the models agreed with flat timing of the
+final netlist within 2.6 ps (section 10.2).
+
+2.3 Models by mode
+------------------
+
+A top times each mode and corner with the model in the following table.
+
+========== ====== ===================== =========================================
+Mode       Corner Model                 Serves
+========== ====== ===================== =========================================
+functional SS     ``spe_SS.lib``        setup at 1.0 GHz on ``clk_core`` and
+                                        500 MHz on ``hclk``, minimum period
+functional FF     ``spe_FF.lib``        hold
+shift      SS     ``spe_shift_SS.lib``  setup of shift and capture at 100 MHz
+                                        on both clocks, setup of
+                                        ``scan_enable``
+shift      FF     ``spe_shift_FF.lib``  hold of shift and capture, hold of
+                                        ``scan_enable``
+========== ====== ===================== =========================================
+
+The functional models are written with ``scan_enable`` at 0, so they hold no
+arc on that pin. The shift models are written from a copy of the shift
+constraints that also leaves out the case analysis of ``scan_enable``. Both
+clocks run at 10 ns in them, and they hold the setup and hold arcs of
+``scan_enable`` on both clocks, which a top needs to time the change between
+shift and capture. These four arcs are the only arcs that the shift models
+add to those of the functional models. A top that times shift alone holds
+``scan_enable`` at 1 by case analysis, which leaves those arcs without an
+arrival.
 
 3. Outline, pins and layers
 ===========================
@@ -213,8 +250,8 @@ hclk registers       99    73.3 (72.7 to 73.8)    53.0 (52.3 to 53.6)    41.8 (4
 
 The banks are clocked ahead of the registers on purpose (design
 specification, section 2.1). The models count the latency from the pin
-itself, with the 5% derates of the constraints. At a pin transition of 20 ps
-their clock-tree arcs give the range in the following table, in ps.
+itself, without derates (section 2.2). At a pin transition of 20 ps their
+clock-tree arcs give the range in the following table, in ps.
 
 ============ ================ ================
 Pin          SS early to late FF early to late
@@ -245,7 +282,7 @@ The following table gives, for each group of ports, the budget outside the
 block from the design specification (section 4.5) and the timing that the
 models describe. The pin figures were read with OpenSTA at 20 ps input
 transition and 5 fF load, in ps from the rising edge of the port's clock at
-the block's clock pin, and leave out clock uncertainty. Latest arrival counts
+the block's clock pin, and leave out clock uncertainty and derates. Latest arrival counts
 from the capturing edge, and a negative figure lies before it. Hold is the
 time after the edge for which an input must stay stable. Clock to output is
 the late arrival at SS and the early arrival at FF.
@@ -278,9 +315,28 @@ and the ``hclk`` registers outside are clocked at 41.8 ps, which leaves
 --------------
 
 In shift mode both clocks run at 10 ns, and ``scan_in`` and ``scan_out``
-have a budget of 500 ps outside on either clock. ``scan_enable`` has no arc
-in the models, because it is a constant in functional mode. It must settle
-before a shift or capture clock starts.
+have a budget of 500 ps outside on either clock. The functional models hold
+no arc on ``scan_enable``, because it is a constant in functional mode. The
+shift models give the figures in the following table, read as in section 6.1
+from the models of the later layout in section 10.2. On that layout chain 4
+runs on ``hclk`` and the other chains on ``clk_core``, and the ranges are
+taken over the bits of each group.
+
+========================= ======== ============ ========== ========== ========= ========== =========
+Ports                     Clock    Arrival SS   Arrival FF Hold SS    Hold FF   Output SS  Output FF
+========================= ======== ============ ========== ========== ========= ========== =========
+``scan_in``, 15 bits      clk_core 7 to 111     40 to 78   107 to 185 92 to 122
+``scan_in[4]``            hclk     -48          -17        -3         9
+``scan_enable``           clk_core -1,651       -752       125        96
+``scan_enable``           hclk     -1,303       -625       -72        -22
+``scan_out``, 15 bits     clk_core                                              376 to 475 208 to 250
+``scan_out[4]``           hclk                                                  196        99
+========================= ======== ============ ========== ========== ========= ========== =========
+
+``scan_enable`` reaches every scan flop and clock gate through its buffer
+tree, so it must settle 1,651 ps before a ``clk_core`` edge at SS. A 10 ns
+shift clock leaves room for that, while one cycle of the 1.0 GHz functional
+clock does not.
 
 7. Reset, scan and spare cells
 ==============================
@@ -377,6 +433,9 @@ A top that instantiates the block must not do any of the following:
 * let the slew at a clock pin of the block exceed 60 ps at TT
 * check hold with ``spe_SS.lib`` alone, whose clock to output is nearly
   twice that of ``spe_FF.lib``
+* time shift or capture at 100 MHz with the functional models, which hold no
+  arc on ``scan_enable`` (section 2.3)
+* time the models without its own OCV derates (section 2.2)
 * raise ``scan_enable`` or leave it undriven in functional operation, or
   leave ``scan_in`` undriven
 * time the reset pins as synchronous inputs, or assert a reset for less than
@@ -405,17 +464,48 @@ bank view.
 10. Checks of the views
 =======================
 
+10.1 Checks
+-----------
+
 ``make views-check`` runs after ``make views`` and checks the views against
 the final layout. It writes one line for each check to
 ``views/views_check.rpt``, and it fails on any failed check, on a missing
 input and on a report that it cannot read. It is part of ``make signoff``.
-The checks and their results on the current layout are listed in the
-following table. The routed slacks are read from ``route/route.rpt`` of the
-detailed route stage, the last stage that times the layout, because the final
-stage only adds fill. The model and routed slacks may differ by at most 5 ps.
-Parasitics extracted after fill and inputs without a driving cell move them
-by a few picoseconds (3.1 ps in hold on this layout), while a model timed on
-other wires or constraints differs by 8 ps or more.
+
+The abstract, layout and netlist are compared with the final DEF and GDS.
+Each of the four models is read by OpenSTA and by Yosys and must hold every
+pin of the DEF, setup, hold, clock-to-output, clock-tree and minimum-period
+arcs, and a minimum period within its mode's clock periods. The shift models
+must also hold setup and hold arcs for every bit of ``scan_in`` and for
+``scan_enable`` on both clocks, and a clock-to-output arc for every bit of
+``scan_out``.
+
+Each model is then placed in a small top, with the derates of its
+constraints, and the clock to output at ``weight_ready`` (functional models)
+and at every bit of ``scan_out`` (shift models) is compared with flat timing
+of ``spe.v`` with ``spe.spef`` at the same corner and under the same
+constraints, at 20 ps clock pin transition and 5 fF load. The two may differ
+by at most 5 ps in early and in late arrival. The models of the two corners
+differ by 100 ps or more, so a model of the wrong corner or a changed arc
+fails. The FF model must also be faster than the SS model at every timed
+bit.
+
+The worst slack of each model session may differ by at most 5 ps from flat
+timing under the same constraints, setup at SS and hold at FF, in both
+modes. Flat timing of the final netlist under the functional constraints as
+sign-off reads them, driving cells included, is held to the routed timing
+summary within 5 ps as well. That summary is the one of the stage whose
+database the final stage reads, ``route/route.rpt`` in run r13 and
+``hold/hold.rpt`` behind the hold repair stage, because the final stage only
+adds fill. The model sessions are not compared with it, since their inputs
+have no driving cell. An ideal input edge reaches the capture registers at
+the ports about 10 ps early at FF, so the model sessions read hold at FF
+that much below the routed summary, and a top with real drivers does not see
+that loss.
+
+The checks and their results on the layout of run r13 are listed in the
+following table. The checks of the shift models and the comparison with
+flat timing came later and are given in section 10.2.
 
 ================================================ =======================================================
 Check                                            Result
@@ -439,14 +529,62 @@ Minimum period in the models                     ``clk_core`` 980.2 ps at SS and
                                                  1,000 ps, ``hclk`` 560.9 ps and 284.5 ps against
                                                  2,000 ps
 Clock to output of ``weight_ready``              FF below SS, late 188.4 ps against 339.9 ps, early
-                                                 178.5 ps against 314.1 ps (20 ps, 5 fF)
+                                                 178.5 ps against 314.1 ps (20 ps, 5 fF, without
+                                                 derates)
 Slack in the model sessions against routing      setup at SS 19.8 ps (routing 19.8 ps), hold at FF
                                                  5.3 ps (routing 8.4 ps)
 ================================================ =======================================================
 
+10.2 Shift models and flat timing
+---------------------------------
+
+The shift models were first written and checked on a later layout of the
+working sources, with a hold repair stage after routing and an outline of
+170.64 um by 85.32 um. That layout is not a recorded run. All 27 checks
+passed on it, and the rows that concern the shift models and the comparison
+with flat timing are listed in the following table.
+
+================================================ =======================================================
+Check                                            Result
+================================================ =======================================================
+Shift models read by OpenSTA and by Yosys        641 pins, no error or warning, with 555 setup, 552
+                                                 hold, 154 clock-to-output, 2 clock-tree and 2
+                                                 minimum-period arcs
+Scan arcs in the shift models                    setup and hold on all 16 bits of ``scan_in`` and on
+                                                 ``scan_enable`` from both clocks, clock to output on
+                                                 all 16 bits of ``scan_out``
+Minimum period in the shift models               ``clk_core`` 972.8 ps at SS and 548.0 ps at FF,
+                                                 ``hclk`` 603.9 ps and 266.5 ps, against 10,000 ps
+Clock to output of ``scan_out`` against flat     largest difference 2.5 ps at SS and 1.5 ps at FF,
+timing                                           both at ``scan_out[10]`` early
+Clock to output of ``weight_ready`` against      0.1 ps at SS and at FF
+flat timing
+Clock to output of ``scan_out``, FF against SS   FF below SS on all 16 bits, late SS at least 1.68
+                                                 times FF
+Slack of the shift model sessions against flat   setup at SS 146.3 ps (flat 145.6 ps), hold at FF
+timing                                           4.0 ps (flat 3.6 ps)
+Slack of the functional model sessions against   setup at SS 27.2 ps (flat 28.1 ps, routing 27.3 ps),
+flat timing and routing                          hold at FF 4.0 ps (flat 3.6 ps, routing 8.7 ps)
+================================================ =======================================================
+
+The hold difference of 4.7 ps between the FF model session and the routed
+summary lies close to the 5 ps bound. Flat timing of the final netlist reads
+3.6 ps there, which sides with the model session.
+
+The check was also run on copies of the shift models with a fault in each
+and failed on both. Without the setup arc of ``scan_in[3]``,
+``spe_shift_SS.lib`` failed with "1 of 16 bits of scan_in without setup and
+hold arcs on one set of clocks (scan_in[3])". With 30 ps added to one
+clock-to-output table of ``scan_out[7]``, ``spe_shift_FF.lib`` failed with
+"largest difference 19.1 ps (scan_out[7] late) against 5 ps". The other 25
+checks passed in that run.
+
+10.3 Not checked
+----------------
+
 The views were not tried in a top, since this repository holds none. Flat
-timing of a top with ``spe.spef``, models of the shift mode and antenna data
-in the abstract were not made. The kit has no antenna rules. The row of spare
-cells fails when a spare of the final layout is missing from the netlist or
-has another cell there. The spare check of the layout stages (section 7.3)
-holds each group to its cells.
+timing of a top with ``spe.spef`` and antenna data in the abstract were not
+made. The kit has no antenna rules. The row of spare cells fails when a
+spare of the final layout is missing from the netlist or has another cell
+there. The spare check of the layout stages (section 7.3) holds each group
+to its cells.

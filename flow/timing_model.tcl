@@ -4,6 +4,7 @@
 # ============================================================================
 
 set model_corner $::env(VIEW_CORNER)
+set model_name   $::env(VIEW_MODEL)
 set input_db $::env(BUILD_DIR)/final/spe.odb
 set timing_corners [string tolower $model_corner]
 set ::clock_tree_built 1
@@ -28,4 +29,4 @@ report_worst_slack -min -digits 1
 # Model
 # ----------------------------------------------------------------------------
 
-write_timing_model -library_name spe_$model_corner -cell_name spe $out_dir/spe_$model_corner.lib
+write_timing_model -library_name $model_name -cell_name spe $out_dir/$model_name.lib

@@ -14,10 +14,13 @@ import shlex
 import subprocess
 import sys
 from collections import Counter
+from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
 VIEW_FILES = ["{design}.lef", "{design}.gds", "{design}.v", "{design}.spef", "{design}.sdc",
-              "{design}_shift.sdc", "{design}_SS.lib", "{design}_FF.lib"]
+              "{design}_shift.sdc", "{design}_SS.lib", "{design}_FF.lib", "{design}_shift_SS.lib",
+              "{design}_shift_FF.lib"]
+CORNERS = ("SS", "FF")
 MODEL_ARCS = {"setup": "setup", "hold": "hold", "Reg_Clk_to_Q": "clock-to-output",
               "period": "minimum period", "max_clock_tree_path": "clock-tree"}
 
@@ -259,6 +262,17 @@ def sdc_clocks(path):
     return clocks
 
 
+def sdc_derate(path):
+    factors = {}
+    for line in read_text(path).splitlines():
+        match = re.match(r"^\s*set_timing_derate\s+-(early|late)\s+([0-9.]+)\s+-cell_delay\s*$", line)
+        if match:
+            factors[match.group(1)] = float(match.group(2))
+    if set(factors) != {"early", "late"}:
+        raise CheckError(f"no early and late cell derate for the whole design in {path}")
+    return factors["early"], factors["late"]
+
+
 # ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
@@ -273,6 +287,14 @@ class Checks:
         self.lines = []
         self.details = []
         self.cache = {}
+        self.modes = {
+            "func": {"suffix": "", "sdc": arguments.sdc, "model_sdc": arguments.model_sdc,
+                     "outputs": arguments.registered_output.split(), "inputs": [], "every_clock": []},
+            "shift": {"suffix": "_shift", "sdc": arguments.shift_sdc, "model_sdc": arguments.shift_model_sdc,
+                      "outputs": arguments.shift_outputs.split(), "inputs": arguments.shift_inputs.split(),
+                      "every_clock": arguments.shift_every_clock.split()},
+        }
+        self.references = {}
 
     def view(self, suffix):
         return self.views / f"{self.design}{suffix}"
@@ -441,26 +463,38 @@ class Checks:
         return True, figure + ", the same as in the final layout"
 
     # Timing models
-    def model_timer(self, corner):
-        model = self.view(f"_{corner}.lib")
+    def clocks(self, mode):
+        return {port: period for port, (_, period) in sdc_clocks(self.modes[mode]["sdc"]).items()}
+
+    def port_bits(self, port):
+        return sorted(name for name in self.layout()["pins"]
+                      if name == port or re.fullmatch(rf"{re.escape(port)}\[\d+\]", name))
+
+    def model_timer(self, mode, corner):
+        settings = self.modes[mode]
+        model = self.view(f"{settings['suffix']}_{corner}.lib")
         if not model.is_file():
             raise CheckError(f"missing input {model}")
-        clocks = sdc_clocks(self.arguments.sdc)
+        clocks = self.clocks(mode)
+        log = self.work / f"model{settings['suffix']}_{corner}.log"
         environment = {
             "VIEWS_CHECK_MODEL": str(model),
-            "VIEWS_CHECK_OUTPUT": self.arguments.registered_output,
-            "VIEWS_CHECK_CLOCKS": " ".join(f"{port} {period:g}" for port, (_, period) in clocks.items()),
+            "VIEWS_CHECK_OUTPUTS": " ".join(settings["outputs"]),
+            "VIEWS_CHECK_INPUTS": " ".join(settings["inputs"]),
+            "VIEWS_CHECK_CLOCKS": " ".join(f"{port} {period:g}" for port, period in clocks.items()),
+            "VIEWS_CHECK_DERATE": " ".join(f"{factor:g}" for factor in sdc_derate(settings["model_sdc"])),
             "VIEWS_CHECK_WORK": str(self.work),
             "VIEWS_CHECK_TRANSITION": str(self.arguments.transition),
             "VIEWS_CHECK_LOAD": str(self.arguments.load),
         }
-        figures, warnings = timer_figures(self.arguments, "model", self.work / f"model_{corner}.log", environment)
+        figures, warnings = timer_figures(self.arguments, "model", log, environment)
         warnings = [line for line in warnings if str(model) in line or model.name in line]
         arcs = {values[1]: int(values[2]) for values in figures if values[0] == "arcs"}
         pins = int(next(values[1] for values in figures if values[0] == "pins"))
         periods = [(values[1], float(values[2]), float(values[3])) for values in figures if values[0] == "min_period"]
-        output = next(values[1:] for values in figures if values[0] == "clock_to_output")
-        self.cache[f"clock_to_output_{corner}"] = (float(output[2]), float(output[3]))
+        self.cache[f"clock_to_output_{mode}_{corner}"] = {
+            values[1]: (values[2], float(values[3]), float(values[4])) for values in figures
+            if values[0] == "clock_to_output"}
 
         signal_pins = self.signal_pins()
         faults = []
@@ -472,21 +506,58 @@ class Checks:
         for clock, minimum, period in periods:
             if minimum > period:
                 faults.append(f"minimum period of {clock} {minimum:.1f} ps above its {period:g} ps")
+        for port in settings["outputs"]:
+            bits = self.port_bits(port)
+            timed = self.cache[f"clock_to_output_{mode}_{corner}"]
+            untimed = [bit for bit in bits if bit not in timed]
+            if not bits or untimed:
+                faults.append(f"{len(untimed)} of {len(bits)} bits of {port} without clock-to-output "
+                              f"({names_text(untimed)})")
+        input_text, input_faults = self.input_arcs(mode, figures, clocks)
+        faults += input_faults
         if warnings:
-            faults.append(f"{len(warnings)} warnings on the model, see {self.work / f'model_{corner}.log'}")
+            faults.append(f"{len(warnings)} warnings on the model, see {log}")
         text = f"{pins} pins, arcs " + ", ".join(f"{label} {arcs.get(role, 0)}" for role, label in MODEL_ARCS.items()) \
-            + "; minimum period " + ", ".join(f"{clock} {minimum:.1f} of {period:g} ps" for clock, minimum, period in periods)
+            + "; minimum period " + ", ".join(f"{clock} {minimum:.1f} of {period:g} ps" for clock, minimum, period in periods) \
+            + input_text
         if faults:
             return False, text + ": " + "; ".join(faults)
         return True, text
 
-    def model_yosys(self, corner):
-        model = self.view(f"_{corner}.lib")
+    # Every bit of a named input needs setup and hold from the same clocks,
+    # and the inputs under every_clock need them from each clock of the mode.
+    def input_arcs(self, mode, figures, clocks):
+        settings = self.modes[mode]
+        if not settings["inputs"]:
+            return "", []
+        checks = {}
+        for values in figures:
+            if values[0] == "input_arc" and values[2] in ("setup", "hold"):
+                checks.setdefault(values[1], {"setup": set(), "hold": set()})[values[2]].add(values[3])
+        faults = []
+        counts = []
+        for port in settings["inputs"]:
+            bits = self.port_bits(port)
+            wanted = set(clocks) if port in settings["every_clock"] else None
+            bad = []
+            for bit in bits:
+                setup = checks.get(bit, {}).get("setup", set())
+                hold = checks.get(bit, {}).get("hold", set())
+                if not setup or setup != hold or (wanted and setup != wanted):
+                    bad.append(bit)
+            counts.append(f"{port} {len(bits) - len(bad)} of {len(bits)}")
+            if not bits or bad:
+                faults.append(f"{len(bad)} of {len(bits)} bits of {port} without setup and hold arcs on "
+                              f"{'every clock' if wanted else 'one set of clocks'} ({names_text(bad)})")
+        return "; setup and hold on " + ", ".join(counts), faults
+
+    def model_yosys(self, mode, corner):
+        model = self.view(f"{self.modes[mode]['suffix']}_{corner}.lib")
         if not model.is_file():
             raise CheckError(f"missing input {model}")
-        netlist = self.work / f"model_{corner}.json"
+        netlist = self.work / f"{model.stem}.json"
         netlist.unlink(missing_ok=True)
-        log = self.work / f"yosys_{corner}.log"
+        log = self.work / f"yosys{self.modes[mode]['suffix']}_{corner}.log"
         script = f"read_liberty -lib {model}; write_json {netlist}"
         status, text = run_tool(shlex.split(self.arguments.yosys) + ["-p", script], log)
         errors = [line for line in text.splitlines() if line.startswith("ERROR")]
@@ -503,28 +574,115 @@ class Checks:
             return False, text + f", against {signal_pins} signal pins in the DEF, see {log}"
         return True, text
 
-    def clock_to_output(self):
-        for corner in ("SS", "FF"):
-            if f"clock_to_output_{corner}" not in self.cache:
-                raise CheckError(f"the {corner} model was not timed")
-        slow_early, slow_late = self.cache["clock_to_output_SS"]
-        fast_early, fast_late = self.cache["clock_to_output_FF"]
-        text = f"{self.arguments.registered_output} late FF {fast_late:.1f} SS {slow_late:.1f} ps, " \
-               f"early FF {fast_early:.1f} SS {slow_early:.1f} ps " \
-               f"({self.arguments.transition:g} ps, {self.arguments.load:g} fF)"
-        return fast_late < slow_late and fast_early < slow_early, text
+    # Flat timing of the final netlist, one session a mode and corner, all
+    # started at once since each reads the whole netlist and parasitics.
+    def start_references(self, pool):
+        for mode, settings in self.modes.items():
+            try:
+                clocks = self.clocks(mode)
+            except CheckError:
+                continue
+            for corner in CORNERS:
+                environment = {
+                    "VIEWS_CHECK_CORNER": corner,
+                    "VIEWS_CHECK_NETLIST": str(self.view(".v")),
+                    "VIEWS_CHECK_SPEF": str(self.view(".spef")),
+                    "VIEWS_CHECK_SDC": str(settings["model_sdc"]),
+                    "VIEWS_CHECK_OUTPUTS": " ".join(settings["outputs"]),
+                    "VIEWS_CHECK_CLOCKS": " ".join(f"{port} {period:g}" for port, period in clocks.items()),
+                    "VIEWS_CHECK_TRANSITION": str(self.arguments.transition),
+                    "VIEWS_CHECK_LOAD": str(self.arguments.load),
+                }
+                log = self.work / f"reference{settings['suffix']}_{corner}.log"
+                self.references[(mode, corner)] = pool.submit(timer_figures, self.arguments, "reference", log, environment)
+
+                # The routed stage reads the constraints with their driving
+                # cells, which the models leave out, so it is compared with
+                # flat timing under those constraints.
+                if mode == "func":
+                    signoff = dict(environment, VIEWS_CHECK_SDC=str(settings["sdc"]))
+                    log = self.work / f"signoff_{corner}.log"
+                    self.references[("signoff", corner)] = pool.submit(timer_figures, self.arguments, "signoff",
+                                                                      log, signoff)
+
+    def reference(self, mode, corner):
+        if (mode, corner) not in self.references:
+            raise CheckError(f"no flat timing of the {mode} mode at {corner}")
+        figures, _ = self.references[(mode, corner)].result()
+        return ({values[1]: (values[2], float(values[3]), float(values[4])) for values in figures
+                 if values[0] == "arrival"},
+                {values[1]: float(values[2]) for values in figures if values[0] == "slack"})
+
+    def clock_to_output_flat(self, mode, corner):
+        key = f"clock_to_output_{mode}_{corner}"
+        if key not in self.cache:
+            raise CheckError(f"the {mode} model at {corner} was not timed")
+        model = self.cache[key]
+        flat, _ = self.reference(mode, corner)
+        tolerance = self.arguments.arrival_tolerance
+        faults = []
+        worst = (0.0, "", "")
+        for bit, (clock, early, late) in sorted(model.items()):
+            if bit not in flat or flat[bit][0] != clock:
+                faults.append(f"{bit} not timed from {clock} in the flat netlist")
+                continue
+            for edge, ours, theirs in (("early", early, flat[bit][1]), ("late", late, flat[bit][2])):
+                difference = abs(ours - theirs)
+                if difference > worst[0]:
+                    worst = (difference, bit, edge)
+                if difference > tolerance:
+                    faults.append(f"{bit} {edge} {ours:.1f} ps against {theirs:.1f} ps")
+        ports = ", ".join(self.modes[mode]["outputs"])
+        text = f"{len(model)} bits of {ports}, largest difference {worst[0]:.1f} ps"
+        if worst[1]:
+            text += f" ({worst[1]} {worst[2]})"
+        text += f" against {tolerance:g} ps ({self.arguments.transition:g} ps, {self.arguments.load:g} fF)"
+        if faults:
+            return False, text + ": " + f"{len(faults)} beyond, " + "; ".join(faults[:4])
+        return True, text
+
+    def clock_to_output_corners(self, mode):
+        for corner in CORNERS:
+            if f"clock_to_output_{mode}_{corner}" not in self.cache:
+                raise CheckError(f"the {mode} model at {corner} was not timed")
+        slow = self.cache[f"clock_to_output_{mode}_SS"]
+        fast = self.cache[f"clock_to_output_{mode}_FF"]
+        bits = sorted(set(slow) & set(fast))
+        if not bits or set(slow) != set(fast):
+            return False, f"{len(slow)} timed bits at SS against {len(fast)} at FF"
+        faster = [bit for bit in bits if fast[bit][1] < slow[bit][1] and fast[bit][2] < slow[bit][2]]
+        ratio = min(slow[bit][2] / fast[bit][2] for bit in bits)
+        first = bits[0]
+        text = f"FF below SS on {len(faster)} of {len(bits)} bits, late SS at least {ratio:.2f} times FF; " \
+               f"{first} late FF {fast[first][2]:.1f} SS {slow[first][2]:.1f} ps, " \
+               f"early FF {fast[first][1]:.1f} SS {slow[first][1]:.1f} ps"
+        return len(faster) == len(bits), text
 
     # Slack
     def slack(self, corner, kind):
-        model_log = self.views / f"timing_{corner}.log"
         route_report = Path(self.arguments.route_report)
         bound = "max" if kind == "setup" else "min"
-        model = figure(read_text(model_log), rf"^worst slack {bound} (-?[0-9.]+)", model_log)
+        _, slacks = self.reference("signoff", corner)
+        if bound not in slacks:
+            raise CheckError(f"no worst {bound} slack in the flat timing under the constraints at {corner}")
         routed = figure(read_text(route_report), rf"^{kind}_wns_{corner.lower()}\s+(-?[0-9.]+)", route_report)
-        difference = abs(model - routed)
+        difference = abs(slacks[bound] - routed)
         tolerance = self.arguments.slack_tolerance
-        text = f"model {model:.1f} ps ({model_log}), routing {routed:.1f} ps " \
+        text = f"flat netlist under {self.modes['func']['sdc']} {slacks[bound]:.1f} ps, routing {routed:.1f} ps " \
                f"({route_report}), difference {difference:.1f} ps against {tolerance:g} ps"
+        return difference <= tolerance, text
+
+    def slack_flat(self, mode, corner, kind):
+        model_log = self.views / f"timing{self.modes[mode]['suffix']}_{corner}.log"
+        bound = "max" if kind == "setup" else "min"
+        model = figure(read_text(model_log), rf"^worst slack {bound} (-?[0-9.]+)", model_log)
+        _, slacks = self.reference(mode, corner)
+        if bound not in slacks:
+            raise CheckError(f"no worst {bound} slack in the flat timing of the {mode} mode at {corner}")
+        difference = abs(model - slacks[bound])
+        tolerance = self.arguments.slack_tolerance
+        text = f"model {model:.1f} ps ({model_log}), flat netlist {slacks[bound]:.1f} ps, " \
+               f"difference {difference:.1f} ps against {tolerance:g} ps"
         return difference <= tolerance, text
 
     def write(self):
@@ -545,13 +703,20 @@ def main():
     parser.add_argument("--views", required=True, help="folder of the hand-off views")
     parser.add_argument("--final-def", required=True)
     parser.add_argument("--final-gds", required=True)
-    parser.add_argument("--route-report", required=True, help="timing summary of the routed layout")
+    parser.add_argument("--route-report", required=True, help="timing summary of the layout that the final stage reads")
     parser.add_argument("--sdc", required=True, help="functional constraints, for the clock periods")
+    parser.add_argument("--model-sdc", required=True, help="constraints of the functional models")
+    parser.add_argument("--shift-sdc", required=True, help="shift constraints, for the clock periods")
+    parser.add_argument("--shift-model-sdc", required=True, help="constraints of the shift models")
     parser.add_argument("--physical-cells", required=True, help="cells that the netlist leaves out")
-    parser.add_argument("--registered-output", required=True)
+    parser.add_argument("--registered-output", required=True, help="outputs timed in the functional models")
+    parser.add_argument("--shift-outputs", required=True, help="outputs timed in the shift models")
+    parser.add_argument("--shift-inputs", required=True, help="inputs that need setup and hold in the shift models")
+    parser.add_argument("--shift-every-clock", required=True, help="shift inputs checked on every clock")
     parser.add_argument("--transition", type=float, required=True, help="clock pin transition in ps")
     parser.add_argument("--load", type=float, required=True, help="output load in fF")
     parser.add_argument("--slack-tolerance", type=float, required=True, help="ps")
+    parser.add_argument("--arrival-tolerance", type=float, required=True, help="ps")
     parser.add_argument("--timer", required=True, help="OpenSTA command that runs a Tcl file")
     parser.add_argument("--timer-script", required=True)
     parser.add_argument("--yosys", required=True)
@@ -559,19 +724,29 @@ def main():
     arguments = parser.parse_args()
 
     checks = Checks(arguments)
-    checks.run("views", checks.files)
-    checks.run("lef outline", checks.lef_outline)
-    checks.run("lef signal pins", checks.lef_pins, False)
-    checks.run("lef supply pins", checks.lef_pins, True)
-    checks.run("gds", checks.gds)
-    checks.run("netlist", checks.netlist)
-    checks.run("spare cells", checks.spares)
-    for corner in ("SS", "FF"):
-        checks.run(f"model {corner} timer", checks.model_timer, corner)
-        checks.run(f"model {corner} yosys", checks.model_yosys, corner)
-    checks.run("clock to output", checks.clock_to_output)
-    checks.run("slack setup SS", checks.slack, "SS", "setup")
-    checks.run("slack hold FF", checks.slack, "FF", "hold")
+    with ThreadPoolExecutor(max_workers=len(CORNERS) * (len(checks.modes) + 1)) as pool:
+        checks.start_references(pool)
+        checks.run("views", checks.files)
+        checks.run("lef outline", checks.lef_outline)
+        checks.run("lef signal pins", checks.lef_pins, False)
+        checks.run("lef supply pins", checks.lef_pins, True)
+        checks.run("gds", checks.gds)
+        checks.run("netlist", checks.netlist)
+        checks.run("spare cells", checks.spares)
+        for mode in checks.modes:
+            label = "" if mode == "func" else f"{mode} "
+            for corner in CORNERS:
+                checks.run(f"model {label}{corner} timer", checks.model_timer, mode, corner)
+                checks.run(f"model {label}{corner} yosys", checks.model_yosys, mode, corner)
+            for corner in CORNERS:
+                checks.run(f"clock to output {label}{corner} flat", checks.clock_to_output_flat, mode, corner)
+            checks.run(f"clock to output {label}FF below SS", checks.clock_to_output_corners, mode)
+        checks.run("slack setup SS routing", checks.slack, "SS", "setup")
+        checks.run("slack hold FF routing", checks.slack, "FF", "hold")
+        for mode in checks.modes:
+            label = "" if mode == "func" else f"{mode} "
+            checks.run(f"slack {label}setup SS flat", checks.slack_flat, mode, "SS", "setup")
+            checks.run(f"slack {label}hold FF flat", checks.slack_flat, mode, "FF", "hold")
     return 0 if checks.write() else 1
 
 
