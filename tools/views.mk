@@ -17,11 +17,11 @@ FINAL_DIR   ?= $(BUILD_DIR)/final
 FLOW_COMMON ?= flow/load.tcl
 
 .PHONY: views views-clean FORCE
-.PRECIOUS: $(VIEWS_DIR)/timing_%.sha256
+.PRECIOUS: $(VIEWS_DIR)/timing_%.sha256 $(VIEWS_DIR)/timing_shift_%.sha256
 FORCE:
 
 views: $(addprefix $(VIEWS_DIR)/,spe.lef spe.gds spe.v spe.spef spe.sdc spe_shift.sdc) \
-       $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/spe_$(corner).lib)
+       $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/spe_$(corner).lib $(VIEWS_DIR)/spe_shift_$(corner).lib)
 
 # $(call views_session,script,log,environment) runs one session on
 # VIEWS_THREADS threads and fails when the target was not written.
@@ -79,8 +79,27 @@ $(VIEWS_DIR)/timing_%.sha256: $(VIEWS_FINAL)/spe.odb $(VIEWS_DIR)/spe.spef $(VIE
 	$(call refresh_stamp)
 
 $(VIEWS_DIR)/spe_%.lib: $(VIEWS_DIR)/timing_%.sha256
-	$(call views_session,flow/timing_model.tcl,$(VIEWS_DIR)/timing_$*.log,VIEW_CORNER=$* SDC_FILE=$(VIEWS_SDC))
+	$(call views_session,flow/timing_model.tcl,$(VIEWS_DIR)/timing_$*.log,VIEW_CORNER=$* VIEW_MODEL=spe_$* SDC_FILE=$(VIEWS_SDC))
 	@grep "^worst slack" $(VIEWS_DIR)/timing_$*.log | sed "s/^/views: $* /"
+
+# The shift models come from the shift constraints in the same way. Their
+# copy also drops the case analysis of scan_enable, so that the models hold
+# its setup and hold arcs on both clocks, which a top needs to time the
+# switch between shift and capture. A top that holds scan_enable at 1 in
+# shift mode disables those arcs.
+VIEWS_SHIFT_SDC = $(VIEWS_DIR)/spe_shift_undriven.sdc
+
+$(VIEWS_SHIFT_SDC): $(SHIFT_SDC_FILE)
+	@mkdir -p $(@D)
+	grep -v -e '^ *set_driving_cell' -e '^ *set_case_analysis .*scan_enable' $< > $@
+
+$(VIEWS_DIR)/timing_shift_%.sha256: $(VIEWS_FINAL)/spe.odb $(VIEWS_DIR)/spe.spef $(VIEWS_SHIFT_SDC) \
+    flow/timing_model.tcl $(FLOW_COMMON) FORCE
+	$(call refresh_stamp)
+
+$(VIEWS_DIR)/spe_shift_%.lib: $(VIEWS_DIR)/timing_shift_%.sha256
+	$(call views_session,flow/timing_model.tcl,$(VIEWS_DIR)/timing_shift_$*.log,VIEW_CORNER=$* VIEW_MODEL=spe_shift_$* SDC_FILE=$(VIEWS_SHIFT_SDC))
+	@grep "^worst slack" $(VIEWS_DIR)/timing_shift_$*.log | sed "s/^/views: shift $* /"
 
 views-clean:
 	rm -rf $(VIEWS_DIR)
@@ -91,33 +110,45 @@ views-clean:
 
 VIEWS_TIMER  ?= sta
 VIEWS_YOSYS  ?= yosys
-ROUTE_DIR    ?= $(BUILD_DIR)/route
 
-# Timing summary of the routed layout that the models are held to
-VIEWS_ROUTE_REPORT ?= $(ROUTE_DIR)/route.rpt
+# The routed timing summary is that of the stage whose database the final
+# stage reads (hold/hold.rpt behind the hold repair, route/route.rpt without
+# it), because fill adds no timing.
+VIEWS_LAST_STAGE   := $(shell sed -n 's|^set input_db .*/\([a-z_]*\)/spe\.odb$$|\1|p' flow/final.tcl)
+VIEWS_ROUTE_REPORT ?= $(VIEWS_LAYOUT)/$(VIEWS_LAST_STAGE)/$(VIEWS_LAST_STAGE).rpt
 
-# Clock-to-output of the models is compared at this output, clock pin
-# transition (ps) and load (fF).
+# Clock-to-output of the models is timed at these outputs, clock pin
+# transition (ps) and load (fF). The shift models must also hold setup and
+# hold arcs for every scan input bit, and for scan_enable on both clocks.
 VIEWS_REGISTERED_OUTPUT = weight_ready
+VIEWS_SHIFT_OUTPUTS     = scan_out
+VIEWS_SHIFT_INPUTS      = scan_in scan_enable
+VIEWS_SHIFT_EVERY_CLOCK = scan_enable
 VIEWS_PIN_TRANSITION    = 20
 VIEWS_PIN_LOAD          = 5
 
-# The model sessions time the routed wires with the libraries and constraints
-# of the routing stage, but read parasitics extracted again after fill and
-# leave the input ports without a driving cell. On this layout that moved the
-# worst slacks by 0.1 ps (setup, SS) and 0.3 ps (hold, FF), and the driving
-# cell adds only about 1 ps at an input port (ahb_wdata at FF). A model timed
-# on other wires or constraints differs by far more: the global-route
-# estimate gave 10 ps less setup slack at SS, and dropping the hold
-# uncertainty adds 8 ps at FF. The tolerance in ps lies between the two.
+# Worst slack of a model session against the routed summary and against flat
+# timing of the final netlist, in ps. The model sessions read parasitics
+# extracted again after fill and leave the input ports without a driving
+# cell, which moved hold at FF by 4.7 ps on the current layout. Dropping the
+# hold uncertainty alone moves it by 8 ps.
 VIEWS_SLACK_TOLERANCE = 5
+
+# Clock-to-output of a model inside a small top, with the derates of its
+# constraints, against flat timing of the final netlist at the same corner
+# and under the same constraints, in ps. The two agreed within 2.6 ps on the
+# current layout, and the models of the two corners differ by 100 ps or more.
+VIEWS_ARRIVAL_TOLERANCE = 5
 
 .PHONY: views-check
 
 views-check: views
 	$(PYTHON) scripts/check_views.py --design $(DESIGN) --views $(VIEWS_DIR) \
 	  --final-def $(VIEWS_FINAL)/spe.def --final-gds $(VIEWS_FINAL)/spe.gds --route-report $(VIEWS_ROUTE_REPORT) \
-	  --sdc $(SDC_FILE) --physical-cells '$(PHYSICAL_CELLS)' --registered-output $(VIEWS_REGISTERED_OUTPUT) \
-	  --transition $(VIEWS_PIN_TRANSITION) --load $(VIEWS_PIN_LOAD) --slack-tolerance $(VIEWS_SLACK_TOLERANCE) \
+	  --sdc $(SDC_FILE) --model-sdc $(VIEWS_SDC) --shift-sdc $(SHIFT_SDC_FILE) --shift-model-sdc $(VIEWS_SHIFT_SDC) \
+	  --physical-cells '$(PHYSICAL_CELLS)' --registered-output '$(VIEWS_REGISTERED_OUTPUT)' \
+	  --shift-outputs '$(VIEWS_SHIFT_OUTPUTS)' --shift-inputs '$(VIEWS_SHIFT_INPUTS)' \
+	  --shift-every-clock '$(VIEWS_SHIFT_EVERY_CLOCK)' --transition $(VIEWS_PIN_TRANSITION) --load $(VIEWS_PIN_LOAD) \
+	  --slack-tolerance $(VIEWS_SLACK_TOLERANCE) --arrival-tolerance $(VIEWS_ARRIVAL_TOLERANCE) \
 	  --timer '$(VIEWS_TIMER) -no_init -no_splash -exit' --timer-script scripts/views_check.tcl \
 	  --yosys '$(VIEWS_YOSYS)' --report $(VIEWS_DIR)/views_check.rpt
