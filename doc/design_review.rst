@@ -215,7 +215,58 @@ E1 to E7 concern the 1.1 layout only. From version 2.0 the flag is a register
 of the RTL (design specification, section 6) on a scan chain, and the
 change's scripts are no longer on main.
 
-4. Items checked without a finding
+4. Review of the version 2.0 clock gates
+=======================================
+
+The clock gates that version 2.0 adds to lane control's row header fields and
+vector count and to the bank arbiters' round-robin pointer (design
+specification, section 2.4) were reviewed from the design and interface
+specifications and the change alone. The review compared the old and new
+registers case by case, proved them equal after one reset edge with
+``scan_enable`` at 0 in a formal miter of each module, ran 2.4 million lane
+cycles and 1.5 million arbiter cycles of random simulation against the old
+RTL, and checked the gate check's reading of the ungated table. Its findings
+are listed in the following table.
+
+==== ========================================== ======== ======================================== ==============================
+ID   Failing case                               Severity Fix                                      Covered by
+==== ========================================== ======== ======================================== ==============================
+G1   The bank pointer gate's enable comes from  medium   The gate stays, since the timing holds.  setup and gating slack at
+     lane requests up to 170 um away and is              Section 2.4 states the exception and     sign-off; the enable's slack is
+     timed against the gate's early clock pin,           that sign-off times the enable against   quoted in run record r15
+     which is not the bank pin that the text             the gate's pin. A late enable would
+     compared it with. No timing figure was              upset the fairness of one decision
+     given.                                              only.
+G2   No run caught a wrong gate enable.         low      Every grant of the arbiter proof now     make formal; with the enable
+     Equivalence sees the same gate on both              equals a reference pointer that holds    tied high the proof fails
+     sides, and the round-robin bound holds              while no requester asks.
+     with a pointer gate that never closes.
+G3   ``reset_seen``, a register of the reset    low      None needed: synthesis drops the         gate check on the final
+     assertion in lane control, is neither               assertion and its register, and the      netlist
+     gated nor listed, and a synthesis that              gate check fails on any unlisted
+     kept it would fail the gate check.                  register.
+G4   Section 2.4 left out the reset part of     low      Text corrected.                          setup and gating slack at
+     every enable, ``row_open`` and                                                               sign-off
+     ``request_valid`` among the lane control
+     enable's sources, and the case of a
+     vector with no row open.
+G5   The gate check did not cover the bank      low      The arbiters are in the checked units,   make gate-check
+     arbiters, so a lost pointer gate would              and their ``conflict`` flag is listed
+     pass it.                                            as ungated.
+G6   An X on ``fifo_pop`` now loads X into the  note     None. It cannot occur after reset.       reset bench and four-state
+     gated registers where the old code held                                                      reset simulation
+     their value.
+G7   The vector count gate is open in about     note     None. The saving comes from the header   power at sign-off
+     256 of 257 cycles of a projection.                  fields' gate, open once a row.
+G8   The ungated table gave no reason why       note     Reason completed.                        gate check reads the table
+     ``request_valid`` has no gate.
+==== ========================================== ======== ======================================== ==============================
+
+The review found no cycle in which a gated register loads another value than
+before. It did not read the clock gate cell model, the gate check outside the
+change, the netlist or any layout result.
+
+5. Items checked without a finding
 ==================================
 
 The review also recomputed the items in the following table. They needed no

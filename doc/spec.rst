@@ -237,22 +237,27 @@ requantizer               one per stage             row entering the stage
 The row header fields are the row index, scale, shift and last flag that a
 header loads and the row's vectors carry into the request stage. The vector
 count loads at every vector of a row, so its gate is open in almost every cycle
-of a projection and closes only at idle entries, stalls and an empty FIFO.
+of a projection and closes only at idle entries, stalls, an empty FIFO and a
+vector that arrives with no row open.
 
 Each enable includes the synchronized reset of its domain, so gated registers
 receive their synchronous reset even when their functional enable is low or
 unknown. The test enable of every gate is ``scan_enable``, which opens all
 gates during shift. An enable is timed against the gate's own clock pin, which
-sits earlier on the tree than the registers it drives, so enables are launched
-from registers near their gate. The lane control enables are formed from the
-lane's retry register and the head and count of its own FIFO, which stands
+sits earlier on the tree than the registers it drives, so the functional part
+of an enable is launched from registers near its gate. The reset part comes
+from the reset tree of the domain and is timed against the same early pin. The
+lane control enables are formed from the lane's retry, ``request_valid`` and
+``row_open`` registers and the head and count of its own FIFO, which stands
 beside it. The bank pointer gate is the exception. Its enable is the bank
-enable, which is formed from the requests of lanes across the die, and it is
-timed like the bank's own enable pin, which also sits early on the tree.
+enable or the reset, and the bank enable is formed from the requests of lanes
+across the die. Its setup at SS is judged by sign-off timing like every other
+gate enable, against the gate's clock pin.
 
-Every register of the lane datapaths, the lane FIFOs, the lane control units
-and the requantizer is gated, except those in the following table. They are
-named by their RTL register, and each stands for its copy in every lane. The
+Every register of the lane datapaths, the lane FIFOs, the lane control units,
+the bank arbiters and the requantizer is gated, except those in the following
+table. They are named by their RTL register, and each stands for its copy in
+every lane or bank. The
 clock gate check reads this table, so a register added to these units without
 a gate must be listed here with its reason.
 
@@ -264,7 +269,9 @@ Ungated register                               Reason
                                                cycle
 ``gen_lane[*].u_lane_control.lane_retry``      issue flag, which loads in every cycle
 ``gen_lane[*].u_lane_control.lane_fresh``      issue flag, which loads in every cycle
-``gen_lane[*].u_lane_control.request_valid``   loads in every cycle without a retry
+``gen_lane[*].u_lane_control.request_valid``   single bit, loaded in every cycle without a
+                                               retry, for which a gate costs more than its
+                                               hold mux
 ``gen_lane[*].u_lane_control.token_mark``      one-cycle pulse, which loads in every cycle
 ``gen_lane[*].u_lane_control.error_header``    one-cycle pulse, which loads in every cycle
 ``gen_lane[*].u_lane_control.error_vector``    one-cycle pulse, which loads in every cycle
@@ -277,6 +284,8 @@ Ungated register                               Reason
 ``gen_lane[*].u_lane_control.reserved``        single bit, set at the issue of a final vector
                                                and cleared when the row is taken, for which a
                                                gate costs more than its hold mux
+``gen_bank[*].u_bank_arbiter.conflict``        registered conflict flag, which loads in every
+                                               cycle
 ============================================== ===============================================
 
 2.5 Scan
