@@ -37,7 +37,8 @@ GATE_NETLIST   ?= $(FINAL_NETLIST)
 HOLD_NETLIST   ?= $(FINAL_NETLIST)
 LAYER_DEF      ?= $(BUILD_DIR)/hold/spe.def
 
-GATED_REGISTERS = gen_lane[*].u_lane_datapath.* gen_lane[*].u_lane_fifo.* gen_lane[*].u_lane_control.* u_requantizer.*
+GATED_REGISTERS = gen_lane[*].u_lane_datapath.* gen_lane[*].u_lane_fifo.* gen_lane[*].u_lane_control.* \
+                  gen_bank[*].u_bank_arbiter.* u_requantizer.*
 SLVT_LIMIT      = 35
 HOLD_LIMIT      = 1500
 SIGNAL_LAYERS   = M1 M2 M3 M4 M5 M6 M7
