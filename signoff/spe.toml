@@ -70,6 +70,17 @@ output_ns = [0.0, 1.0]
 figure = "bench_cycles_loading"
 max    = 17536
 
+# Recovery of version 2.0: logic power without the banks' own, and cell area
+# without the banks
+[[goal]]
+figure = "logic_power_mw"
+value  = "power_mw - macro_power_mw"
+max    = 22.0
+
+[[goal]]
+figure = "cell_area_um2"
+max    = 5900
+
 # ----------------------------------------------------------------------------
 # Runs from a random start
 # ----------------------------------------------------------------------------
