@@ -118,6 +118,9 @@ DIAGNOSIS_LEFS = $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5
 HOLD_DIR       = $(DIAGNOSIS_DIR)/hold
 TIMER         ?= sta
 
+# ps by which a session may read a stage's own hold report differently
+HOLD_STATE_TOLERANCE ?= 0.25
+
 .PHONY: diagnosis
 
 diagnosis:
@@ -137,6 +140,7 @@ diagnosis:
 	  --out $(DIAGNOSIS_DIR)/correlation
 	$(PYTHON) scripts/hold_correlation.py tables --build $(BUILD_DIR) --sessions $(DIAGNOSIS_DIR)/correlation \
 	  --signoff $(SIGNOFF_DIR)/timing/func/FF/sta.tsv --joined $(DIAGNOSIS_DIR)/correlation/hold_joined.tsv \
+	  --state-tolerance $(HOLD_STATE_TOLERANCE) \
 	  > $(DIAGNOSIS_DIR)/hold_correlation.txt
 	$(PYTHON) scripts/power_breakdown.py --signoff $(SIGNOFF_DIR) --netlist $(BUILD_DIR)/final/spe.v \
 	  --def $(BUILD_DIR)/final/spe.def --report $(DIAGNOSIS_DIR)/power_breakdown.txt

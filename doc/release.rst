@@ -1,11 +1,80 @@
 .. ============================================================================
 .. release.rst
-.. Release notes of spe 1.1 and 1.0
+.. Release notes of spe 2.0, 1.1 and 1.0
 .. ============================================================================
 
 =============================================
 Sparse projection engine: release notes
 =============================================
+
+Release 2.0
+===========
+
+2.0.1 What changed
+------------------
+
+Version 2.0 has the function of 1.1 at the same ports and registers. The
+saturation flag and the revision field of ``ID`` are part of the RTL, with the
+flag register on a scan chain, and review case C6 is fixed (design review,
+section 2). Lane control's row header fields and vector count and the bank
+arbiters' round-robin pointer are clock-gated (design specification, section
+2.4), which leaves 441 registers clocked straight from the tree.
+
+The block is laid out afresh from these sources in the frozen outline of
+171.18 x 85.59 um. The scan chains are stitched again once the clock tree is
+built, in the order of its leaves, hold is repaired last on the routed
+block's extracted wires, constant outputs are tied at their pins and the
+clock tree's root cell is a BUFx6f (run record r15). The hold buffers fell
+from 3,682 to 877 against the fresh layout of the 1.1 sources (r13), the
+cell area from 6,068.9 to 5,757.8 um2 and the power at the workload from
+78.0 to 76.5 mW.
+
+2.0.2 Views
+-----------
+
+The views gain timing models of the shift mode at SS and FF
+(``spe_shift_SS.lib``, ``spe_shift_FF.lib``), which hold the setup and hold
+of every scan input and of ``scan_enable`` on both clocks and the clock to
+output of every scan output. The integration notes (section 2.3) say which
+model serves which mode and corner. Every model is written without the
+driving cells of the constraints, and carries no derate.
+
+2.0.3 Figures
+-------------
+
+The main figures of the sign-off run recorded for the release (r16,
+``runs/r16_release_2_0.rst``) are given in the following table.
+
+============================== ============================ ==================
+Figure                         Limit                        Result
+============================== ============================ ==================
+Setup slack, SS, functional    at least 0 at 1.0 ns         +31.6 ps
+Hold slack, FF                 at least 0                   +2.6 ps
+Setup slack, SS, shift         at least 0 at 10 ns          +161.8 ps
+Placed cells                   at most 70,000               33,289
+Hold buffers                   at most 1,500                877
+``cell_area_um2``              at most 5,900                5,757.8 um2
+``logic_power_mw``             at most 22.0                 21.32 mW
+Power, TT, workload            none                         76.48 mW
+Static IR drop, VDD            at most 3%                   2.33% (16.3 mV)
+``die_area_um2``               at most 14,652               14,651
+``bench_cycles_loading``       at most 17,536               16,598
+Mutants                        26 of 30, 14 of 20           30 of 30, 20 of 20
+Router violations, DRC, LVS    none                         none
+============================== ============================ ==================
+
+2.0.4 Not run
+-------------
+
+The views were not tried in a chip top, and no test patterns were generated.
+The bank macro keeps its typical-only timing view and placeholder power, so
+the bank paths' slack, the power and the drop are estimates as in 1.0.
+
+2.0.5 Rebuilding
+----------------
+
+A clean checkout of the release commit with an empty build folder, then
+``make signoff``, rebuilds the layout, its checks and views and signs it off.
 
 Release 1.1
 ===========

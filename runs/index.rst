@@ -13,9 +13,9 @@ uncertainty; before the clock tree it is taken with ideal clocks. Hold is at
 FF once a clock tree exists. Overflow counts global-route edges over capacity.
 DRC counts router violations. Area is standard-cell area without the SRAMs.
 
-==== ===================== ========= =========== ======== ======== ====== ======== ===== ======== ==========
+==== ===================== ========= =========== ======== ======== ====== ======== ===== ======== ===============================
 Run  Source                Stage     Cells       WNS (ps) TNS (ps) Hold   Overflow DRC   Area um2 Record
-==== ===================== ========= =========== ======== ======== ====== ======== ===== ======== ==========
+==== ===================== ========= =========== ======== ======== ====== ======== ===== ======== ===============================
 r01  RTL before c1d3579    synthesis 29,925      -204.1   -2,679.5 n/a    n/a      n/a   4,702    r01_synthesis.rst
 r02  RTL before c1d3579    placement 31,380      +28.9    0.0      n/a    3 trial  n/a   5,536.6  r02_placement.rst
 r03  5d6e0e2               placement 31,966      +33.3    0.0      n/a    n/a      n/a   5,614.3  r03_lvt_registers.rst
@@ -30,4 +30,6 @@ r11  856d8eb               sign-off  36,415      +34.4    0.0      +8.4   n/a   
 r12  655afe1               release   36,415      +34.4    0.0      +8.4   n/a      0     6,079.5  r12_release_1_1.rst
 r13  66e90db               sign-off  36,630      +30.9    0.0      +7.5   2 edges  0     6,068.9  r13_folded_sources.rst
 r14  layout of r13         diagnosis 36,630      n/a      n/a      +7.5   n/a      n/a   6,068.9  r14_hold_and_power.rst
-==== ===================== ========= =========== ======== ======== ====== ======== ===== ======== ==========
+r15  e0722b6               trials    33,289      +31.6    0.0      +2.6   1 edge   0     5,757.8  r15_hold_and_clock_recovery.rst
+r16  14829f8               release   33,289      +31.6    0.0      +2.6   1 edge   0     5,757.8  r16_release_2_0.rst
+==== ===================== ========= =========== ======== ======== ====== ======== ===== ======== ===============================

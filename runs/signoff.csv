@@ -1,19 +1,20 @@
 name,figure,value
 spe,bench_cycles,16471
 spe,bench_cycles_loading,16598
-spe,cell_area_um2,6068.91
+spe,cell_area_um2,5757.79
 spe,core_area_um2,14101.3
 spe,die_area_um2,14651.3
 spe,excepted_endpoints,468
 spe,exceptions,14
-spe,hold_slack_ns,0.007472
+spe,hold_slack_ns,0.002636
+spe,logic_power_mw,21.3189
 spe,max_delays_ns,1
 spe,period_ns,1
-spe,power_mw,78.0187
-spe,setup_slack_ns,0.030889
-spe,synth_cells,30079
-spe,timed_endpoints,35010
-spe,wire_length_um,230176
+spe,power_mw,76.4837
+spe,setup_slack_ns,0.031599
+spe,synth_cells,29661
+spe,timed_endpoints,35042
+spe,wire_length_um,228671
 spe_eco1,bench_cycles,16471
 spe_eco1,bench_cycles_loading,16598
 spe_eco1,cell_area_um2,6079.5
