@@ -21,16 +21,15 @@ block's supply pins.
 Ports, data formats and reset behaviour are given in the interface
 specification. Floorplan, clocking and the derivation of the port budgets
 are given in the design specification. The figures in these notes come from
-the final layout of run r13, in which ``make signoff`` on a clean checkout of
-commit ``66e90db`` ended in SIGNOFF PASS, and from the views and reports
+the final layout of run r16, in which ``make signoff`` on a clean checkout of
+commit ``14829f8`` ended in SIGNOFF PASS, and from the views and reports
 written from that layout.
 
 Version 2.0 takes the function of 1.1 (the ``saturated`` flag and the
 revision field of ``ID``) into the RTL and lays the block out afresh with the
-floorplan, pins and supply grid of 1.0, so its abstract ``spe.lef`` is the
-same file as that of 1.0 and 1.1, with the same outline, pin positions and
-supply pins, while its cells, clock tree, clock latencies and port timing are
-new. Version 2.0 has not been released.
+floorplan, pins and supply grid of 1.0. Its abstract ``spe.lef`` therefore
+has the outline, pin positions and supply pins of 1.0 and 1.1, while its
+cells, clock tree, clock latencies and port timing are new.
 
 2. Hand-off views
 =================
@@ -91,7 +90,7 @@ section 2.2).
 The delays in the models carry no derate. A top applies its own 5% derates
 of cell delay to the models' arcs, as it does to its own cells. With those
 derates, the clock to output of the models agreed with flat timing of the
-final netlist within 2.6 ps (section 10.2).
+final netlist within 0.6 ps (section 10.1).
 
 2.3 Models by mode
 ------------------
@@ -201,13 +200,13 @@ drop at the block's cells must be shared out between the two levels. Each
 bank is assumed to draw 4 mW, 32 mW for the eight, because the macro abstract
 gives no power. That figure is an estimate.
 
-The sign-off of run r13 measured 78.02 mW for the block at TT, with the
+The sign-off of run r16 measured 76.48 mW for the block at TT, with the
 activity of the throughput workload and with parasitics extracted from the
 final layout. The figure counts 55.16 mW in the banks, the assumed 32 mW
 together with 23.16 mW from the bank's Liberty view, of which 21.52 mW comes
 from its internal power tables. The same run found a worst static drop of
-17.4 mV on VDD and 11.6 mV on VSS. The check ran at 0.7 V and reports the
-drops as 2.49% and 1.65%. The VDD drop is 2.8% of 0.63 V and within the
+16.3 mV on VDD and 12.9 mV on VSS. The check ran at 0.7 V and reports the
+drops as 2.33% and 1.85%. The VDD drop is 2.6% of 0.63 V and within the
 18.9 mV above. Both figures rest on the bank power and are estimates.
 
 5. Clocks
@@ -222,8 +221,8 @@ root buffer. The following table gives the pin capacitance from the models.
 ============ ======== ========
 Pin          SS (fF)  FF (fF)
 ============ ======== ========
-``clk_core`` 5.45     5.91
-``hclk``     4.13     4.59
+``clk_core`` 1.28     1.51
+``hclk``     3.00     3.23
 ============ ======== ========
 
 The clock pins are pins of the top's clock tree, so the sign-off limit of
@@ -242,22 +241,23 @@ include the spare flip-flops of section 7.3, 42 on ``clk_core`` and 2 on
 ==================== ===== ====================== ====================== ======================
 Sinks                Count SS                     TT                     FF
 ==================== ===== ====================== ====================== ======================
-clk_core registers   8,415 216.4 (199.8 to 228.2) 158.1 (146.5 to 167.5) 125.8 (115.4 to 134.2)
-clk_core banks       8     193.4 (190.6 to 196.1) 141.7 (139.2 to 144.4) 112.9 (110.3 to 115.7)
-clk_core clock gates 152   135.1 (101.4 to 172.0) 100.4 (75.2 to 126.6)  81.4 (61.0 to 101.7)
-hclk registers       99    73.3 (72.7 to 73.8)    53.0 (52.3 to 53.6)    41.8 (41.0 to 42.4)
+clk_core registers   8,415 217.0 (199.3 to 231.6) 158.6 (146.5 to 169.1) 125.8 (114.6 to 134.6)
+clk_core banks       8     187.3 (178.8 to 193.2) 138.1 (130.8 to 143.4) 110.6 (103.9 to 115.7)
+clk_core clock gates 176   141.7 (96.8 to 176.0)  105.7 (72.0 to 130.3)  85.6 (58.1 to 105.0)
+hclk registers       99    68.1 (67.6 to 68.8)    48.2 (47.6 to 49.0)    36.8 (36.0 to 37.7)
 ==================== ===== ====================== ====================== ======================
 
 The banks are clocked ahead of the registers on purpose (design
 specification, section 2.1). The models count the latency from the pin
 itself, without derates (section 2.2). At a pin transition of 20 ps their
-clock-tree arcs give the range in the following table, in ps.
+clock-tree arcs give the range in the following table, in ps, for a rising
+edge.
 
 ============ ================ ================
 Pin          SS early to late FF early to late
 ============ ================ ================
-``clk_core`` 160.4 to 213.8   98.9 to 131.1
-``hclk``     53.4 to 57.8     34.6 to 37.6
+``clk_core`` 170.1 to 237.9   100.4 to 139.2
+``hclk``     53.9 to 59.6     31.7 to 35.3
 ============ ================ ================
 
 5.3 Balance at the top
@@ -266,8 +266,8 @@ Pin          SS early to late FF early to late
 The port budgets count from the mean clock arrival at the block's registers.
 The top must therefore bring each clock edge to the block's pin ahead of the
 registers outside that talk to the block's ports, by about the register
-latency of section 5.2. That is 216 ps at SS and 126 ps at FF for
-``clk_core``, and 73 ps and 42 ps for ``hclk``. A timer that reads the models
+latency of section 5.2. That is 217 ps at SS and 126 ps at FF for
+``clk_core``, and 68 ps and 37 ps for ``hclk``. A timer that reads the models
 sees this latency in their clock-tree arcs. A tree that balances the block's
 clock pin like the clock pin of a register leaves the block's registers late
 by the whole insertion delay.
@@ -285,31 +285,32 @@ transition and 5 fF load, in ps from the rising edge of the port's clock at
 the block's clock pin, and leave out clock uncertainty and derates. Latest arrival counts
 from the capturing edge, and a negative figure lies before it. Hold is the
 time after the edge for which an input must stay stable. Clock to output is
-the late arrival at SS and the early arrival at FF.
+the late arrival at SS and the early arrival at FF. Where a row holds several
+bits, it gives the worst of them.
 
 ==================================== ======== ====== ========== ========== ======= ======= ========= =========
 Ports                                Clock    Budget Arrival SS Arrival FF Hold SS Hold FF Output SS Output FF
 ==================================== ======== ====== ========== ========== ======= ======= ========= =========
-``weight_data``                      clk_core 650    -26        12         114     83
-``weight_valid``                     clk_core 650    27         31         106     80
-``weight_ready``                     clk_core 650                                          340       179
-``load_data``, ``load_valid``        clk_core 450    -168       -85        139     91
-``load_ready``                       clk_core 450                                          466       234
-``result_ready``                     clk_core 400    -232       -95        103     81
-``result_valid``, ``result_data``    clk_core 400                                          372       182
-AHB-Lite inputs                      hclk     1,000  -297       -137       5       10
-AHB-Lite outputs                     hclk     1,000                                        248       98
+``weight_data``                      clk_core 650    51         41         153     98
+``weight_valid``                     clk_core 650    52         44         144     94
+``weight_ready``                     clk_core 650                                          353       181
+``load_data``, ``load_valid``        clk_core 450    -165       -79        167     101
+``load_ready``                       clk_core 450                                          481       237
+``result_ready``                     clk_core 400    -182       -77        155     97
+``result_valid``, ``result_data``    clk_core 400                                          396       189
+AHB-Lite inputs                      hclk     1,000  -265       -124       18      13
+AHB-Lite outputs                     hclk     1,000                                        254       91
 ==================================== ======== ====== ========== ========== ======= ======= ========= =========
 
 A top whose registers at these ports are clocked at the block's mean register
 arrival (section 5.2), and whose paths outside take at most the budget and at
 least 0 ps, meets every row at both corners with 30 ps of setup and 8 ps of
-hold uncertainty. For example, a weight input launched at 216 ps and arriving
-650 ps later at SS comes 134 ps before the capturing edge, where the model
-and the setup uncertainty ask for 56 ps. The least margin is in the hold of
-the AHB-Lite inputs at FF. They must hold for 10 ps plus 8 ps of uncertainty,
-and the ``hclk`` registers outside are clocked at 41.8 ps, which leaves
-24 ps.
+hold uncertainty. For example, a weight input launched at 217 ps and arriving
+650 ps later at SS comes 133 ps before the capturing edge, while the model
+and the setup uncertainty let it come as late as 21 ps after that edge. The
+least margin is in the hold of the AHB-Lite inputs at FF. They must hold for
+13 ps plus 8 ps of uncertainty, and the ``hclk`` registers outside are
+clocked at 36.8 ps, which leaves 16 ps.
 
 6.2 Scan ports
 --------------
@@ -317,26 +318,26 @@ and the ``hclk`` registers outside are clocked at 41.8 ps, which leaves
 In shift mode both clocks run at 10 ns, and ``scan_in`` and ``scan_out``
 have a budget of 500 ps outside on either clock. The functional models hold
 no arc on ``scan_enable``, because it is a constant in functional mode. The
-shift models give the figures in the following table, read as in section 6.1
-from the models of the later layout in section 10.2. On that layout chain 4
-runs on ``hclk`` and the other chains on ``clk_core``, and the ranges are
-taken over the bits of each group.
+shift models give the figures in the following table, read as in section 6.1.
+Chain 5 runs on ``hclk`` and the other chains on ``clk_core``, and the ranges
+are taken over the bits of each group.
 
 ========================= ======== ============ ========== ========== ========= ========== =========
 Ports                     Clock    Arrival SS   Arrival FF Hold SS    Hold FF   Output SS  Output FF
 ========================= ======== ============ ========== ========== ========= ========== =========
-``scan_in``, 15 bits      clk_core 7 to 111     40 to 78   107 to 185 92 to 122
-``scan_in[4]``            hclk     -48          -17        -3         9
-``scan_enable``           clk_core -1,651       -752       125        96
-``scan_enable``           hclk     -1,303       -625       -72        -22
-``scan_out``, 15 bits     clk_core                                              376 to 475 208 to 250
-``scan_out[4]``           hclk                                                  196        99
+``scan_in``, 15 bits      clk_core 8 to 108     24 to 67   107 to 178 72 to 107
+``scan_in[5]``            hclk     -40          -18        6          9
+``scan_enable``           clk_core -892         -421       204        115
+``scan_enable``           hclk     -451         -220       -141       -65
+``scan_out``, 15 bits     clk_core                                              385 to 444 198 to 220
+``scan_out[5]``           hclk                                                  223        106
 ========================= ======== ============ ========== ========== ========= ========== =========
 
 ``scan_enable`` reaches every scan flop and clock gate through its buffer
-tree, so it must settle 1,651 ps before a ``clk_core`` edge at SS. A 10 ns
-shift clock leaves room for that, while one cycle of the 1.0 GHz functional
-clock does not.
+tree, so it must settle 892 ps before a ``clk_core`` edge at SS. A 10 ns
+shift clock leaves room for that. One cycle of the 1.0 GHz functional clock
+does not, because a register of the top that drives the pin is clocked about
+217 ps after the edge at the block's pin (section 5.3).
 
 7. Reset, scan and spare cells
 ==============================
@@ -367,8 +368,8 @@ flip-flops of section 7.3 are on no chain.
 ============================ ========== ========== =====================
 Chains                       Clock      Flops      Data at ``scan_out``
 ============================ ========== ========== =====================
-0 to 3, 6 to 9, 11 to 14     clk_core   558 each   as shifted in
-4, 10, 15                    clk_core   559 each   inverted
+0 to 3, 6 to 8, 10 to 13, 15 clk_core   558 each   as shifted in
+4, 9, 14                     clk_core   559 each   inverted
 5                            hclk       97         inverted
 ============================ ========== ========== =====================
 
@@ -395,17 +396,17 @@ left corner).
 ============= ==================================== ============= ===========
 Group         Beside                               x range       y range
 ============= ==================================== ============= ===========
-``tile0``     lane 0 control, bank 0 arbiter       9.72-17.55    20.52-22.14
-``tile1``     lane 1 control, bank 1 arbiter       32.35-41.36   20.79-22.14
-``tile2``     lane 2 control, bank 2 arbiter       50.49-58.86   20.25-21.87
-``tile3``     lane 3 control, bank 3 arbiter       70.85-75.76   25.92-28.89
-``tile4``     lane 4 control, bank 4 arbiter       91.53-99.41   21.60-24.57
-``tile5``     lane 5 control, bank 5 arbiter       115.40-122.69 20.79-22.14
-``tile6``     lane 6 control, bank 6 arbiter       137.48-144.56 19.44-21.33
-``tile7``     lane 7 control, bank 7 arbiter       155.25-160.97 21.87-23.76
-``capture``   weight port capture                  79.22-85.54   2.43-4.05
-``result``    requantizer and result port          144.72-151.15 76.95-78.03
-``registers`` AHB-Lite slave, bridge and registers 51.52-59.08   80.73-82.35
+``tile0``     lane 0 control, bank 0 arbiter       9.23-17.77    20.25-21.60
+``tile1``     lane 1 control, bank 1 arbiter       29.92-36.99   19.44-20.79
+``tile2``     lane 2 control, bank 2 arbiter       51.73-60.10   17.82-19.71
+``tile3``     lane 3 control, bank 3 arbiter       69.88-75.71   25.11-27.54
+``tile4``     lane 4 control, bank 4 arbiter       92.07-101.47  20.25-22.14
+``tile5``     lane 5 control, bank 5 arbiter       114.97-123.07 20.79-22.95
+``tile6``     lane 6 control, bank 6 arbiter       136.51-144.18 20.79-22.68
+``tile7``     lane 7 control, bank 7 arbiter       154.33-161.89 21.60-23.76
+``capture``   weight port capture                  77.06-84.83   2.43-3.51
+``result``    requantizer and result port          144.88-152.12 76.14-77.49
+``registers`` AHB-Lite slave, bridge and registers 51.52-59.29   81.00-82.08
 ============= ==================================== ============= ===========
 
 A tile's group stands at the south-west corner of its bank, where the bank's
@@ -453,7 +454,7 @@ and are estimates:
 * the slack of every path into and out of the banks
 * the bank clock arrivals in section 5.2
 * the 4 mW per bank in section 4.3, and the static drop that follows from it
-* the minimum period of ``clk_core`` in the models, 980.2 ps at SS, which a
+* the minimum period of ``clk_core`` in the models, 981.1 ps at SS, which a
   path from the result collector into the requantizer sets on this layout and
   a bank path could set on another
 
@@ -486,26 +487,23 @@ and at every bit of ``scan_out`` (shift models) is compared with flat timing
 of ``spe.v`` with ``spe.spef`` at the same corner and under the same
 constraints, at 20 ps clock pin transition and 5 fF load. The two may differ
 by at most 5 ps in early and in late arrival. The models of the two corners
-differ by 100 ps or more, so a model of the wrong corner or a changed arc
-fails. The FF model must also be faster than the SS model at every timed
-bit.
+differ by 99 ps or more at every timed bit, so a model of the wrong corner or
+a changed arc fails. The FF model must also be faster than the SS model at
+every timed bit.
 
 The worst slack of each model session may differ by at most 5 ps from flat
 timing under the same constraints, setup at SS and hold at FF, in both
 modes. Flat timing of the final netlist under the functional constraints as
 sign-off reads them, driving cells included, is held to the routed timing
-summary within 5 ps as well. That summary is the one of the stage whose
-database the final stage reads, ``route/route.rpt`` in run r13 and
-``hold/hold.rpt`` behind the hold repair stage, because the final stage only
-adds fill. The model sessions are not compared with it, since their inputs
-have no driving cell. An ideal input edge reaches the capture registers at
-the ports about 10 ps early at FF, so the model sessions read hold at FF
-that much below the routed summary, and a top with real drivers does not see
-that loss.
+summary within 5 ps as well. That summary is ``hold/hold.rpt`` of the hold
+repair stage, whose database the final stage reads and only adds fill to.
+The model sessions are not compared with it, since their inputs have no
+driving cell. An ideal input edge reaches the capture registers at the ports
+about 10 ps early at FF, so the model sessions read hold at FF that much
+below the routed summary, and a top with real drivers does not see that loss.
 
-The checks and their results on the layout of run r13 are listed in the
-following table. The checks of the shift models and the comparison with
-flat timing came later and are given in section 10.2.
+All 27 checks passed on the layout of run r16. The checks and their results
+are listed in the following table.
 
 ================================================ =======================================================
 Check                                            Result
@@ -516,63 +514,49 @@ Check                                            Result
                                                  shapes
 ``spe.gds`` against the final GDS                byte for byte equal, top cell ``spe`` of 171.18 um by
                                                  85.59 um
-``spe.v`` linked with the SS cells and the bank  36,638 instances (36,630 cells and 8 banks) and
+``spe.v`` linked with the SS cells and the bank  33,297 instances (33,289 cells and 8 banks) and
                                                  641 ports, no missing cell, instances, cells and
                                                  ports equal to the final DEF without tap, fill and
                                                  decap cells
 Spare cells in ``spe.v``                         385 in 11 groups of 35, which are 352 spares and 33
                                                  tie cells, the same as in the final layout
-Both models read by OpenSTA and by Yosys         641 pins, no error or warning, with 553 setup, 550
+Functional models read by OpenSTA and by Yosys   641 pins, no error or warning, with 553 setup, 550
                                                  hold, 154 clock-to-output, 2 clock-tree and 2
                                                  minimum-period arcs
-Minimum period in the models                     ``clk_core`` 980.2 ps at SS and 553.7 ps at FF against
-                                                 1,000 ps, ``hclk`` 560.9 ps and 284.5 ps against
-                                                 2,000 ps
-Clock to output of ``weight_ready``              FF below SS, late 188.4 ps against 339.9 ps, early
-                                                 178.5 ps against 314.1 ps (20 ps, 5 fF, without
-                                                 derates)
-Slack in the model sessions against routing      setup at SS 19.8 ps (routing 19.8 ps), hold at FF
-                                                 5.3 ps (routing 8.4 ps)
-================================================ =======================================================
-
-10.2 Shift models and flat timing
----------------------------------
-
-The shift models were first written and checked on a later layout of the
-working sources, with a hold repair stage after routing and an outline of
-170.64 um by 85.32 um. That layout is not a recorded run. All 27 checks
-passed on it, and the rows that concern the shift models and the comparison
-with flat timing are listed in the following table.
-
-================================================ =======================================================
-Check                                            Result
-================================================ =======================================================
 Shift models read by OpenSTA and by Yosys        641 pins, no error or warning, with 555 setup, 552
                                                  hold, 154 clock-to-output, 2 clock-tree and 2
                                                  minimum-period arcs
 Scan arcs in the shift models                    setup and hold on all 16 bits of ``scan_in`` and on
                                                  ``scan_enable`` from both clocks, clock to output on
                                                  all 16 bits of ``scan_out``
-Minimum period in the shift models               ``clk_core`` 972.8 ps at SS and 548.0 ps at FF,
-                                                 ``hclk`` 603.9 ps and 266.5 ps, against 10,000 ps
-Clock to output of ``scan_out`` against flat     largest difference 2.5 ps at SS and 1.5 ps at FF,
-timing                                           both at ``scan_out[10]`` early
-Clock to output of ``weight_ready`` against      0.1 ps at SS and at FF
+Minimum period in the functional models          ``clk_core`` 981.1 ps at SS and 544.4 ps at FF against
+                                                 1,000 ps, ``hclk`` 478.5 ps and 246.5 ps against
+                                                 2,000 ps
+Minimum period in the shift models               the same figures against 10,000 ps on both clocks
+Clock to output of ``weight_ready`` against      largest difference 0.2 ps at SS and 0.1 ps at FF
 flat timing
-Clock to output of ``scan_out``, FF against SS   FF below SS on all 16 bits, late SS at least 1.68
-                                                 times FF
-Slack of the shift model sessions against flat   setup at SS 146.3 ps (flat 145.6 ps), hold at FF
-timing                                           4.0 ps (flat 3.6 ps)
-Slack of the functional model sessions against   setup at SS 27.2 ps (flat 28.1 ps, routing 27.3 ps),
-flat timing and routing                          hold at FF 4.0 ps (flat 3.6 ps, routing 8.7 ps)
+Clock to output of ``scan_out`` against flat     largest difference 0.6 ps at SS (``scan_out[10]``
+timing                                           late) and 0.3 ps at FF (``scan_out[14]`` late)
+Clock to output, FF against SS                   FF below SS at ``weight_ready``, late 201.5 ps against
+                                                 370.9 ps, early 172.0 ps against 309.4 ps, and on
+                                                 all 16 bits of ``scan_out``, late SS at least 1.84
+                                                 times FF (20 ps, 5 fF, with the derates of the
+                                                 constraints)
+Slack of the functional model sessions against   setup at SS 18.9 ps (flat 19.0 ps), hold at FF
+flat timing                                      -5.2 ps (flat -5.4 ps)
+Slack of the shift model sessions against flat   setup at SS 189.1 ps (flat 186.9 ps), hold at FF
+timing                                           -5.2 ps (flat -5.4 ps)
+Flat timing under the sign-off constraints       setup at SS 19.0 ps (routing 19.1 ps), hold at FF
+against routing                                  4.1 ps (routing 4.6 ps)
 ================================================ =======================================================
 
-The hold difference of 4.7 ps between the FF model session and the routed
-summary lies close to the 5 ps bound. Flat timing of the final netlist reads
-3.6 ps there, which sides with the model session.
+10.2 Checks on faulty models
+----------------------------
 
-The check was also run on copies of the shift models with a fault in each
-and failed on both. Without the setup arc of ``scan_in[3]``,
+The check was shown to fail once, on faulty copies of the shift models. That
+run was made on an earlier trial layout of the working sources, with an
+outline of 170.64 um by 85.32 um, which is not a recorded run, and it was not
+repeated on the layout of run r16. Without the setup arc of ``scan_in[3]``,
 ``spe_shift_SS.lib`` failed with "1 of 16 bits of scan_in without setup and
 hold arcs on one set of clocks (scan_in[3])". With 30 ps added to one
 clock-to-output table of ``scan_out[7]``, ``spe_shift_FF.lib`` failed with

@@ -42,8 +42,13 @@ driving cells of the constraints, and carries no derate.
 2.0.3 Figures
 -------------
 
-The main figures of the sign-off run recorded for the release (r16,
-``runs/r16_release_2_0.rst``) are given in the following table.
+Release 2.0 is commit ``e3d70aa``. On a clean checkout of ``14829f8``, which
+differs from it only in records and documents, ``make signoff`` printed
+SIGNOFF PASS and recorded its figures, and ``signoff run signoff/spe.toml
+--release`` on the same build at ``e3d70aa`` printed SIGNOFF PASS with the
+lock compared, every goal met and the figures within 2% of the record
+(release run r16, ``runs/r16_release_2_0.rst``). The main figures are given
+in the following table.
 
 ============================== ============================ ==================
 Figure                         Limit                        Result
@@ -73,8 +78,8 @@ the bank paths' slack, the power and the drop are estimates as in 1.0.
 2.0.5 Rebuilding
 ----------------
 
-A clean checkout of the release commit with an empty build folder, then
-``make signoff``, rebuilds the layout, its checks and views and signs it off.
+A clean checkout of ``e3d70aa`` with an empty build folder, then ``make
+signoff``, rebuilds the layout, its checks and views and signs it off.
 
 Release 1.1
 ===========

@@ -111,6 +111,7 @@ Slice placement                    100% every stage  100% every stage
 Spare cells                        352, all free     352, all free
 Global-route overflow, final       2 edges           1 edge, one track
 Router violations                  0                 0
+CI (``.ci/run``), clean clone      7.4 min           5.2 min (r16)
 ================================== ================= =================
 
 The scan class fell from 2,141 to 40 buffers, 31 of them at the scan inputs,
@@ -171,7 +172,29 @@ Clock gates                      176    0.22     1.0%
 Spare cells                      385    0.05     0.2%
 ================================ ====== ======== =====
 
-6. Not checked
+6. Checks seen to fail
+======================
+
+The new and widened project checks were each run once on a bad input. For
+the gate check, a copy of the chosen layout's final netlist had the buffer
+behind lane 3's header gate fed from the gate's own leaf net, as if the gate
+were removed. ``make gate-check`` on that copy printed::
+
+  not gated and not listed: gen_lane[3].u_lane_control.row_index (16 flops)
+  not gated and not listed: gen_lane[3].u_lane_control.row_last (1 flop)
+  not gated and not listed: gen_lane[3].u_lane_control.row_scale (16 flops)
+  not gated and not listed: gen_lane[3].u_lane_control.row_shift (6 flops)
+  GATES FAIL: 6678 of 6821 registers gated by 156 clock gates (176 in the netlist), 104 ungated
+  as listed in doc/spec.rst, 39 flops ungated without a listed reason
+
+On the netlist of the RTL before the change it failed on the 400 row and
+count flops of the lanes, and it failed too with the ``retry`` row deleted
+from the specification's table and with a gated register listed there. The
+hold count, given a limit of 800 on the same netlist, printed ``HOLD FAIL:
+877 hold buffers, more than 800``. The arbiter proof failed its new
+reference pointer assertion with the pointer gate's enable tied high.
+
+7. Not checked
 ==============
 
 The trials were judged on one seed at 8 threads, and only four of them by

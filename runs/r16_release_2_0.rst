@@ -42,3 +42,35 @@ The goals of 2.0 were met: ``logic_power_mw`` 21.32 against at most 22.0,
 at most 1,500 in the project's hold check. Every target of 1.1 held. The
 before-and-after table against r13 and the tables of r14 on this layout are
 in r15, sections 3 to 5.
+
+2. Release run
+==============
+
+Release 2.0 is commit ``e3d70aa``, which adds the record above, the run
+records and the release documents to ``14829f8``, and a make setting of the
+diagnosis. It changes no source, constraint, flow script or layout setting. The same clone was brought to ``e3d70aa``, and ``make
+layout`` there found every stage current. The hold and final stages of that
+folder had been run once more before, because a picture target had been
+called on it under another path name, and they wrote the same netlist and a
+DEF whose stream stamp did not change, so the GDS stayed the one of the
+recorded run. ``signoff run signoff/spe.toml --release`` then judged the
+build under the release bars in 8.1 minutes. The last lines were::
+
+  PASS  lock         3 of 3 items passed
+  PASS  goals        5 of 5 items passed
+  PASS  record       18 of 18 items passed
+  SIGNOFF PASS spe: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The release bars count the design's own bench alone, and it covered 100% of
+lines and branches and caught 30 of 30 and 20 of 20 mutants. The record check
+found all 18 figures within 2% of ``runs/signoff.csv``.
+
+CI (``.ci/run``) passed on a clean clone of ``14829f8`` with an empty HOME in
+5.2 minutes, while the recorded run used the machine too.
+
+3. Not run
+==========
+
+The faulty-model demonstration of the views check ran on an earlier trial
+layout only (integration notes, section 10.2). The views were not tried in
+a chip top, and no test patterns were made.

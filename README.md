@@ -25,13 +25,13 @@ Figures come from run r16 (`runs/r16_release_2_0.rst`): `make signoff
 SIGNOFF_FLAGS=--record` on a clean checkout of commit `14829f8` with an
 empty build folder, beside the locked limits, which printed SIGNOFF PASS and
 wrote the `spe` rows of `runs/signoff.csv`, and `signoff run
-signoff/spe.toml --release` on the same build at the release commit, which
-r16 names with its verdict. Slow corner is SS 0.63 V 100 C, fast is FF, both
+signoff/spe.toml --release` on the same build at release commit `e3d70aa`,
+which printed SIGNOFF PASS (29 checks). Slow corner is SS 0.63 V 100 C, fast is FF, both
 with 5% OCV.
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 28 checks, 0 failed | r16 |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 28 checks, 0 failed; `--release` SIGNOFF PASS, 29 checks | r16 |
 | `clk_core` setup, SS, func | 1.0 ns, 30 ps uncertainty | +31.6 ps | r16 |
 | Hold, FF, func and shift | 8 ps uncertainty | +2.6 ps | r16 |
 | `hclk` | 2.0 ns, asynchronous | met (inside the slack above) | r16 |
@@ -66,7 +66,7 @@ assumption of 4 mW a macro (32 mW), so the drop is on the high side.
 
 | Version | Commit | Tag | Release run | Contents |
 |---|---|---|---|---|
-| 2.0 | named in r16 | `v2.0` | r16 | 1.1 function in the RTL, lane control and arbiter clock gates, hold and clock power recovery, shift-mode timing models |
+| 2.0 | `e3d70aa` | `v2.0` | r16 | 1.1 function in the RTL, lane control and arbiter clock gates, hold and clock power recovery, shift-mode timing models |
 | 1.1 | `655afe1` | `v1.1` | r12 | saturation flag and `ID` revision as a metal-only change of the 1.0 layout |
 | 1.0 | `5c310f7` | `v1.0` | r09 | the block as first signed off |
 
@@ -106,6 +106,10 @@ Open items:
   specification's assumption (r14).
 - The bank pointer gate's enable comes from lanes across the die, the one
   exception to the clock plan's rule (design review, G1).
+- A pointer gate held open, tried by hand, is not caught by the locked
+  bench, since it changes only the grant order that the interface leaves
+  free. The arbiter proof catches it (design review, G2). No mutant drawn by
+  sign-off survived, so no bench was added.
 
 ## Building and testing
 
@@ -117,8 +121,8 @@ It runs the sign-off command's lock, design, bench, coverage and mutant checks
 (with the two random-start runs), the model's unit tests, the proof of the
 arbiters' round-robin bound, the flow through placement with its checks, the
 equivalence of the placed netlist with the RTL, the early sign-off run, the
-floorplan and scan check and the spare cell check. Its time on a clean
-clone of the release is given in r16. `make signoff` rebuilds everything from the RTL to
+floorplan and scan check and the spare cell check. It took 5.2 minutes on a
+clean clone of `14829f8`. `make signoff` rebuilds everything from the RTL to
 GDS, runs the project's own checks, writes and checks the hand-off views and
 runs the whole sign-off. `make views` writes the hand-off views (GDS, LEF,
 Liberty of the functional and shift modes at SS and FF, netlist, SPEF, SDC)
