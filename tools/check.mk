@@ -5,7 +5,7 @@
 
 CHECK_TOOL ?= laypnr
 CHECK_DIR   = $(BUILD_DIR)/place_check
-CHECK_SDC   = constraints/spe_func.sdc constraints/spe_shift.sdc
+CHECK_SDC   = constraints/$(GRADE)_func.sdc constraints/$(GRADE)_shift.sdc
 CHECK_INPUT = $(PLACE_DEF) $(CHECK_SDC) scripts/check_placed.tcl tools/check.mk
 
 .PHONY: place-check

@@ -10,7 +10,7 @@ PICTURE_TOOL ?= openroad
 STREAM_TOOL  ?= klayout
 PYTHON       ?= python3
 
-export BUILD_DIR ?= build/spe
+export BUILD_DIR ?= build/$(GRADE)
 
 FLOORPLAN_DIR = $(BUILD_DIR)/floorplan
 SCAN_DIR      = $(BUILD_DIR)/scan
@@ -54,11 +54,13 @@ FORCE:
 
 # A stamp holds the sha256 of every input of a stage and the values of the
 # settings named in the call. It is rewritten only when that text changes, so
-# a stage runs again on new content and never on new dates alone.
+# a stage runs again on new content and never on new dates alone. Paths into
+# the build folder are written as BUILD_DIR (STAMP_PATHS in the Makefile).
 define refresh_stamp
 	@mkdir -p $(@D)
 	@{ sha256sum $(filter-out FORCE,$^); \
-	   $(foreach name,$(COMMON_SETTINGS) $(1),echo '$(name)=$($(name))';) } > $@.new
+	   $(foreach name,$(COMMON_SETTINGS) $(1),echo '$(name)=$($(name))';) } \
+	  | $(STAMP_PATHS) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp $@ renewed"; fi
 endef
 

@@ -10,7 +10,7 @@ VIEWS_DIR      = $(VIEWS_LAYOUT)/views
 VIEWS_FINAL    = $(VIEWS_LAYOUT)/final
 VIEWS_THREADS  = 4
 VIEWS_CORNERS  = SS FF
-SHIFT_SDC_FILE = constraints/spe_shift.sdc
+SHIFT_SDC_FILE = constraints/$(GRADE)_shift.sdc
 
 LAYOUT_TOOL ?= laypnr
 FINAL_DIR   ?= $(BUILD_DIR)/final
