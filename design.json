@@ -8,6 +8,7 @@
     "rtl/spe_lane_fifo.sv",
     "rtl/spe_lane_control.sv",
     "rtl/spe_bank_arbiter.sv",
+    "rtl/spe_prefix_adder.sv",
     "rtl/spe_lane_datapath.sv",
     "rtl/spe_load_port.sv",
     "rtl/spe_slot_control.sv",
