@@ -10,11 +10,20 @@ SHELL         := /bin/bash
 
 PYTHON     ?= python3
 SIGNOFF    ?= signoff
-CONFIG     := signoff/spe.toml
 FLOW_HOME  ?= /opt/orfs/flow
 export FLOW_HOME
 
-export BUILD_DIR ?= build/spe
+# A grade is one sign-off configuration of the block, built from the same
+# sources into a folder of its own: spe is the standard grade at 1.0 GHz and
+# spe_1250 the 1.25 GHz grade (design specification, section 7). Targets
+# build the grade that GRADE names, and signoff builds every grade.
+GRADES       := spe spe_1250
+GRADE        ?= spe
+CONFIG       := signoff/$(GRADE).toml
+DESIGN_JSON  := $(if $(filter spe,$(GRADE)),design.json,designs/$(GRADE).json)
+CORE_PERIOD_NS := $(shell $(PYTHON) -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["clocks"][0]["period_ns"])')
+export GRADE
+export BUILD_DIR ?= build/$(GRADE)
 
 # A fresh checkout has no build link, so build/ is made a plain folder.
 $(shell test -e build || mkdir -p build)
@@ -31,10 +40,14 @@ FORCE:
 # $(call content_stamp,files,text) writes the sha256 of the files and the
 # text to the target, and leaves the target untouched when neither changed.
 # Outputs depend on the stamp, so a stage is redone on new content and never
-# on new dates alone.
+# on new dates alone. Any path that ends in the build folder's name is
+# written as BUILD_DIR in the stamp, so that the same folder named by another
+# path (relative, absolute or through a link) renews nothing.
+STAMP_PATHS = sed -E 's,(^|[ =])([^ =]*/)?$(notdir $(BUILD_DIR))/,\1BUILD_DIR/,g'
+
 define content_stamp
 	@mkdir -p $(@D)
-	@{ echo '$(2)'; sha256sum $(1); } > $@.new
+	@{ echo '$(2)'; sha256sum $(1); } | $(STAMP_PATHS) > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "stamp $@ renewed"; fi
 endef
 
@@ -67,7 +80,9 @@ bench:
 # The round-robin bound of one bank arbiter, proved unbounded, with every
 # grant equal to a reference pointer that holds while no requester asks. The
 # task tight asks for one cycle less and must fail, which shows the bound
-# exact.
+# exact. The accumulator adder is then proved equal to + of the sign-extended
+# tree sum, and the task broken, whose reference has one bit flipped, must
+# fail.
 SBY ?= sby
 
 formal:
@@ -77,6 +92,11 @@ formal:
 	@grep -q "arbiter_bound.*DONE (PASS" $(BUILD_DIR)/formal/arbiter.log
 	@grep -q "arbiter_tight.*DONE (FAIL" $(BUILD_DIR)/formal/arbiter.log
 	@echo "formal: round-robin bound of LANES cycles and the reference pointer proved, LANES - 1 refuted"
+	$(SBY) -f --prefix $(BUILD_DIR)/formal/prefix_adder formal/prefix_adder.sby > $(BUILD_DIR)/formal/prefix_adder.log 2>&1 \
+	  || { tail -n 20 $(BUILD_DIR)/formal/prefix_adder.log; exit 1; }
+	@grep -q "prefix_adder_equal.*DONE (PASS" $(BUILD_DIR)/formal/prefix_adder.log
+	@grep -q "prefix_adder_broken.*DONE (FAIL" $(BUILD_DIR)/formal/prefix_adder.log
+	@echo "formal: the accumulator adder equals + of the sign-extended tree sum for every input, and a reference with one bit flipped is refuted"
 
 early: $(PLACE_DEF)
 	$(SIGNOFF) run $(CONFIG) --early $(PLACE_DEF) --out $(BUILD_DIR)/early
@@ -86,10 +106,21 @@ early: $(PLACE_DEF)
 # ----------------------------------------------------------------------------
 
 # CI calls 'make -k ci', so a failed step skips only the steps behind it.
-ci: ci-signoff model-test formal place place-check equivalence-place early layout-check
+# Both grades share the RTL and the bench, so the bench, coverage and mutants
+# run once, on the standard grade's configuration. Each grade is then placed
+# and checked in its own folder.
+.PHONY: ci-grade $(addprefix ci-grade-,$(GRADES))
+
+ci: ci-signoff model-test formal $(addprefix ci-grade-,$(GRADES))
 
 ci-signoff:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD_DIR)/ci
+	$(SIGNOFF) run signoff/spe.toml --only lock,design,bench,coverage,mutants --out build/spe/ci
+	$(SIGNOFF) run signoff/spe_1250.toml --only lock,design --out build/spe_1250/ci
+
+$(addprefix ci-grade-,$(GRADES)): ci-grade-%:
+	$(MAKE) -k GRADE=$* BUILD_DIR=build/$* ci-grade
+
+ci-grade: place place-check equivalence-place early layout-check
 
 # ----------------------------------------------------------------------------
 # Committed pictures
@@ -128,7 +159,7 @@ diagnosis:
 	@mkdir -p $(HOLD_DIR)
 	$(PYTHON) scripts/hold_buffers.py --netlist $(BUILD_DIR)/final/spe.v --lef $(DIAGNOSIS_LEFS) --out $(HOLD_DIR)
 	ARRIVAL_CORNER=FF ARRIVAL_NETLIST=$(BUILD_DIR)/final/spe.v ARRIVAL_SPEF=$(BUILD_DIR)/views/spe.spef \
-	  ARRIVAL_SDC=constraints/spe_func.sdc ARRIVAL_OUT=$(HOLD_DIR) \
+	  ARRIVAL_SDC=$(SDC_FILE) ARRIVAL_OUT=$(HOLD_DIR) \
 	  ARRIVAL_ENDPOINTS=$(HOLD_DIR)/functional_endpoints.txt ARRIVAL_THROUGH=$(HOLD_DIR)/functional_through.txt \
 	  $(TIMER) -no_splash -no_init -threads 4 -exit scripts/clock_arrivals.tcl > $(HOLD_DIR)/clock_arrivals.log 2>&1 \
 	  || { tail -n 20 $(HOLD_DIR)/clock_arrivals.log; exit 1; }
@@ -146,18 +177,50 @@ diagnosis:
 	  --def $(BUILD_DIR)/final/spe.def --report $(DIAGNOSIS_DIR)/power_breakdown.txt
 
 # ----------------------------------------------------------------------------
+# Path classes and the accumulator loop
+# ----------------------------------------------------------------------------
+
+# Setup slack by endpoint class at global route, and at SS in the grade's
+# last sign-off run where there is one; clocks, box and slack of each lane's
+# accumulator loop in the final layout.
+.PHONY: endpoint-classes accumulator-loop
+
+endpoint-classes: $(BUILD_DIR)/route/global_route.def
+	$(PYTHON) scripts/endpoint_classes.py $(BUILD_DIR)/route/global_route_endpoints.tsv \
+	  --out $(BUILD_DIR)/route/endpoint_classes.txt
+	if [ -f $(SIGNOFF_DIR)/timing/func/SS/sta.tsv ]; then \
+	  $(PYTHON) scripts/endpoint_classes.py $(SIGNOFF_DIR)/timing/func/SS/sta.tsv \
+	    --out $(SIGNOFF_DIR)/endpoint_classes.txt; fi
+
+accumulator-loop: $(FINAL_DIR)/spe.def
+	LOOP_DEF=$(FINAL_DIR)/spe.def LOOP_REPORT=$(FINAL_DIR)/accumulator_loop.rpt \
+	  $(PICTURE_TOOL) -no_init -exit scripts/accumulator_loop.tcl > $(FINAL_DIR)/accumulator_loop.log 2>&1 \
+	  || { tail -n 20 $(FINAL_DIR)/accumulator_loop.log; exit 1; }
+	cat $(FINAL_DIR)/accumulator_loop.rpt
+
+# ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
 
 # Layout stages to GDS add themselves to SIGNOFF_INPUTS.
 SIGNOFF_INPUTS += synth
 
-# The layout is built first. Its checks, the views check and the sign-off
-# run then all run, and any one failing fails the target.
-# SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+# signoff builds and signs off every grade in turn, each in its own folder
+# below build/. For one grade, the layout is built first; its checks, the
+# views check and the sign-off run then all run, and any one failing fails
+# the target. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 
-signoff: $(SIGNOFF_INPUTS)
+.PHONY: signoff-grade
+
+signoff:
+	status=0; \
+	for grade in $(GRADES); do \
+	  $(MAKE) GRADE=$$grade BUILD_DIR=build/$$grade signoff-grade || status=1; \
+	done; \
+	exit $$status
+
+signoff-grade: $(SIGNOFF_INPUTS)
 	status=0; \
 	$(MAKE) -k checks || status=1; \
 	$(MAKE) -k views-check || status=1; \

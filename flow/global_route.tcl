@@ -69,3 +69,7 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $out_dir/
 
 write_db  $out_dir/global_route.odb
 write_def $out_dir/global_route.def
+
+# Setup slack of every functional endpoint within 200 ps of failing at SS,
+# for the table of endpoint classes (make endpoint-classes)
+write_endpoint_slacks $out_dir/global_route_endpoints.tsv ss 200

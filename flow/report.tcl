@@ -111,3 +111,24 @@ proc write_stage_summary {path} {
   }
   close $out
 }
+
+# Writes the setup slack of every functional endpoint below the limit (ps)
+# in one corner, one row each, in sign-off's table form: slack, max, setup,
+# 0, slack in ns, endpoint pin and startpoint. scan_enable is held at 0
+# while the table is written, as in the functional mode, and freed again.
+proc write_endpoint_slacks {path corner limit} {
+  set_case_analysis 0 [get_ports scan_enable]
+  set out [open $path w]
+  set rows 0
+  foreach path_end [find_timing_paths -path_delay max -scenes $corner -group_path_count 100000 \
+                      -endpoint_path_count 1 -slack_max $limit] {
+    set slack [get_property $path_end slack]
+    set endpoint [get_full_name [get_property $path_end endpoint]]
+    set startpoint [get_full_name [get_property $path_end startpoint]]
+    puts $out [format "slack\tmax\tsetup\t0\t%.6f\t%s\t%s" [expr {$slack / 1000.0}] $endpoint $startpoint]
+    incr rows
+  }
+  close $out
+  unset_case_analysis [get_ports scan_enable]
+  puts "endpoint slacks: $rows rows below $limit ps at $corner in $path"
+}

@@ -10,7 +10,7 @@
 export DESIGN        = spe
 export PLATFORM_DIR  = $(FLOW_HOME)/platforms/asap7
 export NETLIST       = $(BUILD_DIR)/synth/spe.v
-export SDC_FILE      = constraints/spe_func.sdc
+export SDC_FILE      = constraints/$(GRADE)_func.sdc
 export BANK_MASTER   = fakeram7_256x32
 
 # Cell flavors by LEF name: L is LVT, R is RVT, SL is SLVT.
@@ -47,12 +47,14 @@ export PIN_LAYER_VERTICAL   = M5
 # Power grid
 # ----------------------------------------------------------------------------
 
-# Strap width and pitch in um, by layer
+# Strap width and pitch in um, by layer. M8 and M9 at 10.8 um, against
+# 21.6 um in 2.0, took the placement stage's drop estimate of the 1.25 GHz
+# grade from 1.78% to 1.05% (design specification, section 7.9).
 export STRAPS_M5      = 0.12  5.4
 export STRAPS_M6      = 0.288 5.4
 export STRAPS_M7      = 0.544 10.8
-export STRAPS_M8      = 1.6   21.6
-export STRAPS_M9      = 1.6   21.6
+export STRAPS_M8      = 1.6   10.8
+export STRAPS_M9      = 1.6   10.8
 export BANK_STRAPS_M5 = 0.12  2.16
 
 # ----------------------------------------------------------------------------
@@ -150,3 +152,11 @@ export FILL_CELLS     = $(foreach vt,$(VT_LIST),$(foreach cell,$(FILL_MASTERS),$
 export PHYSICAL_CELLS = TAPCELL_ASAP7_75t_L DECAP* FILLER*
 CELL_GDS              = $(foreach vt,$(VT_LIST),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 STREAM_TECH           = $(PLATFORM_DIR)/KLayout/asap7.lyt
+
+# ----------------------------------------------------------------------------
+# Grade
+# ----------------------------------------------------------------------------
+
+# A speed grade other than the standard one changes settings in a file of its
+# own, read last (design specification, section 7).
+-include flow/grade_$(GRADE).mk
