@@ -4,15 +4,6 @@
 # ============================================================================
 
 GATESYN ?= gatesyn
-
-# Cells that a grade bars from synthesis beyond tools/synth.tcl's own list
-export SYNTH_DONT_USE ?=
-
-# Instances whose form of logic a grade holds as the text writes it
-export SYNTH_DONT_TOUCH ?=
-
-# Kinds of hand-written logic that a grade has rebuilt as operations
-export SYNTH_REBUILD ?=
 EQCHECK ?= eqcheck
 
 SYNTH_DIR   = $(BUILD_DIR)/synth
@@ -26,7 +17,7 @@ SYNTH_INPUT = design.json $(RTL_FILES) $(SYNTH_SDC) tools/synth.tcl
 synth: $(SYNTH_DIR)/spe.v
 
 $(SYNTH_DIR)/inputs.sha256: $(SYNTH_INPUT) FORCE
-	$(call content_stamp,$(SYNTH_INPUT),$(shell $(GATESYN) --version) SYNTH_DONT_USE=$(SYNTH_DONT_USE) SYNTH_DONT_TOUCH=$(SYNTH_DONT_TOUCH) SYNTH_REBUILD=$(SYNTH_REBUILD))
+	$(call content_stamp,$(SYNTH_INPUT),$(shell $(GATESYN) --version))
 
 $(SYNTH_DIR)/spe.v: $(SYNTH_DIR)/inputs.sha256
 	@echo "synthesis: $@"

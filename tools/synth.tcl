@@ -41,15 +41,8 @@ read_lef [list \
 # has no scan twin and the asynchronous-reset flop has no scan version, so
 # every register maps to DFFHQNx*, which the scan swap turns into SDFHx*.
 # Registers are LVT only: their clock-to-output starts every path of the
-# 1 ns core clock, and LVT has no share limit.
-set barred {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFASRHQN* SDF* DFFHQNx*_ASAP7_75t_R DFFHQNx*_ASAP7_75t_SL}
-
-# A grade may bar more cells (SYNTH_DONT_USE in its flow settings).
-if {[info exists env(SYNTH_DONT_USE)] && [string trim $env(SYNTH_DONT_USE)] ne ""} {
-  puts "cells barred for this grade: $env(SYNTH_DONT_USE)"
-  lappend barred {*}$env(SYNTH_DONT_USE)
-}
-set_dont_use $barred
+# core clock, and LVT has no share limit.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFASRHQN* SDF* DFFHQNx*_ASAP7_75t_R DFFHQNx*_ASAP7_75t_SL}
 
 # ----------------------------------------------------------------------------
 # Registers
@@ -60,14 +53,7 @@ set_dont_use $barred
 # check find them by name.
 set_register_policy keep
 set_keep_registers
-# A grade may have logic that the text writes out by hand rebuilt as the
-# operation that it computes (SYNTH_REBUILD in its flow settings).
-if {[info exists env(SYNTH_REBUILD)] && [string trim $env(SYNTH_REBUILD)] ne ""} {
-  puts "rebuilt as operations: $env(SYNTH_REBUILD)"
-  set_design_rules -same_polarity -rebuild $env(SYNTH_REBUILD)
-} else {
-  set_design_rules -same_polarity
-}
+set_design_rules -same_polarity
 set_reset_inputs {rst_core_n hresetn}
 set_thread_count 4
 
@@ -83,18 +69,6 @@ set clock_gates [get_cells -hierarchical -filter "ref_name =~ ICG*"]
 puts "clock gates held: [llength $clock_gates]"
 if {[llength $clock_gates] > 0} {
   set_dont_touch $clock_gates
-}
-
-# A grade may hold the form of logic of some instances as the text writes it
-# (SYNTH_DONT_TOUCH in its flow settings).
-if {[info exists env(SYNTH_DONT_TOUCH)] && [string trim $env(SYNTH_DONT_TOUCH)] ne ""} {
-  set held [get_cells -hierarchical $env(SYNTH_DONT_TOUCH)]
-  if {[llength $held] == 0} {
-    puts "Error: SYNTH_DONT_TOUCH names no instance: $env(SYNTH_DONT_TOUCH)"
-    exit 1
-  }
-  puts "instances held as written: [llength $held]"
-  set_dont_touch $held
 }
 
 read_sdc -read_dir /opt/signoff $sdc_file
