@@ -127,12 +127,12 @@ ci-grade: place place-check equivalence-place early layout-check
 # ----------------------------------------------------------------------------
 
 # The README's layout picture and the congestion and spare cell pictures of
-# the routed block, copied from the final stage's pictures.
+# the grade's routed block, copied from the final stage's pictures.
 doc-pictures: $(BUILD_DIR)/final/spe.png
 	mkdir -p doc/images
-	cp $(BUILD_DIR)/final/spe_small.png doc/images/spe_layout.png
-	cp $(BUILD_DIR)/final/spe_congestion_small.png doc/images/spe_congestion.png
-	cp $(BUILD_DIR)/final/spe_spares.png doc/images/spe_spares.png
+	cp $(BUILD_DIR)/final/spe_small.png doc/images/$(GRADE)_layout.png
+	cp $(BUILD_DIR)/final/spe_congestion_small.png doc/images/$(GRADE)_congestion.png
+	cp $(BUILD_DIR)/final/spe_spares.png doc/images/$(GRADE)_spares.png
 
 # ----------------------------------------------------------------------------
 # Hold buffer and power diagnosis
