@@ -30,8 +30,9 @@ module spe_prefix_adder #(
   // ==========================================================================
 
   // Group generate and propagate after each level; level 0 is the bits'.
-  wire [LEVELS:0][NARROW-1:0] generate_group;
-  wire [LEVELS:0][NARROW-1:0] propagate_group;
+  // The last level needs no propagate, since no group joins it.
+  wire [LEVELS:0][NARROW-1:0]   generate_group;
+  wire [LEVELS-1:0][NARROW-1:0] propagate_group;
 
   assign generate_group[0]  = a[NARROW-1:0] & b;
   assign propagate_group[0] = a[NARROW-1:0] ^ b;
@@ -42,12 +43,16 @@ module spe_prefix_adder #(
     for (genvar index = 0; index < NARROW; index++) begin : gen_bit
       if (((index >> level) & 1) == 1) begin : gen_join
         localparam int LOWER = ((index >> level) << level) - 1;
-        assign generate_group[level+1][index]  = generate_group[level][index]
-                                               | (propagate_group[level][index] & generate_group[level][LOWER]);
-        assign propagate_group[level+1][index] = propagate_group[level][index] & propagate_group[level][LOWER];
+        assign generate_group[level+1][index] = generate_group[level][index]
+                                              | (propagate_group[level][index] & generate_group[level][LOWER]);
+        if (level < LEVELS - 1) begin : gen_propagate
+          assign propagate_group[level+1][index] = propagate_group[level][index] & propagate_group[level][LOWER];
+        end
       end else begin : gen_pass
-        assign generate_group[level+1][index]  = generate_group[level][index];
-        assign propagate_group[level+1][index] = propagate_group[level][index];
+        assign generate_group[level+1][index] = generate_group[level][index];
+        if (level < LEVELS - 1) begin : gen_propagate
+          assign propagate_group[level+1][index] = propagate_group[level][index];
+        end
       end
     end
   end
