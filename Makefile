@@ -81,8 +81,8 @@ bench:
 # grant equal to a reference pointer that holds while no requester asks. The
 # task tight asks for one cycle less and must fail, which shows the bound
 # exact. The accumulator adder is then proved equal to + of the sign-extended
-# tree sum, and the task broken, whose reference has one bit flipped, must
-# fail.
+# tree sum, and the task broken, whose reference takes the tree sum as
+# unsigned, must fail.
 SBY ?= sby
 
 formal:
@@ -96,7 +96,7 @@ formal:
 	  || { tail -n 20 $(BUILD_DIR)/formal/prefix_adder.log; exit 1; }
 	@grep -q "prefix_adder_equal.*DONE (PASS" $(BUILD_DIR)/formal/prefix_adder.log
 	@grep -q "prefix_adder_broken.*DONE (FAIL" $(BUILD_DIR)/formal/prefix_adder.log
-	@echo "formal: the accumulator adder equals + of the sign-extended tree sum for every input, and a reference with one bit flipped is refuted"
+	@echo "formal: the accumulator adder equals + of the sign-extended tree sum for every input, and a reference without the sign extension is refuted"
 
 early: $(PLACE_DEF)
 	$(SIGNOFF) run $(CONFIG) --early $(PLACE_DEF) --out $(BUILD_DIR)/early

@@ -3,8 +3,9 @@
 // Accumulator adder against + for every input
 // ============================================================================
 
-// The define WRONG_BIT flips one sum bit of the reference, so that the task
-// broken must fail.
+// The define ZERO_EXTEND takes the tree sum as unsigned in the reference,
+// which differs from the adder only for a negative tree sum, so the task
+// broken must fail there.
 module prefix_adder (
   input logic [31:0] a,
   input logic [17:0] b
@@ -15,8 +16,8 @@ module prefix_adder (
 
   spe_prefix_adder #(.WIDTH(32), .NARROW(18)) u_adder (.a(a), .b(b), .sum(sum));
 
-`ifdef WRONG_BIT
-  assign reference = (a + 32'(signed'(b))) ^ (32'd1 << `WRONG_BIT);
+`ifdef ZERO_EXTEND
+  assign reference = a + 32'(b);
 `else
   assign reference = a + 32'(signed'(b));
 `endif

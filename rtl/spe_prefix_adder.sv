@@ -3,16 +3,10 @@
 // Accumulator adder with a sign-extended addend
 // ============================================================================
 
-// The addend is NARROW bits wide and sign-extended to WIDTH. Its low bits
-// are added by a Sklansky prefix adder: bit generate and propagate, then
-// log2(NARROW) levels of group generate, so the carry into bit i is the group
-// generate of bits 0 to i-1. Above NARROW the addend is all sign bits, so
-// the upper sum is the upper operand itself, one more or one less. Which of
-// the three it is depends on the sign and the carry out of the low part, so
-// the increment and decrement terms are formed from the operand alone while
-// the low part adds, and the carry only selects. The carry out of the top
-// bit is dropped, as the sum wraps like + (design specification,
-// section 7.4).
+// The addend is NARROW bits wide and sign-extended to WIDTH. A Sklansky
+// prefix adder adds the low bits. Above them the addend is all sign bits, so
+// the upper sum is the operand's upper bits, one more or one less, chosen by
+// the sign and the low carry.
 module spe_prefix_adder #(
   parameter int WIDTH  = 32,
   parameter int NARROW = 18
@@ -30,7 +24,7 @@ module spe_prefix_adder #(
   // ==========================================================================
 
   // Group generate and propagate after each level; level 0 is the bits'.
-  // The last level needs no propagate, since no group joins it.
+  // A group that reaches bit 0 needs no propagate, so none is formed for it.
   wire [LEVELS:0][NARROW-1:0]   generate_group;
   wire [LEVELS-1:0][NARROW-1:0] propagate_group;
 
@@ -45,12 +39,12 @@ module spe_prefix_adder #(
         localparam int LOWER = ((index >> level) << level) - 1;
         assign generate_group[level+1][index] = generate_group[level][index]
                                               | (propagate_group[level][index] & generate_group[level][LOWER]);
-        if (level < LEVELS - 1) begin : gen_propagate
+        if (level < LEVELS - 1 && index >= (2 << level)) begin : gen_propagate
           assign propagate_group[level+1][index] = propagate_group[level][index] & propagate_group[level][LOWER];
         end
       end else begin : gen_pass
         assign generate_group[level+1][index] = generate_group[level][index];
-        if (level < LEVELS - 1) begin : gen_propagate
+        if (level < LEVELS - 1 && index >= (2 << level)) begin : gen_propagate
           assign propagate_group[level+1][index] = propagate_group[level][index];
         end
       end
