@@ -216,7 +216,7 @@ of the RTL (design specification, section 6) on a scan chain, and the
 change's scripts are no longer on main.
 
 4. Review of the version 2.0 clock gates
-=======================================
+========================================
 
 The clock gates that version 2.0 adds to lane control's row header fields and
 vector count and to the bank arbiters' round-robin pointer (design
@@ -232,11 +232,11 @@ are listed in the following table.
 ID   Failing case                               Severity Fix                                      Covered by
 ==== ========================================== ======== ======================================== ==============================
 G1   The bank pointer gate's enable comes from  medium   The gate stays, since the timing holds.  setup and gating slack at
-     lane requests up to 170 um away and is              Section 2.4 states the exception and     sign-off; the enable's slack is
-     timed against the gate's early clock pin,           that sign-off times the enable against   quoted in run record r15
-     which is not the bank pin that the text             the gate's pin. A late enable would
-     compared it with. No timing figure was              upset the fairness of one decision
-     given.                                              only.
+     lane requests up to 170 um away and is              Section 2.4 states the exception and     sign-off; the enable's worst
+     timed against the gate's early clock pin,           that sign-off times the enable against   slack at SS is +205.7 ps in
+     which is not the bank pin that the text             the gate's pin. A late enable would      2.0 (r16), +267.6 ps in the
+     compared it with. No timing figure was              upset the fairness of one decision       standard grade and +142.5 ps
+     given.                                              only.                                    in the fast grade of 3.0 (r18)
 G2   No run caught a wrong gate enable.         low      Every grant of the arbiter proof now     make formal; with the enable
      Equivalence sees the same gate on both              equals a reference pointer that holds    tied high the proof fails
      sides, and the round-robin bound holds              while no requester asks.
@@ -293,3 +293,254 @@ Static IR drop                               not judged, since the plan gave no 
                                              pitch                                        2.36% (r05)
 ============================================ ============================================ ==================================
 
+
+6. Review of the 1.25 GHz grade
+===============================
+
+6.1 First review
+----------------
+
+The change of version 3.0 was reviewed from the design and interface
+specifications, the RTL change against 2.0 and the fast grade's constraints,
+sign-off configuration, locked limits and settings alone, in the form that
+had a 32-bit prefix adder (commit ``ec3f4ca``). The review proved the new
+accumulator update equal to the 2.0 update for every input, with reset,
+first vector, the 32-bit wrap and the sign extension, by a miter in the
+formal tools and by an equivalence of the whole lane datapath (637 of 637
+points), and showed each proof failing on broken copies. It compared the
+grade's constraints with the locked limits and the standard constraints line
+by line. Its findings are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 36 8 30 21
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The slack figures of the trial and the first adder run did not
+       reconcile: classes whose logic did not change gained 23 to 46 ps, so
+       the accumulator's gain could not be credited to the adder.
+     - medium
+     - The run record explains it: repair in the trial and in E1 and E2
+       kept working on a failing scan path and lifted other paths. The
+       grade's own runs E3 to E7 decide the margin, the adder form and the
+       cell bar, and section 7.3 says so.
+     - run record r17, sections 2 and 6
+   * - R2
+     - The loop bound of section 7.4 had no plan figures, no criterion, and
+       counted the reconvergence credit as a cost.
+     - medium
+     - The table gives the plan of 4.3 beside the measured loop, the period
+       as the criterion and the clock row after the credit.
+     - make accumulator-loop; run record r18
+   * - R3
+     - ``tree_first`` (35 loads) and the tree sum reach the loop from
+       another gated branch, which the same-branch argument does not cover.
+     - medium
+     - Section 7.4 quotes the slack into the loop beside the slack in it,
+       and the clock offset of the tree-sum registers for each lane. The
+       paths into the loop close with cells, so no copy of the select was
+       added.
+     - make accumulator-loop (column into); sign-off setup at SS
+   * - R4
+     - The grade's settings named ``SYNTH_DONT_USE`` and ``SETUP_MARGIN``,
+       which a stock flow does not read (unconfirmed).
+     - medium
+     - None needed for the margin: the project's placement, clock tree and
+       global route scripts read ``SETUP_MARGIN``. The cell bar was dropped
+       from the grade (run record r17, E7).
+     - repair logs of the grade's stages
+   * - R5
+     - The new adder file might be missing from the grade's design file
+       (unconfirmed).
+     - medium
+     - None needed: ``designs/spe_1250.json`` lists it.
+     - sign-off design and bench checks of ``spe_1250``
+   * - R6
+     - The scan budget of 400 ps rests on a functional path that carries no
+       data.
+     - low
+     - Section 7.2 states the budget as an assumption of the integration
+       notes and gives why every scan port has both clocks.
+     - sign-off setup at SS in both modes
+   * - R7
+     - The shift budgets of the data ports were cut to the fast grade's
+       functional values with no reason given.
+     - low
+     - Section 7.2 gives the rule, which the standard grade follows too.
+     - sign-off sdc check
+   * - R8
+     - The bank clock lead of 7.7 quoted no hold slack at the bank pins, no
+       hold buffer count and no address setup.
+     - low
+     - Section 7.7 quotes them from the release run.
+     - run record r18
+   * - R9
+     - The project's proof covers the adder alone, not the moved select or
+       the sign extension against 2.0.
+     - low
+     - None in the proof. Every row sum of the bench runs through the
+       accumulator with a first vector and a sign-extended tree sum and is
+       checked against the reference model, and equivalence holds the
+       netlists to the new RTL.
+     - bench, runs workload, random and requant; make formal
+   * - R10
+     - The last level's propagate group was never read, and the adder's
+       comment gave the wrong longest path.
+     - low
+     - The last level forms no propagate (commit ``37aa691``), and the
+       comment was rewritten with the adder.
+     - lint of the RTL; make formal
+   * - R11
+     - The interface specification gave only 1.0 GHz and 8 core cycles of
+       reset, and the crossing margins were not derived at 0.8 ns.
+     - low
+     - The interface specification gives both grades, and section 7.2
+       derives the margins (0.8 and 1.2 ns).
+     - bench reset runs at 0.8 ns
+   * - R12
+     - The table of differences between the grades was incomplete, and the
+       standard grade's 2.0 figures no longer describe its sources.
+     - low
+     - The table is complete, and section 7.1 says that the standard grade
+       is signed off again and on what the goals rest.
+     - run record r18
+   * - R13
+     - The views of both grades were not named apart, utilization at the
+       fast grade's area, the gate enable and reset classes and the CI time
+       were not addressed.
+     - low
+     - The views stand in each grade's folder and describe one cell ``spe``
+       (section 7.1). Run record r18 quotes utilization, the gate enable
+       classes and the CI time.
+     - run record r18
+   * - R14
+     - The threshold voltage shares and the power allowance had no support.
+     - low
+     - Section 7.5 quotes the shares of the release layouts, and run record
+       r18 the leakage.
+     - Vt check; sign-off power
+   * - R15
+     - The hold margins of section 4.11 were not checked on the fast grade.
+     - note
+     - Not repeated. The routed stage's hold and sign-off's are quoted side
+       by side for each grade.
+     - run record r18
+   * - R16
+     - A constraint comment was not reflowed, and one figure was given as
+       measured where section 4.7 calls it a plan value.
+     - note
+     - The figure is quoted from the release run. The comment keeps its
+       long line, since a change of the constraints would call for new
+       layouts of the grade.
+     - review only
+
+The review ran no synthesis, layout, timing or sign-off, and did not see the
+flow scripts, the bench or the run records. A sequential miter of the whole
+datapath found no failure in 13 steps and gave no proof in 30 minutes.
+
+6.2 Review of the final adder
+-----------------------------
+
+After the first review the adder took its final form, in which only the 18
+bits of the tree sum pass the prefix adder. That form was reviewed again from
+the specifications and the RTL change alone. The review proved the new
+accumulator update equal to the 2.0 update for every input with three
+engines, proved the whole lane datapath equal to 2.0 (787 points, with the
+clock gate as a wire on both sides), and showed ten adder faults and four
+datapath faults failing. Its findings are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 36 8 30 21
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - A1
+     - No run showed that the adder beats the 2.0 ``+`` in the loop.
+     - medium
+     - Run E8 took the 2.0 datapath through the fast grade's flow. Its worst
+       loop slack came within 2 ps of the adder's, with 528 more cells, and
+       section 7.4 now says that the adder is kept for cells and area.
+     - run record r17, E8; make accumulator-loop
+   * - A2
+     - Section 7.4 and the adder's comment described increment and
+       decrement terms independent of the first-vector select, and a carry
+       that only selects, neither of which the RTL builds.
+     - low
+     - Section 7.4 describes the structure as written, with the select's
+       14 loads, and the comment no longer describes it.
+     - make accumulator-loop (slack in and into the loop)
+   * - A3
+     - Fifteen propagate terms a lane were formed that nothing reads.
+     - low
+     - No propagate is formed for a group that reaches bit 0 (commit
+       ``2b9be56``).
+     - make formal
+   * - A4
+     - The proof's failing task failed at every input, and the proof does
+       not read the datapath.
+     - low
+     - The failing task drops the sign extension, so it fails only on a
+       negative tree sum. The datapath around the adder is covered by the
+       bench's row checks and by equivalence, not by the proof.
+     - make formal; bench
+   * - A5
+     - Section 4.3 still described the 2.0 loop, and section 1.2 did not
+       list the adder.
+     - low
+     - Both sections point to section 7.4.
+     - review only
+   * - A6
+     - The loop table did not say that its delays carry the derate and their
+       wires, and named no run for the loop's box.
+     - low
+     - Section 7.4 says both, and takes the box from the release layout.
+     - make accumulator-loop
+   * - A7
+     - The interface specification gave only 1.0 GHz and 8 core cycles of
+       reset.
+     - low
+     - Corrected with the first review's R11.
+     - review only
+   * - A8
+     - The bench assumes a fixed clock ratio, which the interface does not
+       promise (unconfirmed).
+     - low
+     - None in the bench, which is locked. The items stand in
+       ``signoff/pending``, and ``make ratio-check`` runs the test with the
+       ratio of each grade (section 7.11).
+     - make ratio-check
+   * - A9
+     - The grade's design file repeats the file list of the standard one.
+     - low
+     - None. Each configuration names one design file, and both list the
+       same sources.
+     - sign-off design check of both grades
+   * - A10
+     - Section 7 quoted plan figures of cycles as measured.
+     - note
+     - Section 7.12 quotes the release run.
+     - run record r18
+   * - A11
+     - The adder's opening comment was long, and it cited the specification.
+     - note
+     - Shortened (commit ``2b9be56``). The nets stay ``wire``, since bits of
+       one array are driven by separate assignments.
+     - review only
+   * - A12
+     - A lint warning on the initial value of ``reset_seen``, from 2.0.
+     - note
+     - None. The register serves the datapath's assertion only, and
+       synthesis drops it.
+     - review only
+
+The review ran no synthesis, layout, timing or sign-off, and made no
+four-state simulation.

@@ -31,7 +31,7 @@ The ports of the block are listed in the following table. ``L`` is ``LANES``.
 =================== ===== ======== ========= ===========================================
 Port                Dir   Width    Clock     Function
 =================== ===== ======== ========= ===========================================
-clk_core            in    1        (clock)   core clock, 1.0 GHz
+clk_core            in    1        (clock)   core clock, 1.0 GHz (1.25 GHz grade: 1.25 GHz)
 rst_core_n          in    1        async     core reset, active low
 hclk                in    1        (clock)   fabric clock, 500 MHz, asynchronous
 hresetn             in    1        async     fabric reset, active low
@@ -397,7 +397,7 @@ transfer offered in the first three cycles after the pin falls may be accepted,
 and its effect is lost.
 
 The minimum length of each reset is 8 ns with both clocks running, which is 8
-cycles of ``clk_core`` and 4 of ``hclk``. That covers the synchronizer and one
+cycles of ``clk_core`` (10 in the 1.25 GHz grade) and 4 of ``hclk``. That covers the synchronizer and one
 clearing edge in the reset's own domain, and the two-stage synchronizer that
 carries the core reset into the ``hclk`` domain.
 

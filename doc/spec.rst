@@ -14,7 +14,8 @@ The block ``spe`` computes output rows of the Q, K or V projection of one
 4,096-element INT8 token. The weight matrix is pruned to a fixed number of
 nonzero 1x4 INT8 vectors per row (VPR), and each vector carries the 11-bit
 index of the activation slice that it multiplies. It is hardened as one flat
-ASAP7 block that closes at 1.0 GHz on ``clk_core``. Its registers are
+ASAP7 block that closes at 1.0 GHz on ``clk_core``, and at 1.25 GHz in its
+fast grade (section 7). Its registers are
 reached over AHB-Lite on ``hclk``, a 500 MHz clock that is asynchronous to
 ``clk_core``. Ports, entry formats, arithmetic, registers and reset behaviour
 are specified in the interface specification (``interface.rst``) and are not
@@ -54,6 +55,7 @@ spe_bank_arbiter      8       round-robin over the lanes and the load port,
                               address and write-data mux
 spe_lane_datapath     LANES   crossbar select and capture, four multipliers,
                               adder tree, accumulator, finished-row register
+spe_prefix_adder      LANES   accumulator adder (section 7.4)
 spe_load_port         1       capture at the west pins, beat count, bank write
                               requests
 spe_slot_control      1       slot ready flags, load pointer, token parity and
@@ -501,7 +503,9 @@ total                                                        435
 This leaves about 565 ps. Pipelining the adder cannot buy more, because a
 second register in the loop would make N = 2 and split the row into two
 interleaved partial sums. No retiming may move a register into or out of the
-loop.
+loop. From version 3.0 both grades clear the operand ahead of the adder in
+place of the mux, with the adder of section 7.4, which also gives the loop's
+figures in the layout of 3.0.
 
 4.4 Datapath widths
 -------------------
@@ -728,3 +732,318 @@ stitching puts it on a ``clk_core`` chain, and the clock tree clocks it, so
 neither the scan check nor the equivalence check treats it apart. The layout
 of 2.0 is made afresh from the RTL and keeps its own 352 spare cells
 (section 4.10).
+
+7. Speed grades
+===============
+
+7.1 Grades
+----------
+
+From version 3.0 the block comes in two speed grades, built from the same
+RTL, ports, outline and function. The standard grade ``spe`` closes
+``clk_core`` at 1.0 GHz, as in sections 1 to 6. The fast grade ``spe_1250``
+closes it at 1.25 GHz (0.8 ns). Each grade has its own sign-off
+configuration, constraints and build folder (``build/spe`` and
+``build/spe_1250``), and ``make signoff`` builds and signs off both. The
+grades differ only in the items of the following table. Every other setting,
+script and source is shared, and the standard grade is laid out and signed
+off again from the sources of 3.0.
+
+=================================== ============================== ==============================
+Item                                Standard grade ``spe``         Fast grade ``spe_1250``
+=================================== ============================== ==============================
+``clk_core`` in ``func``            1.0 ns                         0.8 ns
+port budgets outside the block      section 4.5                    section 7.2
+bound on crossings and reset pins   1.0 ns                         0.8 ns
+constraints                         ``spe_func.sdc``,              ``spe_1250_func.sdc``,
+                                    ``spe_shift.sdc``              ``spe_1250_shift.sdc``
+setup margin of layout repair       0 ps                           25 ps (section 7.5)
+bank power assumed at sign-off      4 mW a bank                    5 mW a bank
+goals                               those of 2.0                   the table below
+hand-off views                      ``build/spe/views``            ``build/spe_1250/views``
+=================================== ============================== ==============================
+
+Both grades' views describe a cell named ``spe``, and a chip uses one grade.
+
+The goals of the fast grade follow from the standard grade's figures of
+release 2.0, before the changes of 3.0, and are listed in the following
+table. The standard grade keeps the goals of 2.0 on the sources of 3.0.
+
+========================= ======================== ============== ==================================
+Figure                    Standard grade (2.0)     Fast grade     Basis
+========================= ======================== ============== ==================================
+``logic_power_mw``        21.32 (goal 22.0)        at most 29.0   2.0 scaled by 1.25, and about 9%
+                                                                  for faster cells and added stages
+``cell_area_um2``         5,757.8 (goal 5,900)     at most 6,400  about 11% for upsized and faster
+                                                                  cells and added registers
+hold buffers              877 (goal 1,500)         at most 1,500  as 2.0
+``bench_cycles_loading``  16,598 (goal 17,536)     at most 17,536 the same RTL
+========================= ======================== ============== ==================================
+
+7.2 Constraints at 0.8 ns
+-------------------------
+
+The fast grade's constraints differ from the standard grade's only in the
+core period and the budgets that follow from it. ``clk_core`` has 800 ps in
+``func``, with the same 30 ps setup and 8 ps hold uncertainty, because
+jitter and margin do not scale with the period. ``hclk`` stays at 2.0 ns and
+both clocks at 10 ns in ``shift``. The bound on the crossings of section 2.2
+and on the reset pins is 0.8 ns. The port budgets outside the block keep
+their share of the cycle, since the neighbours run on the same clock, as in
+the following table.
+
+=================================== ========= ======== ===========================
+Path                                Outside   Inside   Share outside
+=================================== ========= ======== ===========================
+weight inputs and ``weight_ready``  520 ps    280 ps   65%
+load port, in and out               360 ps    440 ps   45%
+result port, in and out             320 ps    480 ps   40%
+AHB-Lite, in and out (``hclk``)     1,000 ps  1,000 ps as in the standard grade
+scan inputs and outputs             400 ps    400 ps   50%, as 500 ps of 1.0 ns
+=================================== ========= ======== ===========================
+
+In ``shift`` each grade keeps the port budgets of its own ``func`` mode, as
+the standard grade does, although the shift clocks run at 10 ns. A
+neighbour's scan path is thus held to the same budget in both modes.
+
+The scan budget is the project's own, since the specification's limits set
+none, and is an assumption of the integration notes. A chain's clock is
+chosen by the stitching, so every scan port carries a budget on both
+clocks. In ``func`` the scan inputs carry no data, but a chain head of an
+``hclk`` chain behind a ``clk_core`` budget is still timed under the
+crossing bound of 0.8 ns. At 500 ps such paths missed it by up to 29 ps at
+global route (run record r17, E2), so the budget is 400 ps, half the core
+period as in the standard grade.
+
+At 0.8 ns the crossings of section 2.2 keep their margins. The core samples
+the bundled address and data at least two core cycles (1.6 ns) after the
+request can first be seen, so data bounded to 0.8 ns has settled with at
+least 0.8 ns to spare. The read data is sampled at least one ``hclk`` cycle
+(2.0 ns) after the acknowledge can first be seen, which leaves 1.2 ns.
+
+7.3 Trial at 0.8 ns
+-------------------
+
+The 2.0 RTL and flow were taken through global route at 0.8 ns before any
+change (run record r17, T0). The 2.0 netlist was mapped for 1.0 ns, and its
+sign-off timing would have failed about 1,000 endpoints at 0.8 ns. Mapped
+again at 0.8 ns, the trial reached global route with a worst functional
+slack of +10.1 ps and about 700 endpoints within 50 ps. The worst path of
+each class and its cause were read from the trial's paths, as summarized in
+the following table.
+
+==================== ========= ===============================================================
+Class                Worst     Cause
+==================== ========= ===============================================================
+requantizer stage 1  +10.1 ps  fanout and cells: the result collector's output register drives
+                               15 loads and its inverter 12 (170 ps before the product), then a
+                               chain of full adder cells
+multiplier stage 1   +18.9 ps  cells: a chain of nine full adder cells of the 8 x 4 product, at
+                               35 to 100 ps a cell
+accumulator          +21.4 ps  logic depth and clock: the 32-bit sum ripples through ten full
+                               adder carries, the first-vector select enters at the head of the
+                               chain through 35 loads, and the launching register is clocked
+                               later than the capturing one (30 ps of the path)
+bank pins            +28.0 ps  wire and fanout: a lane's retry flag (17 loads, 160 ps from its
+                               clock) through the arbitration of a bank across the die
+bank arbiter         +30.0 ps  logic depth, from the same request and retry flags
+lane stall flags     +31.1 ps  logic depth: the slot state passes 15 gates to the stall flags
+adder tree           +32.3 ps  cells: a carry chain of full adder cells
+weight capture       +62.5 ps  port budget: 280 ps inside the block from pin to capture
+==================== ========= ===============================================================
+
+The trial's repair still worked on a failing scan path at global route,
+and the cells it upsized on the way raised many classes above what a
+repair to 0 ps gives, so the trial shows the causes, and the grade's own
+layouts give its figures (run record r17, E3). Each change below names the
+class and the run that called for it.
+
+7.4 Accumulator loop at 0.8 ns
+------------------------------
+
+The loop stays a single register, as section 4.3 and the architecture fix.
+The trial showed the rippling carry as the cause of its class, so the adder
+is built for its operands (``spe_prefix_adder``). The tree sum is 18 bits
+and sign-extended, so its low 18 bits are added by a Sklansky prefix adder,
+in which the carry into bit i is the group generate of bits 0 to i-1, formed
+in five levels. Above bit 17 the addend is all sign bits, so the upper 14
+bits of the sum are the operand's own, one more or one less. The increment
+and decrement terms of bit i are chains of ANDs over the operand's upper
+bits below it, and do not wait for the tree sum. The low carry and the sign
+form one select (14 loads), which passes an AND and the sum XOR of each
+upper bit. The first-vector select clears the operand ahead of the adder
+through one gate, so it also reaches the AND chains. The adder is proved
+equal to ``+`` of the sign-extended tree sum for every input (``make
+formal``), and a reference that drops the sign extension is refuted by the
+same proof. The change is shared by both grades.
+
+Synthesis optimizes a hand-written adder as other logic, and where a path
+has time it trades levels for area, so the mapped loop is deeper than the
+written one. Held as written, the adder cost 900 cells and 55 um2 in the
+fast grade for no gain in its worst slack (run record r17, E5), so it is
+not held. A first form with a 32-bit prefix adder cost the standard grade
+0.8 mW of logic power and its power goal (S1), which the present form
+recovers (S2). With the repair margin of section 7.5, the 2.0 ``+``, built
+by synthesis as a carry chain of eight LVT full adder cells, also closes
+the loop at 0.8 ns. Its worst loop slack was +81.9 ps and its worst slack
+into the loop +52.4 ps (run record r17, E8), against +119.1 and +68.9 ps
+with the adder in the release layout (run record r18), and it had 528 more
+cells than the adder's layout E7. The adder therefore gains 37 ps in the
+loop and 16 ps into it, for fewer cells.
+
+By the loop bound of section 4.3 the loop must fit one period of 800 ps.
+The following table recomputes it from the loop's own cells in the fast
+grade's final layout, for the lane with the least slack in the loop at SS,
+beside the plan of section 4.3. The clock row is the late launch less the
+early capture, after the credit for the common part of the tree.
+
+====================================== ============= ==================
+Element                                Plan of 4.3   Fast grade, SS
+====================================== ============= ==================
+clock to output                        60            85.1
+operand gate and adder                 300           543.6 (20 cells)
+setup                                  25            17.5
+derate and clock                       20            4.8
+clock uncertainty                      30            30
+total                                  435           681.0
+slack at 800 ps                        365           +119.1
+====================================== ============= ==================
+
+Every measured delay is derated by 5% and includes its wire. The plan
+counted an adder of LVT cells built for depth. Synthesis builds the deepest
+form that the period allows, and repair then moves its cells to SLVT and
+LVT, so the loop takes more of the period than the plan and still keeps the
+slack above.
+
+The accumulator registers stand in the lane slice that the slice script
+places (section 3.4), and global placement puts the adder's gates around
+them. Launch and capture are the same gated branch of the tree, so their
+clocks differ by the spread of that branch alone. ``make accumulator-loop``
+reports, for each lane, the clock spread of the accumulator registers, the
+clock of the tree-sum registers that feed the loop, the box of the loop's
+registers and gates, and the worst slack in and into the loop. In the fast
+grade's release layout the accumulator clocks of a lane lie within
+1.1 ps of each other, the loops' boxes are about 6.5 um by 22 um, and
+the worst slack is +119.1 ps in the loop and +68.9 ps into it (run record
+r18).
+
+7.5 Threshold voltage plan
+--------------------------
+
+Registers and clock buffers are LVT in both grades (section 2.1). The logic
+takes its threshold voltage from the slack of its path, in two steps:
+
+1. Synthesis maps with all three flavours and prices leakage, so that cells
+   off the critical paths stay RVT.
+2. Layout repair at placement, after the tree and at global route moves the
+   cells of every path within its setup margin to LVT and, where that is
+   not enough, to SLVT.
+
+At a margin of 0 ps the fast grade reached global route with +8 ps on its
+worst functional path, in RVT cells that LVT would speed up by a quarter
+(run record r17, E3). At 25 ps the same netlist reached it with +33.3 ps
+(E4). The fast grade therefore repairs to 25 ps and the standard grade to
+0 ps. The release layouts have the shares in the following table. SLVT
+stays well below the limit of 35% of all cells, which the Vt check judges
+on the final netlist, and leakage counts in the power figures at sign-off
+(1.08 mW in the fast grade against 1.06 mW in the standard one, run record
+r18).
+
+=============== ======= ======= =======
+Grade           LVT     RVT     SLVT
+=============== ======= ======= =======
+standard        20.3%   74.5%   5.3%
+fast            21.4%   67.8%   10.9%
+=============== ======= ======= =======
+
+7.6 Full adder cell
+-------------------
+
+The kit's full adder cell comes in one drive only, and at SS its carry
+output takes 35 to 45 ps and its sum output 65 to 100 ps. In the trial it
+was on the worst path of the multiplier, adder tree and requantizer
+classes (section 7.3), so the fast grade was tried with the cell barred from
+synthesis. With the repair margin of section 7.5 in place, the grade closed
+to the same routed slack with and without the cell (+39.0 and +39.1 ps),
+and without the bar it had 2,452 fewer cells and 327 um2 less area (run
+record r17, E6 and E7). Both grades therefore keep the cell.
+
+7.7 Bank clock lead at 0.8 ns
+-----------------------------
+
+The bank clock leads the mean register clock by 25 ps at SS in both grades
+(section 2.1). At 0.8 ns the lead was derived again from the two paths that
+it trades between. The read path from the bank clock to the lane capture
+register had +277 ps at global route, and the address path from the
+arbitration to the bank pins +89 ps (run record r17, E2). Both setup paths
+stay positive for any lead from about -250 ps to +110 ps, so setup does
+not decide the lead. The bank's inputs need 50 ps of hold at every corner,
+and a later bank clock takes from that hold what it gives the address. The
+lead therefore stays at 25 ps. In the release layouts it came to 30.1 ps at
+SS in the fast grade and 30.8 ps in the standard one. The fast grade's
+bank pins had +79.0 ps of address setup, +309.6 ps on the read path and
++2.9 ps of hold at FF after 81 hold buffers on bank inputs, and the
+standard grade's +125.9 ps, +2.1 ps and 207 buffers (run record r18).
+
+7.8 Stall and bank address paths
+--------------------------------
+
+The stall that reaches every lane and the weight port, and the bank address
+and enable paths, are the architecture's known risk (section 1.3). In the
+fast grade they are timed like every other path and close without an RTL
+change. The stall is registered before it fans out (section 1.3), its flags
+stand in each lane's control unit beside their loads, and the address and
+enable are formed in the channel beside each bank from registered
+requests. At sign-off of the fast grade the lane stall flags had +67.3 ps
+at SS, the weight port's retry +66.8 ps, the bank pins +79.0 ps,
+the arbiters +85.3 ps and the bank pointer gate's enable +142.5 ps (run
+record r18).
+
+7.9 Power grid and drop
+-----------------------
+
+Dynamic power rises with the clock, and each bank counts 5 mW in the fast
+grade. The 2.0 grid dropped 2.33% at sign-off at 1.0 GHz, which would have
+reached about 2.9% at 1.25 GHz against the limit of 3%. The drop map of 2.0
+showed the drop spread over the whole core, 8 to 16 mV, and lowest under the
+rows nearest an M8 strap. The supply is fed over the whole length of the M9
+straps, so the path that bounds the drop is the descent from M9 to the
+rails, and its longest leg is the distance to the nearest M8 strap. The M8
+and M9 straps were therefore halved in pitch, to 10.8 um at 1.6 um width,
+in both grades. In the placement stage's estimate of the fast grade this
+took the drop from 1.78% to 1.05%. Halving the M7 pitch as well gave 0.95%
+and would take signal tracks on M7, so M7 stays at 10.8 um (run record r17,
+G1 and G2). At sign-off the drop was 2.06% (14.4 mV) in the fast grade and
+1.45% (10.2 mV) in the standard grade (run record r18).
+
+7.10 Hold
+---------
+
+Hold is repaired as in section 4.11, with the same margins in both grades,
+and met at FF in both modes. Every buffer of the repair counts against the
+goal of 1,500. In the release layouts the fast grade had 837 hold buffers
+and +2.9 ps of hold at FF, against +4.5 ps read by its routed stage, and the
+standard grade 1,195 buffers and +2.1 ps, against +4.6 ps. The correlation
+of section 4.11 was not repeated on the fast grade.
+
+7.11 Register test at 0.8 ns
+----------------------------
+
+The bench's set-at-clear sweep of ``+test=registers`` expects the first
+clipped row that outlives a clearing write at 2 x ``CLEAR_DELAY`` core
+cycles behind the boundary that its busy sweep measured. That holds where
+``hclk`` has two core cycles. At 0.8 ns it has 2.5, so the clearing write
+acts 4 core cycles later than the bench expects, and the bench fails the
+block at 0.8 ns although the block behaves as the interface specification
+states. ``make ratio-check`` runs the same test at the grade's period on a
+copy of the bench whose boundary is ``CLEAR_DELAY`` x 2.0 / 0.8 cycles
+behind, and it passes at 0.8 ns and at 1.0 ns. The sign-off items that run
+the test at 0.8 ns stand in ``signoff/pending``.
+
+7.12 Throughput
+---------------
+
+Both grades run the same cycles. In the release run ``bench_cycles`` was
+16,471 and ``bench_cycles_loading`` 16,598 in both (run record r18), so the
+projection of section 4.7 takes 16.47 us at 1.0 GHz and 13.18 us at
+1.25 GHz.

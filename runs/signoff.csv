@@ -1,20 +1,36 @@
 name,figure,value
 spe,bench_cycles,16471
 spe,bench_cycles_loading,16598
-spe,cell_area_um2,5757.79
+spe,cell_area_um2,5835.25
 spe,core_area_um2,14101.3
 spe,die_area_um2,14651.3
 spe,excepted_endpoints,468
 spe,exceptions,14
-spe,hold_slack_ns,0.002636
-spe,logic_power_mw,21.3189
+spe,hold_slack_ns,0.002082
+spe,logic_power_mw,21.8246
 spe,max_delays_ns,1
 spe,period_ns,1
-spe,power_mw,76.4837
-spe,setup_slack_ns,0.031599
-spe,synth_cells,29661
+spe,power_mw,76.9921
+spe,setup_slack_ns,0.030701
+spe,synth_cells,30012
 spe,timed_endpoints,35042
-spe,wire_length_um,228671
+spe,wire_length_um,235079
+spe_1250,bench_cycles,16471
+spe_1250,bench_cycles_loading,16598
+spe_1250,cell_area_um2,5819.45
+spe_1250,core_area_um2,14101.3
+spe_1250,die_area_um2,14651.3
+spe_1250,excepted_endpoints,468
+spe_1250,exceptions,14
+spe_1250,hold_slack_ns,0.002908
+spe_1250,logic_power_mw,27.3903
+spe_1250,max_delays_ns,0.8
+spe_1250,period_ns,0.8
+spe_1250,power_mw,96.0842
+spe_1250,setup_slack_ns,0.046891
+spe_1250,synth_cells,30019
+spe_1250,timed_endpoints,35042
+spe_1250,wire_length_um,239401
 spe_eco1,bench_cycles,16471
 spe_eco1,bench_cycles_loading,16598
 spe_eco1,cell_area_um2,6079.5

@@ -4,112 +4,120 @@
 an attention layer. Eight lanes each multiply pruned INT8 weight vectors (1x4,
 with an 11-bit index into the activation) against a 4,096-element INT8 token
 held in eight 256x32 SRAM banks, accumulate in 32 bits and send each finished
-row through a shared requantizer as INT8 with its row index. It runs at 1.0 GHz
-on `clk_core`, with an AHB-Lite register port on the asynchronous 500 MHz
-`hclk`, full scan in 16 chains and clock-gated lanes. Version 2.0 holds the
-function of 1.1 (a sticky saturation flag in `STATUS` bit 12 and the
-revision field of `ID`) in the RTL, gates lane control's row registers and
-the bank arbiters' pointers, and recovers hold buffers and clock power in a
-fresh layout of the frozen outline.
+row through a shared requantizer as INT8 with its row index. It has an
+AHB-Lite register port on the asynchronous 500 MHz `hclk`, full scan in 16
+chains and clock-gated lanes. Version 3.0 comes in two speed grades built
+from the same RTL, ports, outline and function: the standard grade `spe`
+runs `clk_core` at 1.0 GHz, and the fast grade `spe_1250` at 1.25 GHz
+(design specification, section 7).
 
-![Layout: eight FS banks in one row, lane datapath slices west of each bank](doc/images/spe_layout.png)
+![Layout of the 1.25 GHz grade: eight FS banks in one row, lane datapath slices west of each bank](doc/images/spe_1250_layout.png)
 
-The picture shows the routed block of run r16 (171.18 x 85.59 um) with the
-lane datapath registers highlighted as bit-ordered slices beside each bank's
-read pins. Its spare cell groups are shown in `doc/images/spe_spares.png`
-and its routing congestion in `doc/images/spe_congestion.png`.
+The picture shows the routed block of the fast grade from run r18 (171.18 x
+85.59 um) with the lane datapath registers highlighted as bit-ordered slices
+beside each bank's read pins. The standard grade's layout, spare cell groups
+and routing congestion of both grades are in `doc/images`.
 
 ## Targets and results
 
-Figures come from run r16 (`runs/r16_release_2_0.rst`): `make signoff
-SIGNOFF_FLAGS=--record` on a clean checkout of commit `14829f8` with an
-empty build folder, beside the locked limits, which printed SIGNOFF PASS and
-wrote the `spe` rows of `runs/signoff.csv`, and `signoff run
-signoff/spe.toml --release` on the same build at release commit `e3d70aa`,
-which printed SIGNOFF PASS (29 checks). Slow corner is SS 0.63 V 100 C, fast is FF, both
-with 5% OCV.
+Figures come from run r18 (`runs/r18_release_3_0.rst`): `make signoff
+SIGNOFF_FLAGS=--record` on a clean checkout of commit `2b9be56` with an
+empty build folder, beside the locked limits, and `signoff run` with
+`--release` for each grade on the same build at release commit
+the release commit named in r18. Slow corner is SS 0.63 V 100 C, fast is FF, both with 5% OCV.
+Power and drop are taken at TT (0.70 V).
 
-| Target | Limit | Result | Source |
-|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 28 checks, 0 failed; `--release` SIGNOFF PASS, 29 checks | r16 |
-| `clk_core` setup, SS, func | 1.0 ns, 30 ps uncertainty | +31.6 ps | r16 |
-| Hold, FF, func and shift | 8 ps uncertainty | +2.6 ps | r16 |
-| `hclk` | 2.0 ns, asynchronous | met (inside the slack above) | r16 |
-| Port budgets | weight 650 ps, load 450, result 400, AHB 1.0 ns | met, sdc check passes | r16 |
-| Modes | func, scan shift at 100 MHz | both timed at SS, TT, FF; shift setup +161.8 ps at SS | r16 |
-| Equivalence | netlists equal to the RTL | sign-off equiv and rtl pass; placed netlist proved in CI | r16 |
-| Scan | full scan | 16 chains, 8,470 of 8,514 registers, shift simulated; the 44 spare flops off the chains | r16 |
-| Clock gates | lane, FIFO, lane control, arbiter and requantizer registers | 6,717 of 6,821 gated, the other 104 listed with reasons | r16 |
-| SLVT share | at most 35% of cells | 3.7% | r16 |
-| `die_area_um2` | at most 14,652 (frozen outline) | 14,651 (171.18 x 85.59 um) | r16 |
-| Layers | signals M1 to M7, power M8 and M9 | met | r16 |
-| Static IR drop | at most 3% per rail | 2.33% of 0.70 V (16.3 mV) at 76.5 mW | r16 |
-| Slice placement | at least 90% within one row | 100% at every stage | r16 |
-| Spare cells | about 1% of the cells | 352 in 11 groups, all free | r16 |
-| Cell count | at most 70,000 (planned about 35,000) | 33,289 placed at LANES 8 | r16 |
-| `logic_power_mw` (goal of 2.0) | at most 22.0 | 21.32 mW | r16 |
-| `cell_area_um2` (goal of 2.0) | at most 5,900 | 5,757.8 um2 | r16 |
-| Hold buffers (goal of 2.0, `make checks`) | at most 1,500 | 877 | r16 |
-| `bench_cycles` | at most 16,512 | 16,471 | r16 |
-| `bench_cycles_loading` | at most 17,536 | 16,598 | r16 |
-| Acceptance to accumulator update | at most 11 cycles | 8 cycles | bench run vpr1 |
-| Bank arbitration | round robin, wait at most LANES cycles | proved on one arbiter with a reference pointer, checked by the fairness run | r07, `make formal` |
-| Mutants, coverage | 26 of 30 and 14 of 20; 90% | 30 of 30 and 20 of 20; 100% lines and branches | r16 |
+| Target | Standard grade `spe` | Fast grade `spe_1250` |
+|---|---|---|
+| Sign-off verdict (`make signoff`) | SIGNOFF PASS, 28 checks | SIGNOFF OPEN, 24 checks passed, open only the pending bench items |
+| `--release` | r18 | r18 |
+| `clk_core` period (limit) | 1.0 ns | 0.8 ns |
+| Setup, SS, func (30 ps uncertainty) | +30.7 ps | +46.9 ps |
+| Hold, FF, func and shift (8 ps uncertainty) | +2.1 ps | +2.9 ps |
+| Setup, SS, shift at 100 MHz | +158.2 ps | +61.7 ps |
+| Port budgets outside (weight, load, result, AHB) | 650, 450, 400 ps, 1.0 ns | 520, 360, 320 ps, 1.0 ns |
+| Equivalence | sign-off equiv and rtl pass, netlists proved in CI | as the standard grade |
+| Scan | 16 chains, shift simulated | 16 chains, shift simulated |
+| Clock gates | 6,717 of 6,821 registers gated, 104 listed | 6,717 of 6,821 registers gated, 104 listed |
+| SLVT share (at most 35%) | 5.3% | 10.9% |
+| `die_area_um2` (at most 14,652, frozen) | 14,651 | 14,651 |
+| Static IR drop (at most 3%) | 1.45% (10.2 mV), 77.0 mW | 2.06% (14.4 mV), 96.1 mW |
+| Placed cells (at most 70,000) | 34,308 | 33,961 |
+| `logic_power_mw` (goal) | 21.82 mW (22.0) | 27.39 mW (29.0) |
+| `cell_area_um2` (goal) | 5,835.3 um2 (5,900) | 5,819.4 um2 (6,400) |
+| Hold buffers (goal 1,500, `make checks`) | 1,195 | 837 |
+| `bench_cycles` (at most 16,512) | 16,471, 16.47 us | 16,471, 13.18 us |
+| `bench_cycles_loading` (at most 17,536) | 16,598, 16.60 us | 16,598, 13.28 us |
+| Mutants, coverage | 100%, 100% lines and branches | open with the bench (pending), as the same RTL and bench of the standard grade |
 
-Paths into and out of the SRAMs are timed with a typical-only SRAM view derated
-by 10%, so their slack and the SRAM power are estimates. Power and drop are
-taken at the typical corner (0.70 V). The SRAM power counts both the
-placeholder tables of the SRAM's timing view (23.2 mW) and the specification's
-assumption of 4 mW a macro (32 mW), so the drop is on the high side.
+Both grades run the same cycles, so the projection of 512 rows of 256
+vectors takes 16.47 us in the standard grade and 13.18 us in the fast
+grade. Paths into and out of the SRAMs are timed with a typical-only SRAM
+view derated by 10%, so their slack and the SRAM power are estimates. The
+SRAM power counts both the placeholder tables of the SRAM's timing view and
+the specification's assumption of 4 mW a bank (5 mW in the fast grade).
 
 ## Releases
 
 | Version | Commit | Tag | Release run | Contents |
 |---|---|---|---|---|
+| 3.0 | r18 | `v3.0` | r18 | the 1.25 GHz grade beside the standard one, accumulator prefix adder, denser M8 and M9 grid |
 | 2.0 | `e3d70aa` | `v2.0` | r16 | 1.1 function in the RTL, lane control and arbiter clock gates, hold and clock power recovery, shift-mode timing models |
 | 1.1 | `655afe1` | `v1.1` | r12 | saturation flag and `ID` revision as a metal-only change of the 1.0 layout |
 | 1.0 | `5c310f7` | `v1.0` | r09 | the block as first signed off |
 
 Each release is rebuilt from a clean checkout of its commit with an empty
-build folder, by `make signoff`. Main no longer builds the 1.0 database or
-the 1.1 change. `doc/release.rst` holds the release notes of all three. The
-records r08 to r12 and the rows of `runs/signoff.csv` for `spe_eco1` stay as
-those releases left them.
+build folder, by `make signoff`, which builds and signs off both grades from
+3.0 on and the standard grade alone before it. Main no longer builds the 1.0
+database or the 1.1 change. `doc/release.rst` holds the release notes of
+all four.
 
 ## Status
 
-The RTL of 1.0 was frozen at commit `c1d3579`. Version 2.0 adds the 1.1
-function (commit `4118788`), the guard of review case C6 (`d98c9ab`) and the
-clock gates of lane control and the bank arbiters (`68c1b67`). The outline of
-171.18 x 85.59 um (14,651 um2) stays frozen, held by 309 rows in the
-floorplan and by the goal on `die_area_um2`.
+The RTL of 1.0 was frozen at commit `c1d3579`. Version 3.0 changes only the
+lane accumulator's adder (commits `fc7fb4a`, `37aa691`, `2b9be56`). The
+outline of 171.18 x 85.59 um (14,651 um2) stays frozen in both grades.
 
-Closed: the final limits are copied unchanged into `signoff/` and the lock
-check passes with the bench locked, the round-robin bound of the bank
-arbiters is stated, proved and checked, and the block is released as 1.0,
-1.1 and 2.0. In 2.0 every register of the lane units, the bank arbiters and
-the requantizer is gated or listed in section 2.4 of the specification with
-its reason, and the gate change has its own review (design review, section
-4). The chains are ordered after the clock tree, hold is repaired on
-extracted wires in a scripted stage, the three goals of 2.0 are met, and the
-views hold shift-mode timing models (r15, r16).
+Closed: the limits of both grades are copied unchanged into `signoff/` and
+the lock check passes with both. The fast grade was tried at 0.8 ns on the
+2.0 sources, its path classes traced to their causes, and closed with a
+prefix adder in the accumulator, a repair margin of 25 ps and the sources,
+floorplan and clock plan of the standard grade (r17). The standard grade is
+rebuilt from the same sources and keeps every goal of 2.0. The grid's M8 and
+M9 straps were halved in pitch for both grades. Two reviews of the change are
+in the design review, section 6, with their fixes. Stage stamps follow the
+content of their inputs under any path to the build folder (r18).
 
 Open items:
 
-- Hold at FF is +2.6 ps at sign-off, met but below the +7.5 ps of r13,
-  because the repair now stops at the margin that the correlation needs.
-  Over all endpoints the routed stage may read up to 7 ps more hold slack
-  than sign-off (r15, section 4).
+- The locked bench's set-at-clear sweep of `+test=registers` assumes two
+  core cycles per `hclk` cycle, so it fails the fast grade at 0.8 ns,
+  where there are 2.5, and with it the sign-off items bench, gatesim,
+  coverage and mutants of `spe_1250`. They stand in `signoff/pending`, the
+  fast grade's sign-off ends OPEN, not PASS, and its `--release` bar is not
+  met. `make ratio-check` runs the same test with the boundary taken from the
+  two periods and passes at 0.8 ns and 1.0 ns (design specification, section
+  7.11). The bench is locked and was not changed.
+- Sign-off's own RTL comparison rests 476 of 25,823 compare points of
+  the standard grade and 624 of the fast grade (lane multipliers'
+  first stage) on 20,000 random cycles. The project's equivalence check
+  proves each grade's synthesized netlist equal to the RTL at every output
+  and bank pin (a checked certificate), and sign-off's equiv check proves
+  the final netlist equal to the synthesized one register by register, so
+  those points are covered in full by the two together (r18).
+- Hold at FF is +2.1 ps in the standard grade and +2.9 ps in the fast
+  grade, met but thin. The hold margins of the design specification, section
+  4.11, were derived on the standard grade and not repeated on the fast one.
+- The standard grade now has 1,195 hold buffers against 877 in 2.0, within
+  the goal of 1,500 (r18).
 - The views were not tried in a chip top, and no test patterns were made.
-- Sign-off adds the specification's 4 mW a bank on top of the bank view's
-  own 2.9 mW, so power and drop are judged about 23 mW above the
-  specification's assumption (r14).
+- Sign-off adds the specification's bank power on top of the bank view's
+  own, so power and drop are judged above the specification's assumption.
 - The bank pointer gate's enable comes from lanes across the die, the one
   exception to the clock plan's rule (design review, G1).
 - A pointer gate held open, tried by hand, is not caught by the locked
   bench, since it changes only the grant order that the interface leaves
-  free. The arbiter proof catches it (design review, G2). No mutant drawn by
-  sign-off survived, so no bench was added.
+  free. The arbiter proof catches it (design review, G2).
 
 ## Building and testing
 
