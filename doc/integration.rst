@@ -13,23 +13,61 @@ Sparse projection engine: integration notes
 The block ``spe`` computes rows of a Q, K or V projection with eight lanes
 and eight 256x32 single-port banks. It is hardened as one flat ASAP7 block of
 171.18 um by 85.59 um, which a die instantiates 64 times. Its data ports run
-on ``clk_core`` at 1.0 GHz, and its registers are reached over AHB-Lite on
-``hclk`` at 500 MHz, asynchronous to ``clk_core``. Signals are routed on M1
-to M7, and the supply mesh on M8 and M9 ends in M9 straps, which are the
-block's supply pins.
+on ``clk_core``, and its registers are reached over AHB-Lite on ``hclk`` at
+500 MHz, asynchronous to ``clk_core``. Signals are routed on M1 to M7, and
+the supply mesh on M8 and M9 ends in M9 straps, which are the block's supply
+pins.
+
+Version 3.0 comes in two speed grades, built from the same RTL, ports, pins
+and outline. The standard grade ``spe`` runs ``clk_core`` at 1.0 GHz, and the
+fast grade ``spe_1250`` runs it at 1.25 GHz. Each grade has its own
+constraints, layout and views, as listed in the following table with the
+sign-off figures of each from run r18.
+
+=================================== ================================ ================================
+Item                                Standard grade                   Fast grade
+=================================== ================================ ================================
+name                                ``spe``                          ``spe_1250``
+``clk_core`` period                 1.0 ns (1.0 GHz)                 0.8 ns (1.25 GHz)
+views                               ``build/spe/views``              ``build/spe_1250/views``
+constraints                         ``constraints/spe_func.sdc``,    ``constraints/spe_1250_func.sdc``,
+                                    ``constraints/spe_shift.sdc``    ``constraints/spe_1250_shift.sdc``
+bound on crossings and reset pins   1.0 ns                           0.8 ns
+bank power assumed at sign-off      4 mW a bank                      5 mW a bank
+sign-off verdict                    SIGNOFF PASS, 28 checks passed   SIGNOFF OPEN, 24 checks passed
+worst setup slack at SS, functional +30.7 ps                         +46.9 ps
+worst setup slack at SS, shift      +158.2 ps                        +61.7 ps
+worst hold slack at FF, functional  +2.1 ps                          +2.9 ps
+worst hold slack at FF, shift       +2.1 ps                          +2.9 ps
+=================================== ================================ ================================
+
+The views of both grades describe one cell named ``spe``, in libraries of
+the same names, and the two abstracts ``spe.lef`` are identical. A chip uses
+one grade and reads the views of that grade alone.
+
+The fast grade is not signed off. Its sign-off ended OPEN on the bench,
+coverage, mutant and gate-level simulation items, which all fail on one
+sweep of the locked bench's register test. That sweep assumes two
+``clk_core`` cycles to each ``hclk`` cycle, where the fast grade has 2.5. The
+same test, with the boundary taken from the two periods, passes at 0.8 ns
+(``make ratio-check``, design specification, section 7.11). Its other 24
+checks passed.
 
 Ports, data formats and reset behaviour are given in the interface
 specification. Floorplan, clocking and the derivation of the port budgets
-are given in the design specification. The figures in these notes come from
-the final layout of run r16, in which ``make signoff`` on a clean checkout of
-commit ``14829f8`` ended in SIGNOFF PASS, and from the views and reports
-written from that layout.
+are given in the design specification, with the fast grade's differences in
+its section 7. The figures of the layouts and views in these notes come
+from run r18 (``runs/r18_release_3_0.rst``), in which ``make signoff`` on a
+clean checkout of commit ``2b9be56`` built both grades and ran the sign-off
+of each, and from the views and reports written from its two layouts.
 
-Version 2.0 takes the function of 1.1 (the ``saturated`` flag and the
-revision field of ``ID``) into the RTL and lays the block out afresh with the
-floorplan, pins and supply grid of 1.0. Its abstract ``spe.lef`` therefore
-has the outline, pin positions and supply pins of 1.0 and 1.1, while its
-cells, clock tree, clock latencies and port timing are new.
+Version 3.0 keeps the function, ports, pins and outline of 2.0. It replaces
+the lane accumulator's adder by a prefix adder that is proved equal to it
+(design specification, section 7.4), and it halves the pitch of the M8 and M9
+supply straps in both grades. The abstract therefore has the outline and
+signal pins of 2.0 but new supply pins (section 4.1). Both grades were laid
+out afresh, so their cells, clock trees, clock latencies and port timing are
+new.
 
 2. Hand-off views
 =================
@@ -37,11 +75,13 @@ cells, clock tree, clock latencies and port timing are new.
 2.1 Files
 ---------
 
-``make views`` writes the views in the following table to
-``build/spe/views`` from the final layout. The rules are in
-``tools/views.mk`` and the scripts in ``flow/views.tcl`` and
-``flow/timing_model.tcl``. Every view is written again when the final layout,
-the constraints or a script changes, and a run takes about 25 s.
+``make views`` writes the views in the following table from the final layout
+into the grade's own folder, ``build/spe/views`` or, with
+``GRADE=spe_1250``, ``build/spe_1250/views``. The two folders hold the same
+file names. The rules are in ``tools/views.mk`` and the scripts in
+``flow/views.tcl`` and ``flow/timing_model.tcl``. Every view is written again
+when the final layout, the constraints or a script changes, and a run takes
+about 25 s.
 
 ==================== =======================================================
 File                 Contents
@@ -90,7 +130,7 @@ section 2.2).
 The delays in the models carry no derate. A top applies its own 5% derates
 of cell delay to the models' arcs, as it does to its own cells. With those
 derates, the clock to output of the models agreed with flat timing of the
-final netlist within 0.6 ps (section 10.1).
+final netlist within 0.6 ps in both grades (section 10.1).
 
 2.3 Models by mode
 ------------------
@@ -100,8 +140,9 @@ A top times each mode and corner with the model in the following table.
 ========== ====== ===================== =========================================
 Mode       Corner Model                 Serves
 ========== ====== ===================== =========================================
-functional SS     ``spe_SS.lib``        setup at 1.0 GHz on ``clk_core`` and
-                                        500 MHz on ``hclk``, minimum period
+functional SS     ``spe_SS.lib``        setup at the grade's ``clk_core`` period
+                                        and at 500 MHz on ``hclk``, minimum
+                                        period
 functional FF     ``spe_FF.lib``        hold
 shift      SS     ``spe_shift_SS.lib``  setup of shift and capture at 100 MHz
                                         on both clocks, setup of
@@ -127,15 +168,16 @@ arrival.
 -----------
 
 The die is 171.18 um by 85.59 um (14,651 um2) with its origin at the lower
-left corner. Every pin lies on the die edge, and the core rows start 1.08 um
-inside it. The edges below hold for the block placed in orientation N.
+left corner, in both grades. Every pin lies on the die edge, and the core
+rows start 1.08 um inside it. The edges below hold for the block placed in
+orientation N.
 
 3.2 Pins
 --------
 
-The signal pins are listed by edge in the following table. Each is a shape
-0.024 um wide along the edge and 0.084 um deep, and the span gives the range
-of pin centres along the edge.
+The signal pins are listed by edge in the following table, the same in both
+grades and as in 2.0. Each is a shape 0.024 um wide along the edge and
+0.084 um deep, and the span gives the range of pin centres along the edge.
 
 ====== =============================================== ===== ===== ======================
 Edge   Pins                                            Count Layer Span (um)
@@ -170,15 +212,20 @@ outline, on the pin's own layer.
 4.1 Supply pins
 ---------------
 
-The supply pins are the M9 straps in the following table. Each runs from
-y 1.071 um to y 84.519 um.
+The supply pins are the M9 straps in the following table, the same in both
+grades. Each runs from y 1.071 um to y 84.519 um.
 
 ====== ====== =========== ====================================
 Net    Straps Width (um)  Centres (um)
 ====== ====== =========== ====================================
-VDD    8      1.6         x = 17.316 + 21.6 k, k = 0 to 7
-VSS    8      1.6         x = 6.516 + 21.6 k, k = 0 to 7
+VDD    15     1.6         x = 9.236 + 10.88 k, k = 0 to 14
+VSS    16     1.6         x = 3.796 + 10.88 k, k = 0 to 15
 ====== ====== =========== ====================================
+
+The grid's settings give the M8 and M9 straps a pitch of 10.8 um, which the
+grid script snaps to the M9 tracks as 10.88 um. The abstract of 2.0 had eight
+straps of each net at a pitch of 21.6 um, so a top laid out against it must
+be brought to these pins.
 
 4.2 Connection at the top
 -------------------------
@@ -187,8 +234,9 @@ The top joins the straps from above, with V9 vias from straps or bumps on the
 Pad layer that cross them. A top whose grid ends on M9 can instead continue
 the block's straps with its own, at the same x positions and width. Every
 other M9 shape of the top must stay off the block, because the straps fill
-the layer at a pitch of 10.8 um between nets. The netlist has no supply
-ports, so the top connects VDD and VSS of the block by its grid alone.
+the layer at a pitch of 5.44 um between nets, with 3.84 um between
+neighbouring straps. The netlist has no supply ports, so the top connects
+VDD and VSS of the block by its grid alone.
 
 4.3 Drop and current
 --------------------
@@ -197,17 +245,33 @@ The block is held to a static drop of 3% of 0.63 V (18.9 mV) per rail,
 measured from its M9 straps (design specification, section 3.6). The drop of
 the top's grid up to the straps adds to it, so the chip's budget for the
 drop at the block's cells must be shared out between the two levels. Each
-bank is assumed to draw 4 mW, 32 mW for the eight, because the macro abstract
-gives no power. That figure is an estimate.
+bank is assumed to draw 4 mW in the standard grade and 5 mW in the fast
+grade, because the macro abstract gives no power. That figure is an
+estimate.
 
-The sign-off of run r16 measured 76.48 mW for the block at TT, with the
-activity of the throughput workload and with parasitics extracted from the
-final layout. The figure counts 55.16 mW in the banks, the assumed 32 mW
-together with 23.16 mW from the bank's Liberty view, of which 21.52 mW comes
-from its internal power tables. The same run found a worst static drop of
-16.3 mV on VDD and 12.9 mV on VSS. The check ran at 0.7 V and reports the
-drops as 2.33% and 1.85%. The VDD drop is 2.6% of 0.63 V and within the
-18.9 mV above. Both figures rest on the bank power and are estimates.
+The sign-off of run r18 measured the power and static drop in the following
+table, at TT with the activity of the throughput workload at the grade's
+clock and with parasitics extracted from the final layout. The bank power
+counts the assumed figure together with the power of the bank's Liberty
+view, most of which comes from its internal power tables.
+
+======================================= ================ ================
+Figure                                  Standard grade   Fast grade
+======================================= ================ ================
+block power                             76.99 mW         96.08 mW
+logic power without the banks           21.82 mW         27.39 mW
+bank power                              55.17 mW         68.69 mW
+bank power assumed (eight banks)        32.00 mW         40.00 mW
+bank power of the Liberty view          23.17 mW         28.69 mW
+of which internal power tables          21.52 mW         26.90 mW
+worst static drop on VDD                8.0 mV (1.15%)   14.4 mV (2.06%)
+worst static drop on VSS                10.2 mV (1.45%)  12.5 mV (1.79%)
+worst drop as a share of 0.63 V         1.6%             2.3%
+======================================= ================ ================
+
+The drop check ran at 0.7 V, which is the basis of the percentages in
+parentheses. The worst drop of either grade is within the 18.9 mV above.
+Every drop figure rests on the bank power and is an estimate.
 
 5. Clocks
 =========
@@ -218,47 +282,79 @@ drops as 2.33% and 1.85%. The VDD drop is 2.6% of 0.63 V and within the
 Each clock pin drives one tree inside the block, and its load is the tree's
 root buffer. The following table gives the pin capacitance from the models.
 
-============ ======== ========
-Pin          SS (fF)  FF (fF)
-============ ======== ========
-``clk_core`` 1.28     1.51
-``hclk``     3.00     3.23
-============ ======== ========
+============ ====== ============== ==============
+Pin          Corner Standard (fF)  Fast (fF)
+============ ====== ============== ==============
+``clk_core`` SS     1.28           1.35
+``clk_core`` FF     1.50           1.58
+``hclk``     SS     3.16           3.23
+``hclk``     FF     3.39           3.46
+============ ====== ============== ==============
 
 The clock pins are pins of the top's clock tree, so the sign-off limit of
-60 ps on clock slew at TT applies at them.
+60 ps on clock slew at TT applies at them. Inside the block, the largest
+slew at a pin of either tree (buffer, clock gate, bank or register) is given
+in the following table, in ps, from the clock reports of the final layouts.
+
+====== ============== ==============
+Corner Standard grade Fast grade
+====== ============== ==============
+SS     60.0           54.1
+TT     50.1           36.5
+FF     47.0           33.1
+====== ============== ==============
+
+At TT the largest slew at a register clock pin was 28.2 ps in the standard
+grade and 28.1 ps in the fast grade, and no pin of either tree was above
+60 ps.
 
 5.2 Latency
 -----------
 
 The clock arrivals inside the block are given in the following table, in ps,
-as the clock report of the final layout measured them. Each figure is the
+as the clock report of each final layout measured them. Each figure is the
 mean of early and late arrival, counted from a ``BUFx2_ASAP7_75t_R`` that
 drives the pin, with the range over the sinks in parentheses. The registers
 include the spare flip-flops of section 7.3, 42 on ``clk_core`` and 2 on
 ``hclk``.
 
-==================== ===== ====================== ====================== ======================
-Sinks                Count SS                     TT                     FF
-==================== ===== ====================== ====================== ======================
-clk_core registers   8,415 217.0 (199.3 to 231.6) 158.6 (146.5 to 169.1) 125.8 (114.6 to 134.6)
-clk_core banks       8     187.3 (178.8 to 193.2) 138.1 (130.8 to 143.4) 110.6 (103.9 to 115.7)
-clk_core clock gates 176   141.7 (96.8 to 176.0)  105.7 (72.0 to 130.3)  85.6 (58.1 to 105.0)
-hclk registers       99    68.1 (67.6 to 68.8)    48.2 (47.6 to 49.0)    36.8 (36.0 to 37.7)
-==================== ===== ====================== ====================== ======================
+==================== ===== ====== ====================== ======================
+Sinks                Count Corner Standard grade         Fast grade
+==================== ===== ====== ====================== ======================
+clk_core registers   8,415 SS     216.3 (200.3 to 228.8) 222.9 (205.9 to 240.8)
+clk_core registers   8,415 TT     158.1 (147.1 to 167.9) 164.0 (153.3 to 174.7)
+clk_core registers   8,415 FF     125.6 (113.7 to 134.0) 131.0 (121.7 to 138.4)
+clk_core banks       8     SS     185.5 (180.1 to 192.5) 192.8 (187.6 to 194.9)
+clk_core banks       8     TT     136.6 (132.1 to 141.4) 142.4 (139.1 to 144.7)
+clk_core banks       8     FF     109.4 (104.8 to 113.6) 114.3 (112.0 to 116.7)
+clk_core clock gates 176   SS     142.0 (95.8 to 177.3)  147.6 (107.2 to 182.7)
+clk_core clock gates 176   TT     105.8 (70.0 to 132.1)  110.9 (80.4 to 137.3)
+clk_core clock gates 176   FF     85.7 (55.6 to 107.2)   90.6 (65.7 to 112.0)
+hclk registers       99    SS     69.4 (68.8 to 70.0)    69.5 (68.9 to 70.1)
+hclk registers       99    TT     49.0 (48.5 to 49.4)    49.5 (48.8 to 50.0)
+hclk registers       99    FF     37.3 (36.6 to 37.8)    38.1 (37.2 to 38.6)
+==================== ===== ====== ====================== ======================
+
+The skew of the ``clk_core`` registers, the width of their range, is 28.5,
+20.8 and 20.4 ps at SS, TT and FF in the standard grade, and 34.9, 21.4 and
+16.8 ps in the fast grade. The ``hclk`` registers lie within 1.4 ps of each
+other in both grades.
 
 The banks are clocked ahead of the registers on purpose (design
-specification, section 2.1). The models count the latency from the pin
+specification, sections 2.1 and 7.7), by 30.8 ps at SS in the standard grade
+and 30.1 ps in the fast grade. The models count the latency from the pin
 itself, without derates (section 2.2). At a pin transition of 20 ps their
 clock-tree arcs give the range in the following table, in ps, for a rising
 edge.
 
-============ ================ ================
-Pin          SS early to late FF early to late
-============ ================ ================
-``clk_core`` 170.1 to 237.9   100.4 to 139.2
-``hclk``     53.9 to 59.6     31.7 to 35.3
-============ ================ ================
+============ ====== ============== ==============
+Pin          Corner Standard grade Fast grade
+============ ====== ============== ==============
+``clk_core`` SS     170.0 to 235.2 178.9 to 246.4
+``clk_core`` FF     101.2 to 138.2 108.8 to 142.6
+``hclk``     SS     54.1 to 59.8   54.1 to 60.2
+``hclk``     FF     31.9 to 34.9   32.5 to 36.0
+============ ====== ============== ==============
 
 5.3 Balance at the top
 ----------------------
@@ -266,11 +362,12 @@ Pin          SS early to late FF early to late
 The port budgets count from the mean clock arrival at the block's registers.
 The top must therefore bring each clock edge to the block's pin ahead of the
 registers outside that talk to the block's ports, by about the register
-latency of section 5.2. That is 217 ps at SS and 126 ps at FF for
-``clk_core``, and 68 ps and 37 ps for ``hclk``. A timer that reads the models
-sees this latency in their clock-tree arcs. A tree that balances the block's
-clock pin like the clock pin of a register leaves the block's registers late
-by the whole insertion delay.
+latency of section 5.2. For ``clk_core`` that is 216.3 ps at SS and 125.6 ps
+at FF in the standard grade, and 222.9 ps and 131.0 ps in the fast grade. For
+``hclk`` it is 69.4 ps and 37.3 ps, and 69.5 ps and 38.1 ps. A timer that
+reads the models sees this latency in their clock-tree arcs. A tree that
+balances the block's clock pin like the clock pin of a register leaves the
+block's registers late by the whole insertion delay.
 
 6. Port timing
 ==============
@@ -278,66 +375,108 @@ by the whole insertion delay.
 6.1 Budgets and pin figures
 ---------------------------
 
-The following table gives, for each group of ports, the budget outside the
-block from the design specification (section 4.5) and the timing that the
-models describe. The pin figures were read with OpenSTA at 20 ps input
-transition and 5 fF load, in ps from the rising edge of the port's clock at
-the block's clock pin, and leave out clock uncertainty and derates. Latest arrival counts
-from the capturing edge, and a negative figure lies before it. Hold is the
-time after the edge for which an input must stay stable. Clock to output is
-the late arrival at SS and the early arrival at FF. Where a row holds several
-bits, it gives the worst of them.
+The budgets outside the block, from the design specification (sections 4.5
+and 7.2), are given in the following table in ps. The fast grade keeps each
+port's share of the ``clk_core`` cycle.
 
-==================================== ======== ====== ========== ========== ======= ======= ========= =========
-Ports                                Clock    Budget Arrival SS Arrival FF Hold SS Hold FF Output SS Output FF
-==================================== ======== ====== ========== ========== ======= ======= ========= =========
-``weight_data``                      clk_core 650    51         41         153     98
-``weight_valid``                     clk_core 650    52         44         144     94
-``weight_ready``                     clk_core 650                                          353       181
-``load_data``, ``load_valid``        clk_core 450    -165       -79        167     101
-``load_ready``                       clk_core 450                                          481       237
-``result_ready``                     clk_core 400    -182       -77        155     97
-``result_valid``, ``result_data``    clk_core 400                                          396       189
-AHB-Lite inputs                      hclk     1,000  -265       -124       18      13
-AHB-Lite outputs                     hclk     1,000                                        254       91
-==================================== ======== ====== ========== ========== ======= ======= ========= =========
+=================================== ============== ==============
+Ports                               Standard grade Fast grade
+=================================== ============== ==============
+weight inputs and ``weight_ready``  650            520
+load port, in and out               450            360
+result port, in and out             400            320
+AHB-Lite, in and out (``hclk``)     1,000          1,000
+scan inputs and outputs, shift      500            400
+=================================== ============== ==============
+
+The following two tables give the timing that the functional models describe
+at each port, for inputs and for outputs. The pin figures were read with
+OpenSTA at 20 ps input transition and 5 fF load, in ps from the rising edge
+of the port's clock at the block's clock pin, and leave out clock
+uncertainty and derates. Latest arrival counts from the capturing edge, and
+a negative figure lies before it. Hold is the time after the edge for which
+an input must stay stable. Where a row holds several bits, it gives the
+worst of them.
+
+==================================== ======== ======== ===== ======== ===== ======== ===== ======== =====
+..                                   ..       Arrival SS     Arrival FF     Hold SS        Hold FF
+------------------------------------ -------- -------------- -------------- -------------- --------------
+Inputs                               Clock    Standard Fast  Standard Fast  Standard Fast  Standard Fast
+==================================== ======== ======== ===== ======== ===== ======== ===== ======== =====
+``weight_data``                      clk_core 39       53    36       43    147      169   97       106
+``weight_valid``                     clk_core 48       58    37       44    143      144   88       94
+``load_data``, ``load_valid``        clk_core -134     -90   -69      -39   162      177   101      107
+``result_ready``                     clk_core -137     -88   -54      -40   153      148   101      98
+AHB-Lite inputs                      hclk     -298     -263  -140     -122  23       19    15       14
+==================================== ======== ======== ===== ======== ===== ======== ===== ======== =====
+
+In the table of outputs below, clock to output is the late arrival at SS and
+the early arrival at FF.
+
+==================================== ======== ======== ===== ======== =====
+..                                   ..       Output SS      Output FF
+------------------------------------ -------- -------------- --------------
+Outputs                              Clock    Standard Fast  Standard Fast
+==================================== ======== ======== ===== ======== =====
+``weight_ready``                     clk_core 345      335   174      179
+``load_ready``                       clk_core 478      440   234      232
+``result_valid``, ``result_data``    clk_core 377      406   187      195
+AHB-Lite outputs                     hclk     224      239   87       101
+==================================== ======== ======== ===== ======== =====
 
 A top whose registers at these ports are clocked at the block's mean register
 arrival (section 5.2), and whose paths outside take at most the budget and at
-least 0 ps, meets every row at both corners with 30 ps of setup and 8 ps of
-hold uncertainty. For example, a weight input launched at 217 ps and arriving
-650 ps later at SS comes 133 ps before the capturing edge, while the model
-and the setup uncertainty let it come as late as 21 ps after that edge. The
-least margin is in the hold of the AHB-Lite inputs at FF. They must hold for
-13 ps plus 8 ps of uncertainty, and the ``hclk`` registers outside are
-clocked at 36.8 ps, which leaves 16 ps.
+least 0 ps, meets every row in both grades at both corners with 30 ps of
+setup and 8 ps of hold uncertainty. For example, a weight input of the
+standard grade launched at 216 ps and arriving 650 ps later at SS comes
+134 ps before the capturing edge, while the model and the setup uncertainty
+let it come as late as 9 ps after that edge. In the fast grade the same
+input, launched at 223 ps and arriving 520 ps later, comes 57 ps before the
+edge at 800 ps and may come as late as 23 ps after it. The least margin is
+in the hold of the AHB-Lite inputs at FF. In the standard grade they must
+hold for 15 ps plus 8 ps of uncertainty, and the ``hclk`` registers outside
+are clocked at 37.3 ps, which leaves 15 ps. In the fast grade the figures
+are 14 ps, 38.1 ps and 16 ps.
 
 6.2 Scan ports
 --------------
 
 In shift mode both clocks run at 10 ns, and ``scan_in`` and ``scan_out``
-have a budget of 500 ps outside on either clock. The functional models hold
-no arc on ``scan_enable``, because it is a constant in functional mode. The
-shift models give the figures in the following table, read as in section 6.1.
-Chain 5 runs on ``hclk`` and the other chains on ``clk_core``, and the ranges
-are taken over the bits of each group.
+have a budget outside of 500 ps in the standard grade and 400 ps in the fast
+grade, on either clock. The functional models hold no arc on
+``scan_enable``, because it is a constant in functional mode. The shift
+models give the figures in the following two tables, read as in section 6.1.
+Chain 5 runs on ``hclk`` and the other chains on ``clk_core`` in both grades,
+and the ranges are taken over the bits of each group.
 
-========================= ======== ============ ========== ========== ========= ========== =========
-Ports                     Clock    Arrival SS   Arrival FF Hold SS    Hold FF   Output SS  Output FF
-========================= ======== ============ ========== ========== ========= ========== =========
-``scan_in``, 15 bits      clk_core 8 to 108     24 to 67   107 to 178 72 to 107
-``scan_in[5]``            hclk     -40          -18        6          9
-``scan_enable``           clk_core -892         -421       204        115
-``scan_enable``           hclk     -451         -220       -141       -65
-``scan_out``, 15 bits     clk_core                                              385 to 444 198 to 220
-``scan_out[5]``           hclk                                                  223        106
-========================= ======== ============ ========== ========== ========= ========== =========
+========================= ======== =========== =========== ========== ========== =========== =========== =========== ===========
+..                        ..       Arrival SS              Arrival FF            Hold SS                 Hold FF
+------------------------- -------- ----------------------- --------------------- ----------------------- -----------------------
+Inputs                    Clock    Standard    Fast        Standard   Fast       Standard    Fast        Standard    Fast
+========================= ======== =========== =========== ========== ========== =========== =========== =========== ===========
+``scan_in``, 15 bits      clk_core -17 to 125  41 to 110   18 to 70   43 to 69   95 to 203   136 to 182  69 to 112   90 to 113
+``scan_in[5]``            hclk     -39         -36         -17        -15        6           5           10          9
+``scan_enable``           clk_core -898        -1,282      -434       -613       218         229         124         135
+``scan_enable``           hclk     -969        -691        -488       -331       -387        -308        -211        -152
+========================= ======== =========== =========== ========== ========== =========== =========== =========== ===========
+
+The clock to output of ``scan_out`` is given in the following table.
+
+========================= ======== =========== =========== =========== ===========
+..                        ..       Output SS               Output FF
+------------------------- -------- ----------------------- -----------------------
+Outputs                   Clock    Standard    Fast        Standard    Fast
+========================= ======== =========== =========== =========== ===========
+``scan_out``, 15 bits     clk_core 361 to 449  374 to 432  183 to 225  204 to 224
+``scan_out[5]``           hclk     215         205         101         98
+========================= ======== =========== =========== =========== ===========
 
 ``scan_enable`` reaches every scan flop and clock gate through its buffer
-tree, so it must settle 892 ps before a ``clk_core`` edge at SS. A 10 ns
-shift clock leaves room for that. One cycle of the 1.0 GHz functional clock
-does not, because a register of the top that drives the pin is clocked about
-217 ps after the edge at the block's pin (section 5.3).
+tree, so it must settle 898 ps before a ``clk_core`` edge at SS in the
+standard grade and 1,282 ps before it in the fast grade. A 10 ns shift clock
+leaves room for that. One cycle of the functional clock does not, because a
+register of the top that drives the pin is clocked about 216 ps (223 ps)
+after the edge at the block's pin (section 5.3).
 
 7. Reset, scan and spare cells
 ==============================
@@ -348,10 +487,11 @@ does not, because a register of the top that drives the pin is clocked about
 ``rst_core_n`` and ``hresetn`` are active low and asynchronous at the pins.
 Each enters only two-stage synchronizers, ``rst_core_n`` one on each clock.
 The top may assert and release them at any time, for at least 8 ns with both
-clocks running (interface specification, section 7.1). The models hold an arc
-from each reset pin to its synchronizers, which a top must not time as a
-synchronous input. The top times the pins as the block's own constraints do,
-with a bound and without a hold check. The reset pins reach only the first
+clocks running, in either grade (interface specification, section 7.1). The
+models hold an arc from each reset pin to its synchronizers, which a top must
+not time as a synchronous input. The top times the pins as the block's own
+constraints do, with a bound of 1.0 ns in the standard grade and 0.8 ns in
+the fast grade and without a hold check. The reset pins reach only the first
 synchronizer stages, so their level does not disturb a shift.
 
 7.2 Scan chains
@@ -360,22 +500,25 @@ synchronizer stages, so their level does not disturb a shift.
 The block has 16 chains, from ``scan_in[k]`` to ``scan_out[k]``.
 ``scan_enable`` selects the scan input of every scan flop and opens the test
 enable of every clock gate. It is 0 in functional operation and 1 during
-shift. The chains, traced from the final netlist, are listed in the following
-table. Every one of the 8,470 functional registers is on a chain, the
-``saturated`` flag among them, and the banks are not scanned. The 44 spare
-flip-flops of section 7.3 are on no chain.
+shift. The chains, traced from the final netlist of each grade, are listed
+in the following table. Every one of the 8,470 functional registers is on a
+chain, the ``saturated`` flag among them, and the banks are not scanned. The
+44 spare flip-flops of section 7.3 are on no chain.
 
-============================ ========== ========== =====================
-Chains                       Clock      Flops      Data at ``scan_out``
-============================ ========== ========== =====================
-0 to 3, 6 to 8, 10 to 13, 15 clk_core   558 each   as shifted in
-4, 9, 14                     clk_core   559 each   inverted
-5                            hclk       97         inverted
-============================ ========== ========== =====================
+========== ========== ================ =========================== ===========================
+Flops      Clock      Data at          Chains, standard grade      Chains, fast grade
+                      ``scan_out``
+========== ========== ================ =========================== ===========================
+558 each   clk_core   as shifted in    0 to 4, 6, 9 to 13, 15      0 to 4, 6, 7, 9 to 13
+559 each   clk_core   inverted         7, 8, 14                    8, 14, 15
+97         hclk       inverted         5                           5
+========== ========== ================ =========================== ===========================
 
 A chain holds registers of one clock only, so chain 5 shifts on ``hclk`` and
 the others on ``clk_core``. A load of 559 shift cycles fills every chain,
-chain 5 with the last 97 bits shifted into it.
+chain 5 with the last 97 bits shifted into it. The order within the chains
+differs between the grades, so test patterns made for one grade do not
+serve the other.
 
 7.3 Spare cells
 ---------------
@@ -390,44 +533,49 @@ have no reset and take their clock from the tree, ``clk_core`` in every group
 except ``registers``, where two are on ``hclk``. Instance names are
 ``spare_<group>_<cell>_<index>``, for example ``spare_tile3_ao22x1_1``, and
 the tie cells are ``spare_<group>_tie_<index>``. The groups stand as listed in
-the following table (final layout, coordinates in um from the die's lower
+the following table (final layouts, coordinates in um from the die's lower
 left corner).
 
-============= ==================================== ============= ===========
-Group         Beside                               x range       y range
-============= ==================================== ============= ===========
-``tile0``     lane 0 control, bank 0 arbiter       9.23-17.77    20.25-21.60
-``tile1``     lane 1 control, bank 1 arbiter       29.92-36.99   19.44-20.79
-``tile2``     lane 2 control, bank 2 arbiter       51.73-60.10   17.82-19.71
-``tile3``     lane 3 control, bank 3 arbiter       69.88-75.71   25.11-27.54
-``tile4``     lane 4 control, bank 4 arbiter       92.07-101.47  20.25-22.14
-``tile5``     lane 5 control, bank 5 arbiter       114.97-123.07 20.79-22.95
-``tile6``     lane 6 control, bank 6 arbiter       136.51-144.18 20.79-22.68
-``tile7``     lane 7 control, bank 7 arbiter       154.33-161.89 21.60-23.76
-``capture``   weight port capture                  77.06-84.83   2.43-3.51
-``result``    requantizer and result port          144.88-152.12 76.14-77.49
-``registers`` AHB-Lite slave, bridge and registers 51.52-59.29   81.00-82.08
-============= ==================================== ============= ===========
+============= ==================================== ============= =========== ============= ===========
+Group         Beside                               Standard x    Standard y  Fast x        Fast y
+============= ==================================== ============= =========== ============= ===========
+``tile0``     lane 0 control, bank 0 arbiter       10.48-17.23   20.79-22.68 9.67-17.17    19.71-21.06
+``tile1``     lane 1 control, bank 1 arbiter       28.62-35.37   19.44-21.60 27.59-33.21   24.03-26.46
+``tile2``     lane 2 control, bank 2 arbiter       51.68-60.48   20.25-22.95 50.65-58.16   17.55-19.17
+``tile3``     lane 3 control, bank 3 arbiter       69.50-77.06   21.06-22.95 74.41-84.73   20.52-22.41
+``tile4``     lane 4 control, bank 4 arbiter       95.74-105.30  20.52-21.87 92.72-100.98  20.79-22.95
+``tile5``     lane 5 control, bank 5 arbiter       115.51-124.74 20.79-22.14 115.45-123.39 20.79-22.41
+``tile6``     lane 6 control, bank 6 arbiter       136.03-143.15 20.25-22.14 134.57-141.91 21.33-24.03
+``tile7``     lane 7 control, bank 7 arbiter       157.19-165.13 20.25-21.60 153.68-159.35 22.14-23.76
+``capture``   weight port capture                  81.81-88.83   4.32-5.67   79.16-86.13   2.43-3.24
+``result``    requantizer and result port          141.70-148.82 76.68-78.03 144.67-150.88 75.33-76.41
+``registers`` AHB-Lite slave, bridge and registers 50.33-57.78   79.92-81.81 51.08-58.16   81.00-82.08
+============= ==================================== ============= =========== ============= ===========
 
-A tile's group stands at the south-west corner of its bank, where the bank's
-address and control pins meet the arbiter's multiplexer and the lane control
-below it. The netlist view ``spe.v`` holds every spare, so a metal-only fix
-starts from it. ``make`` checks the groups after placement, clock tree,
-routing and fill, and fails on a spare that is missing, resized, unplaced,
-more than 12 um from its group or, while unused, not tied low. The picture
-``doc/images/spe_spares.png`` shows them in the final layout.
+A tile's group stands near the south-west corner of its bank, where the
+bank's address and control pins meet the arbiter's multiplexer and the lane
+control below it. The netlist view ``spe.v`` holds every spare, so a
+metal-only fix starts from it, in the netlist of the grade that the chip
+uses. ``make`` checks the groups after placement, clock tree, routing and
+fill, and fails on a spare that is missing, resized, unplaced, more than
+12 um from its group or, while unused, not tied low. ``make doc-pictures``
+draws them in the final layout of a grade, as
+``doc/images/<grade>_spares.png``.
 
 7.4 Free spares
 ---------------
 
-Every one of the 352 spares is free in this layout, in the groups of
-section 7.3, and each is tied low as described there.
+Every one of the 352 spares is free in the layouts of both grades, in the
+groups of section 7.3, and each is tied low as described there.
 
 8. Rules for the top
 ====================
 
 A top that instantiates the block must not do any of the following:
 
+* read the views of both grades, or mix the views of one grade with those
+  of the other, since both describe the cell ``spe`` in libraries of the
+  same names (section 1)
 * route or draw on M1 to M9 over the block, apart from M9 straps that
   continue the block's supply straps (section 4.2)
 * balance the block's clock pins like register clock pins (section 5.3)
@@ -453,10 +601,12 @@ and are estimates:
 
 * the slack of every path into and out of the banks
 * the bank clock arrivals in section 5.2
-* the 4 mW per bank in section 4.3, and the static drop that follows from it
-* the minimum period of ``clk_core`` in the models, 981.1 ps at SS, which a
-  path from the result collector into the requantizer sets on this layout and
-  a bank path could set on another
+* the bank power of section 4.3 (4 mW a bank in the standard grade and 5 mW
+  in the fast grade), and the static drop that follows from it
+* the minimum period of ``clk_core`` in the models, 978.5 ps at SS in the
+  standard grade and 761.0 ps in the fast grade, which a path from the result
+  collector into the requantizer sets in both layouts and a bank path could
+  set in another
 
 No data arc of the models passes through a bank, because every port meets a
 register first. The port figures of section 6 therefore do not rest on the
@@ -468,10 +618,11 @@ bank view.
 10.1 Checks
 -----------
 
-``make views-check`` runs after ``make views`` and checks the views against
-the final layout. It writes one line for each check to
-``views/views_check.rpt``, and it fails on any failed check, on a missing
-input and on a report that it cannot read. It is part of ``make signoff``.
+``make views-check`` runs after ``make views`` and checks the views of a
+grade against its final layout. It writes one line for each check to
+``views_check.rpt`` in the grade's views folder, and it fails on any failed
+check, on a missing input and on a report that it cannot read. It is part of
+``make signoff``, which runs it for both grades.
 
 The abstract, layout and netlist are compared with the final DEF and GDS.
 Each of the four models is read by OpenSTA and by Yosys and must hold every
@@ -487,9 +638,9 @@ and at every bit of ``scan_out`` (shift models) is compared with flat timing
 of ``spe.v`` with ``spe.spef`` at the same corner and under the same
 constraints, at 20 ps clock pin transition and 5 fF load. The two may differ
 by at most 5 ps in early and in late arrival. The models of the two corners
-differ by 99 ps or more at every timed bit, so a model of the wrong corner or
-a changed arc fails. The FF model must also be faster than the SS model at
-every timed bit.
+differ at every timed bit by at least 94 ps in the standard grade and 89 ps
+in the fast grade, so a model of the wrong corner or a changed arc fails.
+The FF model must also be faster than the SS model at every timed bit.
 
 The worst slack of each model session may differ by at most 5 ps from flat
 timing under the same constraints, setup at SS and hold at FF, in both
@@ -499,56 +650,62 @@ summary within 5 ps as well. That summary is ``hold/hold.rpt`` of the hold
 repair stage, whose database the final stage reads and only adds fill to.
 The model sessions are not compared with it, since their inputs have no
 driving cell. An ideal input edge reaches the capture registers at the ports
-about 10 ps early at FF, so the model sessions read hold at FF that much
-below the routed summary, and a top with real drivers does not see that loss.
+early at FF, by 12.4 ps in the standard grade and 9.3 ps in the fast grade,
+so the model sessions read hold at FF that much below flat timing with
+driving cells, and a top with real drivers does not see that loss.
 
-All 27 checks passed on the layout of run r16. The checks and their results
-are listed in the following table.
+All 27 checks passed on the layouts of both grades in run r18. The checks
+and their results are listed in the following table.
 
-================================================ =======================================================
-Check                                            Result
-================================================ =======================================================
-``spe.lef`` against the final DEF                same outline of 171.18 um by 85.59 um, 641 signal pins
-                                                 (164 on M4, 477 on M5) and 2 supply pins with 16
-                                                 shapes, with equal names, directions, layers and
-                                                 shapes
-``spe.gds`` against the final GDS                byte for byte equal, top cell ``spe`` of 171.18 um by
-                                                 85.59 um
-``spe.v`` linked with the SS cells and the bank  33,297 instances (33,289 cells and 8 banks) and
-                                                 641 ports, no missing cell, instances, cells and
-                                                 ports equal to the final DEF without tap, fill and
-                                                 decap cells
-Spare cells in ``spe.v``                         385 in 11 groups of 35, which are 352 spares and 33
-                                                 tie cells, the same as in the final layout
-Functional models read by OpenSTA and by Yosys   641 pins, no error or warning, with 553 setup, 550
-                                                 hold, 154 clock-to-output, 2 clock-tree and 2
-                                                 minimum-period arcs
-Shift models read by OpenSTA and by Yosys        641 pins, no error or warning, with 555 setup, 552
-                                                 hold, 154 clock-to-output, 2 clock-tree and 2
-                                                 minimum-period arcs
-Scan arcs in the shift models                    setup and hold on all 16 bits of ``scan_in`` and on
-                                                 ``scan_enable`` from both clocks, clock to output on
-                                                 all 16 bits of ``scan_out``
-Minimum period in the functional models          ``clk_core`` 981.1 ps at SS and 544.4 ps at FF against
-                                                 1,000 ps, ``hclk`` 478.5 ps and 246.5 ps against
-                                                 2,000 ps
-Minimum period in the shift models               the same figures against 10,000 ps on both clocks
-Clock to output of ``weight_ready`` against      largest difference 0.2 ps at SS and 0.1 ps at FF
-flat timing
-Clock to output of ``scan_out`` against flat     largest difference 0.6 ps at SS (``scan_out[10]``
-timing                                           late) and 0.3 ps at FF (``scan_out[14]`` late)
-Clock to output, FF against SS                   FF below SS at ``weight_ready``, late 201.5 ps against
-                                                 370.9 ps, early 172.0 ps against 309.4 ps, and on
-                                                 all 16 bits of ``scan_out``, late SS at least 1.84
-                                                 times FF (20 ps, 5 fF, with the derates of the
-                                                 constraints)
-Slack of the functional model sessions against   setup at SS 18.9 ps (flat 19.0 ps), hold at FF
-flat timing                                      -5.2 ps (flat -5.4 ps)
-Slack of the shift model sessions against flat   setup at SS 189.1 ps (flat 186.9 ps), hold at FF
-timing                                           -5.2 ps (flat -5.4 ps)
-Flat timing under the sign-off constraints       setup at SS 19.0 ps (routing 19.1 ps), hold at FF
-against routing                                  4.1 ps (routing 4.6 ps)
-================================================ =======================================================
+=============================================== ============================================= =============================================
+Check                                           Standard grade                                Fast grade
+=============================================== ============================================= =============================================
+``spe.lef`` against the final DEF               same outline of 171.18 um by 85.59 um, 641    as the standard grade, whose abstract is
+                                                signal pins (164 on M4, 477 on M5) and 2      identical
+                                                supply pins with 31 shapes, with equal names,
+                                                directions, layers and shapes
+``spe.gds`` against the final GDS               byte for byte equal, top cell ``spe`` of      byte for byte equal, top cell ``spe`` of
+                                                171.18 um by 85.59 um                         171.18 um by 85.59 um
+``spe.v`` linked with the SS cells and the bank 34,316 instances (34,308 cells and 8 banks)   33,969 instances (33,961 cells and 8 banks)
+                                                and 641 ports, no missing cell, instances,    and 641 ports, no missing cell, instances,
+                                                cells and ports equal to the final DEF        cells and ports equal to the final DEF
+                                                without tap, fill and decap cells             without tap, fill and decap cells
+Spare cells in ``spe.v``                        385 in 11 groups of 35, which are 352 spares  385 in 11 groups of 35, the same as in the
+                                                and 33 tie cells, the same as in the final    final layout
+                                                layout
+Functional models read by OpenSTA and by Yosys  641 pins, no error or warning, with 553       as the standard grade
+                                                setup, 550 hold, 154 clock-to-output, 2
+                                                clock-tree and 2 minimum-period arcs
+Shift models read by OpenSTA and by Yosys       641 pins, no error or warning, with 555       as the standard grade
+                                                setup, 552 hold, 154 clock-to-output, 2
+                                                clock-tree and 2 minimum-period arcs
+Scan arcs in the shift models                   setup and hold on all 16 bits of ``scan_in``  as the standard grade
+                                                and on ``scan_enable`` from both clocks,
+                                                clock to output on all 16 bits of
+                                                ``scan_out``
+Minimum period in the functional models         ``clk_core`` 978.5 ps at SS and 541.7 ps at   ``clk_core`` 761.0 ps at SS and 450.2 ps at
+                                                FF against 1,000 ps, ``hclk`` 517.7 ps and    FF against 800 ps, ``hclk`` 563.6 ps and
+                                                260.2 ps against 2,000 ps                     287.6 ps against 2,000 ps
+Minimum period in the shift models              the same figures against 10,000 ps on both    the same figures against 10,000 ps on both
+                                                clocks                                        clocks
+Clock to output of ``weight_ready`` against     largest difference 0.4 ps at SS and 0.2 ps    largest difference 0.1 ps at SS and 0.2 ps
+flat timing                                     at FF                                         at FF
+Clock to output of ``scan_out`` against flat    largest difference 0.6 ps at SS               largest difference 0.5 ps at SS
+timing                                          (``scan_out[12]`` early) and 0.3 ps at FF     (``scan_out[2]`` late) and 0.2 ps at FF
+                                                (``scan_out[12]`` late)                       (``scan_out[7]`` late)
+Clock to output, FF against SS                  FF below SS at ``weight_ready``, late         FF below SS at ``weight_ready``, late
+                                                194.2 ps against 361.9 ps, early 165.5 ps     199.2 ps against 352.0 ps, early 170.5 ps
+                                                against 300.5 ps, and on all 16 bits of       against 296.3 ps, and on all 16 bits of
+                                                ``scan_out``, late SS at least 1.79 times FF  ``scan_out``, late SS at least 1.72 times FF
+                                                (20 ps, 5 fF, with the derates of the         (20 ps, 5 fF, with the derates of the
+                                                constraints)                                  constraints)
+Slack of the functional model sessions against  setup at SS 21.5 ps (flat 21.6 ps), hold at   setup at SS 39.0 ps (flat 41.6 ps), hold at
+flat timing                                     FF -7.8 ps (flat -8.1 ps)                     FF -5.3 ps (flat -5.2 ps)
+Slack of the shift model sessions against flat  setup at SS 189.4 ps (flat 189.5 ps), hold at setup at SS 85.4 ps (flat 86.1 ps), hold at
+timing                                          FF -7.8 ps (flat -8.1 ps)                     FF -5.3 ps (flat -5.2 ps)
+Flat timing under the sign-off constraints      setup at SS 21.6 ps (routing 21.7 ps), hold   setup at SS 41.6 ps (routing 39.1 ps), hold
+against routing                                 at FF 4.3 ps (routing 4.6 ps)                 at FF 4.1 ps (routing 4.5 ps)
+=============================================== ============================================= =============================================
 
 10.2 Checks on faulty models
 ----------------------------
@@ -556,19 +713,19 @@ against routing                                  4.1 ps (routing 4.6 ps)
 The check was shown to fail once, on faulty copies of the shift models. That
 run was made on an earlier trial layout of the working sources, with an
 outline of 170.64 um by 85.32 um, which is not a recorded run, and it was not
-repeated on the layout of run r16. Without the setup arc of ``scan_in[3]``,
-``spe_shift_SS.lib`` failed with "1 of 16 bits of scan_in without setup and
-hold arcs on one set of clocks (scan_in[3])". With 30 ps added to one
-clock-to-output table of ``scan_out[7]``, ``spe_shift_FF.lib`` failed with
-"largest difference 19.1 ps (scan_out[7] late) against 5 ps". The other 25
-checks passed in that run.
+repeated on the layouts of run r16 or run r18. Without the setup arc of
+``scan_in[3]``, ``spe_shift_SS.lib`` failed with "1 of 16 bits of scan_in
+without setup and hold arcs on one set of clocks (scan_in[3])". With 30 ps
+added to one clock-to-output table of ``scan_out[7]``, ``spe_shift_FF.lib``
+failed with "largest difference 19.1 ps (scan_out[7] late) against 5 ps".
+The other 25 checks passed in that run.
 
 10.3 Not checked
 ----------------
 
-The views were not tried in a top, since this repository holds none. Flat
-timing of a top with ``spe.spef`` and antenna data in the abstract were not
-made. The kit has no antenna rules. The row of spare cells fails when a
-spare of the final layout is missing from the netlist or has another cell
-there. The spare check of the layout stages (section 7.3) holds each group
-to its cells.
+The views of neither grade were tried in a top, since this repository holds
+none. Flat timing of a top with ``spe.spef`` and antenna data in the
+abstract were not made. The kit has no antenna rules. The row of spare cells
+fails when a spare of the final layout is missing from the netlist or has
+another cell there. The spare check of the layout stages (section 7.3) holds
+each group to its cells.

@@ -1,11 +1,90 @@
 .. ============================================================================
 .. release.rst
-.. Release notes of spe 2.0, 1.1 and 1.0
+.. Release notes of spe 3.0, 2.0, 1.1 and 1.0
 .. ============================================================================
 
 =============================================
 Sparse projection engine: release notes
 =============================================
+
+Release 3.0
+===========
+
+3.0.1 What changed
+------------------
+
+Version 3.0 adds a fast speed grade, ``spe_1250``, which closes ``clk_core``
+at 1.25 GHz (0.8 ns), beside the standard grade ``spe`` at 1.0 GHz. Both are
+built from the same RTL, ports, outline and function, each with its own
+constraints, sign-off configuration and build folder, and ``make signoff``
+builds and signs off both (design specification, section 7). The fast
+grade's port budgets keep their share of the shorter cycle, and its layout
+repair keeps a setup margin of 25 ps. Nothing changed at the ports or
+registers.
+
+The lane accumulator adds the 18-bit tree sum with a Sklansky prefix adder
+and forms the upper 14 bits as the accumulator, one more or one less, in
+place of ``+``. The first-vector select clears the operand ahead of the
+adder. The adder is proved equal to ``+`` for every input. In the fast
+grade it gains 37 ps in the loop against ``+`` (run record r17, E8). The M8
+and M9 supply straps are at 10.8 um in both grades, against 21.6 um in 2.0,
+which took the drop of the standard grade from 2.33% to 1.45%.
+
+3.0.2 Views
+-----------
+
+Each grade has its own set of views in ``build/spe/views`` or
+``build/spe_1250/views``, with the same files and the cell name ``spe``. A
+chip uses one grade. The integration notes give the figures of both.
+
+3.0.3 Figures
+-------------
+
+Release 3.0 is commit ``2c54d7f`` (tag ``v3.0``). On a clean checkout of ``2b9be56``, which
+differs from it only in records and documents, ``make signoff`` recorded
+both grades, and ``signoff run`` with ``--release`` ran for each on the same
+build at the release commit (release run r18, ``runs/r18_release_3_0.rst``).
+The main figures are given in the following table.
+
+============================== ======================== ======================== ========================
+Figure                         Limit                    ``spe``                  ``spe_1250``
+============================== ======================== ======================== ========================
+Sign-off, ``make signoff``     SIGNOFF PASS             SIGNOFF PASS             SIGNOFF OPEN (pending)
+Sign-off, ``--release``        SIGNOFF PASS             SIGNOFF PASS, 29 checks          SIGNOFF FAIL (pending)
+Setup slack, SS, functional    at least 0               +30.7 ps at 1.0 ns       +46.9 ps at 0.8 ns
+Hold slack, FF                 at least 0               +2.1 ps                  +2.9 ps
+Setup slack, SS, shift         at least 0 at 10 ns      +158.2 ps                +61.7 ps
+Placed cells                   at most 70,000           34,308                   33,961
+Hold buffers                   at most 1,500            1,195                    837
+``cell_area_um2``              5,900 / 6,400            5,835.3 um2              5,819.4 um2
+``logic_power_mw``             22.0 / 29.0              21.82 mW                 27.39 mW
+Power, TT, workload            none                     76.99 mW                 96.08 mW
+Static IR drop                 at most 3%               1.45% (10.2 mV)          2.06% (14.4 mV)
+``die_area_um2``               at most 14,652           14,651                   14,651
+``bench_cycles_loading``       at most 17,536           16,598                   16,598
+Router violations, DRC, LVS    none                     none                     none
+============================== ======================== ======================== ========================
+
+3.0.4 Open and not run
+----------------------
+
+The locked bench's set-at-clear sweep of ``+test=registers`` assumes two
+core cycles per ``hclk`` cycle and fails the fast grade at 0.8 ns, where
+there are 2.5. With it the fast grade's gate-level runs, coverage and
+mutants stand open in ``signoff/pending``, its sign-off ends OPEN and its
+release bar is not met. ``make ratio-check`` runs the same test with the
+boundary taken from both periods, and passes in both grades (design
+specification, section 7.11). The views were not tried in a chip top, and no
+test patterns were generated. The bank macro keeps its typical-only timing
+view and placeholder power, so the bank paths' slack, the power and the
+drop are estimates.
+
+3.0.5 Rebuilding
+----------------
+
+A clean checkout of the release commit with an empty build folder, then
+``make signoff``, rebuilds the layouts of both grades, their checks and
+views, and signs them off.
 
 Release 2.0
 ===========

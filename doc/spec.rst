@@ -1010,7 +1010,8 @@ rows nearest an M8 strap. The supply is fed over the whole length of the M9
 straps, so the path that bounds the drop is the descent from M9 to the
 rails, and its longest leg is the distance to the nearest M8 strap. The M8
 and M9 straps were therefore halved in pitch, to 10.8 um at 1.6 um width,
-in both grades. In the placement stage's estimate of the fast grade this
+in both grades. The grid script snaps them to the M9 tracks, which gives a
+pitch of 10.88 um in the layout. In the placement stage's estimate of the fast grade this
 took the drop from 1.78% to 1.05%. Halving the M7 pitch as well gave 0.95%
 and would take signal tracks on M7, so M7 stays at 10.8 um (run record r17,
 G1 and G2). At sign-off the drop was 2.06% (14.4 mV) in the fast grade and

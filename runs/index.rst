@@ -32,4 +32,7 @@ r13  66e90db               sign-off  36,630      +30.9    0.0      +7.5   2 edge
 r14  layout of r13         diagnosis 36,630      n/a      n/a      +7.5   n/a      n/a   6,068.9  r14_hold_and_power.rst
 r15  e0722b6               trials    33,289      +31.6    0.0      +2.6   1 edge   0     5,757.8  r15_hold_and_clock_recovery.rst
 r16  14829f8               release   33,289      +31.6    0.0      +2.6   1 edge   0     5,757.8  r16_release_2_0.rst
+r17  ec3f4ca to d61a65a    trials    33,961      +39.1    0.0      +4.5   0 edges  0     5,819.4  r17_speed_grade_trials.rst
+r18  2b9be56, spe          release   34,308      +30.7    0.0      +2.1   0 edges  0     5,835.3  r18_release_3_0.rst
+r18  2b9be56, spe_1250     release   33,961      +46.9    0.0      +2.9   0 edges  0     5,819.4  r18_release_3_0.rst
 ==== ===================== ========= =========== ======== ======== ====== ======== ===== ======== ===============================
