@@ -96,7 +96,7 @@ CI (``.ci/run``), clean clone      7.8 min           7.4 min
 The flag register is on a ``clk_core`` chain, so the 16 chains hold 97 to
 559 flops, and the 44 spare flip-flops are the only registers off them. The
 sign-off equivalence check proved 8,470 of 8,470 registers against the
-synthesized netlist, and eqcheck proved the placed netlist equal to the RTL in
+synthesized netlist, and the equivalence check proved the placed netlist equal to the RTL in
 CI without a name map. Mutants were caught 30 of 30 and 20 of 20, and line and
 branch coverage were 100%.
 
