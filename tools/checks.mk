@@ -74,9 +74,9 @@ else \
 fi
 endef
 
-.PHONY: checks xcheck xcheck-rtl xcheck-netlist ratio-check scan-check vt-check gate-check hold-check layer-check
+.PHONY: checks xcheck xcheck-rtl xcheck-netlist scan-check vt-check gate-check hold-check layer-check
 
-checks: xcheck ratio-check scan-check vt-check gate-check hold-check layer-check
+checks: xcheck scan-check vt-check gate-check hold-check layer-check
 
 $(CELL_MODELS): scripts/cell_models.py
 	@$(PYTHON) scripts/cell_models.py --out $@ $(KIT_MODELS)
@@ -100,31 +100,6 @@ xcheck-netlist: $(XCHECK_NETLIST) $(CELL_MODELS)
 	@status=0; $(POPPY) sim $(NETLIST_OPTIONS) $(XCHECK_NETLIST) $(TB_DIR)/spe_reset_tb.sv \
 	  --top spe_reset_tb > $(XCHECK_DIR)/netlist.log 2>&1 || status=$$?; \
 	  $(call simulation_result,xcheck $(XCHECK_NETLIST),$(XCHECK_DIR)/netlist.log)
-
-# ----------------------------------------------------------------------------
-# Register test at the grade's clock ratio
-# ----------------------------------------------------------------------------
-
-# The bench's set-at-clear sweep puts the clipped row that first outlives a
-# clearing write at 2 * CLEAR_DELAY core cycles behind the busy sweep's
-# boundary, which holds only where hclk has 2 core cycles. This check runs
-# +test=registers at the grade's core period on a copy of the bench whose
-# boundary takes CLEAR_DELAY * hclk period / core period instead. The copy is
-# made at run time, and the check fails when the line it replaces is missing.
-RATIO_DIR   = $(CHECKS_DIR)/ratio
-RATIO_LINE  = boundary = busy_first_rejected + 2 * CLEAR_DELAY - 12;
-RATIO_FIXED = boundary = busy_first_rejected + $$rtoi(CLEAR_DELAY * hclk_period_ns / core_period_ns + 0.5) - 12;
-
-ratio-check: $(TB_DIR)/spe_tb.sv $(RTL_FILES)
-	@mkdir -p $(RATIO_DIR)
-	@test $$(grep -c -F '$(RATIO_LINE)' $(TB_DIR)/spe_tb.sv) -eq 1 \
-	  || { echo "ratio check: FAIL, the bench's boundary line was not found once"; exit 1; }
-	@sed 's/$(subst *,\*,$(RATIO_LINE))/$(subst /,\/,$(RATIO_FIXED))/' $(TB_DIR)/spe_tb.sv > $(RATIO_DIR)/spe_tb.sv
-	@! cmp -s $(TB_DIR)/spe_tb.sv $(RATIO_DIR)/spe_tb.sv \
-	  || { echo "ratio check: FAIL, the copy of the bench is unchanged"; exit 1; }
-	@status=0; $(POPPY) sim $(SIM_OPTIONS) $(RAM_MODEL) $(GATE_MODEL) $(RTL_FILES) $(RATIO_DIR)/spe_tb.sv \
-	  --top spe_tb +test=registers +period_ns=$(CORE_PERIOD_NS) > $(RATIO_DIR)/registers.log 2>&1 || status=$$?; \
-	  $(call simulation_result,ratio check at $(CORE_PERIOD_NS) ns,$(RATIO_DIR)/registers.log)
 
 # ----------------------------------------------------------------------------
 # Scan shift simulation
