@@ -21,7 +21,6 @@ GRADES       := spe spe_1250
 GRADE        ?= spe
 CONFIG       := signoff/$(GRADE).toml
 DESIGN_JSON  := $(if $(filter spe,$(GRADE)),design.json,designs/$(GRADE).json)
-CORE_PERIOD_NS := $(shell $(PYTHON) -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["clocks"][0]["period_ns"])')
 export GRADE
 export BUILD_DIR ?= build/$(GRADE)
 
@@ -106,16 +105,33 @@ early: $(PLACE_DEF)
 # ----------------------------------------------------------------------------
 
 # CI calls 'make -k ci', so a failed step skips only the steps behind it.
-# Both grades share the RTL and the bench, so the bench, coverage and mutants
-# run once, on the standard grade's configuration. Each grade is then placed
-# and checked in its own folder.
+# Both grades share the RTL and the bench. The bench runs at each grade's
+# period, and coverage and mutants on the standard grade's configuration.
+# Each grade is then placed and checked in its own folder.
 .PHONY: ci-grade $(addprefix ci-grade-,$(GRADES))
 
-ci: ci-signoff model-test formal $(addprefix ci-grade-,$(GRADES))
+ci: constraints-check ci-signoff model-test formal $(addprefix ci-grade-,$(GRADES))
 
 ci-signoff:
 	$(SIGNOFF) run signoff/spe.toml --only lock,design,bench,coverage,mutants --out build/spe/ci
-	$(SIGNOFF) run signoff/spe_1250.toml --only lock,design --out build/spe_1250/ci
+	$(SIGNOFF) run signoff/spe_1250.toml --only lock,design,bench --out build/spe_1250/ci
+
+# ----------------------------------------------------------------------------
+# Constraints
+# ----------------------------------------------------------------------------
+
+# Each grade's periods and port shares stand in constraints/grades.json, and
+# each mode's lines in constraints/<mode>.sdc.in, shared by the grades.
+# constraints writes constraints/<grade>_<mode>.sdc from them. constraints-check
+# writes nothing and fails where a written file or a port budget of a grade's
+# sign-off configuration differs from what the template and its share give.
+.PHONY: constraints constraints-check
+
+constraints:
+	$(PYTHON) scripts/write_constraints.py
+
+constraints-check:
+	$(PYTHON) scripts/write_constraints.py --check
 
 $(addprefix ci-grade-,$(GRADES)): ci-grade-%:
 	$(MAKE) -k GRADE=$* BUILD_DIR=build/$* ci-grade
@@ -222,6 +238,7 @@ signoff:
 
 signoff-grade: $(SIGNOFF_INPUTS)
 	status=0; \
+	$(MAKE) constraints-check || status=1; \
 	$(MAKE) -k checks || status=1; \
 	$(MAKE) -k views-check || status=1; \
 	$(SIGNOFF) run $(CONFIG) -D build=$(BUILD_DIR) --out $(BUILD_DIR)/signoff $(SIGNOFF_FLAGS) || status=1; \

@@ -1,6 +1,8 @@
 # ============================================================================
 # spe_func.sdc
 # Functional mode constraints of spe
+# Written by scripts/write_constraints.py from constraints/func.sdc.in
+# and constraints/grades.json: change those and run make constraints.
 # ============================================================================
 
 # Times in ps, loads in fF.
@@ -55,6 +57,9 @@ set_load 5 [all_outputs]
 # clk_core interfaces
 # ----------------------------------------------------------------------------
 
+# The budgets outside the block are the grade's shares of its core
+# period of 1000 ps: 65% at the weight port, 45% at the
+# load port and 40% at the result port.
 set core [at_mean_arrival clk_core]
 
 # Weight port
@@ -82,6 +87,8 @@ set_output_delay {*}$core -max 400 $result_outputs
 # hclk interfaces
 # ----------------------------------------------------------------------------
 
+# The AHB-Lite ports have 50% of the hclk period of 2000 ps
+# outside the block.
 set fabric [at_mean_arrival hclk]
 
 # AHB-Lite slave
@@ -97,8 +104,9 @@ set_output_delay {*}$fabric -max 1000 $ahb_outputs
 # ----------------------------------------------------------------------------
 
 # A chain runs on one clock, which the stitching chooses, so the scan ports
-# carry a budget on both clocks. Every line adds its delay, so that reading
-# the file again after the clock tree replaces each one in place.
+# carry a budget on both clocks, 50% of the core period outside
+# the block. Every line adds its delay, so that reading the file again after
+# the clock tree replaces each one in place.
 set_input_delay  {*}$core   -min 0   [get_ports scan_in*]  -add_delay
 set_input_delay  {*}$core   -max 500 [get_ports scan_in*]  -add_delay
 set_input_delay  {*}$fabric -min 0   [get_ports scan_in*]  -add_delay

@@ -1,6 +1,8 @@
 # ============================================================================
 # spe_shift.sdc
 # Scan shift mode constraints of spe
+# Written by scripts/write_constraints.py from constraints/shift.sdc.in
+# and constraints/grades.json: change those and run make constraints.
 # ============================================================================
 
 # Times in ps, loads in fF.
@@ -56,6 +58,9 @@ set_load 5 [all_outputs]
 # clk_core interfaces
 # ----------------------------------------------------------------------------
 
+# The budgets outside the block are the grade's shares of its functional core
+# period of 1000 ps: 65% at the weight port, 45% at the
+# load port and 40% at the result port.
 set core [at_mean_arrival clk_core]
 
 # Weight port
@@ -83,6 +88,8 @@ set_output_delay {*}$core -max 400 $result_outputs
 # hclk interfaces
 # ----------------------------------------------------------------------------
 
+# The AHB-Lite ports have 50% of the functional hclk period of 2000 ps
+# outside the block.
 set fabric [at_mean_arrival hclk]
 
 # AHB-Lite slave
@@ -98,8 +105,9 @@ set_output_delay {*}$fabric -max 1000 $ahb_outputs
 # ----------------------------------------------------------------------------
 
 # A chain runs on one clock, which the stitching chooses, so the scan ports
-# carry a budget on both clocks. Every line adds its delay, so that reading
-# the file again after the clock tree replaces each one in place. The budget
+# carry a budget on both clocks, 50% of the functional core period outside
+# the block. Every line adds its delay, so that reading the file again after
+# the clock tree replaces each one in place. The budget
 # stays within the crossing bound below, which also covers a chain input
 # timed against the other clock.
 set_input_delay  {*}$core   -min 0   [get_ports scan_in*]  -add_delay
@@ -117,7 +125,8 @@ set_output_delay {*}$fabric -max 500 [get_ports scan_out*] -add_delay
 
 # Both resets are asynchronous at the pins and go only into two-stage
 # synchronizers, the core reset into one on each clock. The wire to each
-# first stage is bounded to 1 ns without clock latency, as in functional mode.
+# first stage is bounded to one functional core period without clock
+# latency, as in functional mode.
 set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_core_n hresetn}]
 
 # The reset pins are not clocked and the synchronizer absorbs any arrival
@@ -131,7 +140,8 @@ set_false_path -hold -from [get_ports {rst_core_n hresetn}]
 # The register bridge carries each access from hclk to clk_core by a
 # four-phase request and acknowledge through two-stage synchronizers, with
 # address and write data held stable until the synchronized request samples
-# them. The request and the bundled data keep the functional bound of 1 ns.
+# them. The request and the bundled data keep the bound of one functional
+# core period.
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk_core]
 
 # The core side samples the bundled data only after the synchronized request,
@@ -139,7 +149,7 @@ set_max_delay 1000 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk_core]
 
 # The acknowledge and the read data held behind it return from clk_core to
-# hclk under the same bound of 1 ns.
+# hclk under the same bound.
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks hclk]
 
 # The hclk side samples the read data only after the synchronized
