@@ -172,7 +172,11 @@ E4, 1.33% in E7); the drop at sign-off is in r18.
 8. Not done
 ===========
 
-The endpoint tables of T0 to E2 were written by a separate session on the
-stage databases, which read the global route slack within 6 ps of the
-stage's own. No run tried an RTL change for the stall, bank address or
+The endpoint tables of T0 to E2 were made by
+``scripts/endpoint_classes.py`` from the endpoint slacks of a timing run of
+the layout tool on each run's global route database (``estimate_parasitics
+-global_routing``, then ``write_endpoint_slacks`` of ``flow/report.tcl``),
+whose worst slack was within 6 ps of the stage's own report. The global
+route stage of the committed flow writes the same table itself, which
+``make endpoint-classes`` reads. No run tried an RTL change for the stall, bank address or
 requantizer classes, since each closed with cells alone.

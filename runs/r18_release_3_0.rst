@@ -161,8 +161,8 @@ together cover the compare points that sign-off's RTL comparison left to
 random runs. CI proves the placed netlists of both grades the same way.
 
 Then ``make final clock-report`` ran for each grade with the build folder
-named four ways (``build/GRADE``, ``./build/GRADE``, through the link's
-target ``/var/cache/...`` and through the checkout's absolute path). No
+named four ways (``build/GRADE``, ``./build/GRADE``, through the target
+of the ``build`` link and through the checkout's absolute path). No
 stamp was renewed and no stage ran in any of the eight, since a stamp now
 writes any path that ends in the build folder's name as ``BUILD_DIR``. In
 2.0 the same call with another path had run the hold and final stages
