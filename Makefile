@@ -190,7 +190,7 @@ diagnosis:
 	  --state-tolerance $(HOLD_STATE_TOLERANCE) \
 	  > $(DIAGNOSIS_DIR)/hold_correlation.txt
 	$(PYTHON) scripts/power_breakdown.py --signoff $(SIGNOFF_DIR) --netlist $(BUILD_DIR)/final/spe.v \
-	  --def $(BUILD_DIR)/final/spe.def --report $(DIAGNOSIS_DIR)/power_breakdown.txt
+	  --def $(BUILD_DIR)/final/spe.def --limits signoff/$(GRADE).limits.toml --report $(DIAGNOSIS_DIR)/power_breakdown.txt
 
 # ----------------------------------------------------------------------------
 # Path classes and the accumulator loop

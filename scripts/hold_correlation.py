@@ -377,6 +377,13 @@ def tables(args):
         for stage in order[:-1]:
             print(stat_row(f"  ({LABELS[order[0]]}) < {args.near:g} ps: (d)-({LABELS[stage]})",
                            [signoff[end] - columns[stage][end] for end in near]))
+    # The loss that a stage's margin must cover, on every endpoint that the
+    # stage itself read near its margin
+    for stage in order[:-1]:
+        close = [end for end in everywhere if columns[stage][end] < args.near]
+        if close:
+            print(stat_row(f"  all, ({LABELS[stage]}) < {args.near:g} ps: (d)-({LABELS[stage]})",
+                           [signoff[end] - columns[stage][end] for end in close]))
     print()
 
     classes = {}
