@@ -514,10 +514,11 @@ datapath faults failing. Its findings are listed in the following table.
      - The bench assumes a fixed clock ratio, which the interface does not
        promise (unconfirmed).
      - low
-     - None in the bench, which is locked. The items stand in
-       ``signoff/pending``, and ``make ratio-check`` runs the test with the
-       ratio of each grade (section 7.11).
-     - make ratio-check
+     - None in 3.0, whose bench was locked: the items stood in
+       ``signoff/pending``. From 3.0.1 the bench derives the boundary from
+       both periods and fails on a pair that it does not cover (design
+       specification, section 7.11), and the pending rows are gone.
+     - bench of both grades in CI and sign-off
    * - A9
      - The grade's design file repeats the file list of the standard one.
      - low
@@ -544,3 +545,44 @@ datapath faults failing. Its findings are listed in the following table.
 
 The review ran no synthesis, layout, timing or sign-off, and made no
 four-state simulation.
+
+6.3 Findings after release 3.0
+------------------------------
+
+Three findings on the sources and records of release 3.0 were fixed in
+version 3.0.1, as in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 36 8 30 21
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - The four constraint files repeated each other apart from the period
+       and the eight figures derived from it, so a fix to one grade could
+       miss the other.
+     - medium
+     - Each grade's periods and port shares stand once in
+       ``constraints/grades.json`` and each mode's lines once in a template
+       that both grades share; ``scripts/write_constraints.py`` writes the
+       four files with the commands of 3.0 (design specification, section
+       7.2).
+     - make constraints-check, in CI and ``make signoff``; layouts of both
+       grades equal to r18 (run record r19)
+   * - F2
+     - Run record r18 named a folder of the build machine as one of the
+       four paths of its stamp test.
+     - low
+     - The path is described as the target of the ``build`` link.
+     - review only
+   * - F3
+     - Run record r17, section 8, said that the endpoint tables of T0 to E2
+       were written by a separate session, without saying what made them.
+     - low
+     - It names ``scripts/endpoint_classes.py`` and the timing run of the
+       layout tool on each global route database.
+     - review only

@@ -22,7 +22,7 @@ Version 3.0 comes in two speed grades, built from the same RTL, ports, pins
 and outline. The standard grade ``spe`` runs ``clk_core`` at 1.0 GHz, and the
 fast grade ``spe_1250`` runs it at 1.25 GHz. Each grade has its own
 constraints, layout and views, as listed in the following table with the
-sign-off figures of each from run r18.
+sign-off figures of each from run r19.
 
 =================================== ================================ ================================
 Item                                Standard grade                   Fast grade
@@ -34,7 +34,7 @@ constraints                         ``constraints/spe_func.sdc``,    ``constrain
                                     ``constraints/spe_shift.sdc``    ``constraints/spe_1250_shift.sdc``
 bound on crossings and reset pins   1.0 ns                           0.8 ns
 bank power assumed at sign-off      4 mW a bank                      5 mW a bank
-sign-off verdict                    SIGNOFF PASS, 28 checks passed   SIGNOFF OPEN, 24 checks passed
+sign-off verdict                    SIGNOFF PASS, 29 checks passed   SIGNOFF PASS, 29 checks passed
 worst setup slack at SS, functional +30.7 ps                         +46.9 ps
 worst setup slack at SS, shift      +158.2 ps                        +61.7 ps
 worst hold slack at FF, functional  +2.1 ps                          +2.9 ps
@@ -45,21 +45,21 @@ The views of both grades describe one cell named ``spe``, in libraries of
 the same names, and the two abstracts ``spe.lef`` are identical. A chip uses
 one grade and reads the views of that grade alone.
 
-The fast grade is not signed off. Its sign-off ended OPEN on the bench,
-coverage, mutant and gate-level simulation items, which all fail on one
-sweep of the locked bench's register test. That sweep assumes two
-``clk_core`` cycles to each ``hclk`` cycle, where the fast grade has 2.5. The
-same test, with the boundary taken from the two periods, passes at 0.8 ns
-(``make ratio-check``, design specification, section 7.11). Its other 24
-checks passed.
+Both grades are signed off from version 3.0.1. In release 3.0 the fast
+grade's sign-off had stayed open on one sweep of the bench's register test,
+which assumed two ``clk_core`` cycles to each ``hclk`` cycle, where the fast
+grade has 2.5. From 3.0.1 the bench derives that boundary from both periods
+(design specification, section 7.11). The block, its layouts and its views
+are those of 3.0.
 
 Ports, data formats and reset behaviour are given in the interface
 specification. Floorplan, clocking and the derivation of the port budgets
 are given in the design specification, with the fast grade's differences in
 its section 7. The figures of the layouts and views in these notes come
-from run r18 (``runs/r18_release_3_0.rst``), in which ``make signoff`` on a
-clean checkout of commit ``2b9be56`` built both grades and ran the sign-off
-of each, and from the views and reports written from its two layouts.
+from run r19 (``runs/r19_release_3_0_1.rst``), in which ``make signoff`` on
+a clean checkout of commit ``3d36c91`` built both grades and ran the
+sign-off of each, and from the views and reports written from its two
+layouts, which are those of run r18 (release 3.0).
 
 Version 3.0 keeps the function, ports, pins and outline of 2.0. It replaces
 the lane accumulator's adder by a prefix adder that is proved equal to it
@@ -654,7 +654,8 @@ early at FF, by 12.4 ps in the standard grade and 9.3 ps in the fast grade,
 so the model sessions read hold at FF that much below flat timing with
 driving cells, and a top with real drivers does not see that loss.
 
-All 27 checks passed on the layouts of both grades in run r18. The checks
+All 27 checks passed on the layouts of both grades in run r18, and again
+in run r19. The checks
 and their results are listed in the following table.
 
 =============================================== ============================================= =============================================

@@ -1,11 +1,86 @@
 .. ============================================================================
 .. release.rst
-.. Release notes of spe 3.0, 2.0, 1.1 and 1.0
+.. Release notes of spe 3.0.1, 3.0, 2.0, 1.1 and 1.0
 .. ============================================================================
 
 =============================================
 Sparse projection engine: release notes
 =============================================
+
+Release 3.0.1
+=============
+
+3.0.1.1 What changed
+--------------------
+
+Version 3.0.1 signs off both grades. It changes no RTL, flow or setting,
+and rebuilds the layouts and views of 3.0 unchanged.
+
+The bench's set-at-clear sweep of ``+test=registers`` now takes its boundary
+from both clock periods, ``CLEAR_DELAY`` x ``hclk_period_ns`` /
+``core_period_ns`` core cycles behind the busy sweep's, where 3.0 assumed
+two core cycles to each ``hclk`` cycle. It fails, saying why, on a pair of
+periods that puts the boundary between core edges or outside the cases
+that its derivation covers (design specification, section 7.11). The fast
+grade's bench, gate-level runs, coverage and mutants therefore pass at
+0.8 ns, the five pending items of 3.0 are gone, and so is ``make
+ratio-check``. CI runs the bench of both grades.
+
+Each grade's clock periods and port shares stand once, in
+``constraints/grades.json``, and each mode's lines once, in a template that
+both grades share. ``make constraints`` writes the four constraint files
+from them with the commands of 3.0, and ``make constraints-check`` fails
+where a file, a sign-off port budget, a limit's functional share or a
+design file's clock differs from the table (design specification, section
+7.2).
+
+The hold margin correlation of section 4.11 of the design specification was
+repeated on the fast grade. Its margins hold, so the layout is unchanged
+(section 7.10).
+
+3.0.1.2 Figures
+---------------
+
+On a clean checkout of ``3d36c91`` with an empty build folder, ``make
+signoff SIGNOFF_FLAGS=--record`` gave SIGNOFF PASS for both grades, with
+every project check and the views check passing, and every figure equal to
+release 3.0 (run record r19, ``runs/r19_release_3_0_1.rst``). The release
+commit differs from ``3d36c91`` only in records and documents. ``signoff
+run`` with ``--release`` ran for each grade on the same build at the release
+commit, as r19 records.
+
+============================== ======================== ======================== ========================
+Figure                         Limit                    ``spe``                  ``spe_1250``
+============================== ======================== ======================== ========================
+Sign-off, ``make signoff``     SIGNOFF PASS             SIGNOFF PASS             SIGNOFF PASS
+Setup slack, SS, functional    at least 0               +30.7 ps at 1.0 ns       +46.9 ps at 0.8 ns
+Hold slack, FF                 at least 0               +2.1 ps                  +2.9 ps
+Setup slack, SS, shift         at least 0 at 10 ns      +158.2 ps                +61.7 ps
+Placed cells                   at most 70,000           34,308                   33,961
+Hold buffers                   at most 1,500            1,195                    837
+``cell_area_um2``              5,900 / 6,400            5,835.3 um2              5,819.4 um2
+``logic_power_mw``             22.0 / 29.0              21.82 mW                 27.39 mW
+Static IR drop                 at most 3%               1.45% (10.2 mV)          2.06% (14.4 mV)
+``bench_cycles_loading``       at most 17,536           16,598 (16.60 us)        16,598 (13.28 us)
+Mutants, coverage              85% / 70%, 90%           100%, 100%               100%, 100% at 0.8 ns
+Router violations, DRC, LVS    none                     none                     none
+============================== ======================== ======================== ========================
+
+3.0.1.3 Open and not run
+------------------------
+
+Hold at FF is +2.1 ps and +2.9 ps, within the repair margins but thin for a
+top that times the block flat. The views were not tried in a chip top, and
+no test patterns were generated. The bank macro keeps its typical-only
+timing view and placeholder power, so the bank paths' slack, the power and
+the drop are estimates.
+
+3.0.1.4 Rebuilding
+------------------
+
+A clean checkout of the release commit with an empty build folder, then
+``make signoff``, rebuilds the layouts of both grades, their checks and
+views, and signs them off.
 
 Release 3.0
 ===========

@@ -806,6 +806,21 @@ In ``shift`` each grade keeps the port budgets of its own ``func`` mode, as
 the standard grade does, although the shift clocks run at 10 ns. A
 neighbour's scan path is thus held to the same budget in both modes.
 
+From version 3.0.1 each grade's clock periods and port shares stand once,
+in ``constraints/grades.json``, and each mode's lines once, in
+``constraints/func.sdc.in`` and ``constraints/shift.sdc.in``, which both
+grades share. ``scripts/write_constraints.py`` (``make constraints``)
+writes the four files ``constraints/<grade>_<mode>.sdc`` from them, with
+each budget the grade's share of its period in whole ps; a share that gives
+a fraction of a ps stops it. The files it writes hold the same commands as
+those of 3.0 in both grades, and the layouts and sign-off figures of both
+grades came out as in 3.0 (run record r19). ``make constraints-check``, run
+by CI and by ``make signoff``, writes nothing and fails where a constraints
+file differs from its template and grade, where a port budget of a grade's
+sign-off configuration or a functional budget of its limits is not the
+grade's share, or where a clock of the grade's design file has another
+period than the table.
+
 The scan budget is the project's own, since the specification's limits set
 none, and is an assumption of the integration notes. A chain's clock is
 chosen by the stitching, so every scan port carries a budget on both
@@ -1024,22 +1039,78 @@ Hold is repaired as in section 4.11, with the same margins in both grades,
 and met at FF in both modes. Every buffer of the repair counts against the
 goal of 1,500. In the release layouts the fast grade had 837 hold buffers
 and +2.9 ps of hold at FF, against +4.5 ps read by its routed stage, and the
-standard grade 1,195 buffers and +2.1 ps, against +4.6 ps. The correlation
-of section 4.11 was not repeated on the fast grade.
+standard grade 1,195 buffers and +2.1 ps, against +4.6 ps.
+
+The correlation of section 4.11 was repeated on the fast grade's release
+layout by ``make diagnosis GRADE=spe_1250`` (run record r19, section 4): a
+session of the layout tool read each stage's database with that stage's
+parasitics, and its hold slack at FF in ``func`` was set against sign-off's
+on the 504 endpoints behind the 837 hold buffers, and on every endpoint that
+the stage itself read below 15 ps. The following table gives sign-off slack
+less stage slack, in ps.
+
+======================================= ========= ====== ====== ====== ====== ======
+Stage and parasitics                    Endpoints Mean   Std    Min    1%     5%
+======================================= ========= ====== ====== ====== ====== ======
+clock tree, placement estimate          504       +1.72  6.30   -7.90  -7.11  -6.02
+global route, routing estimate          504       +2.25  5.86   -5.34  -4.92  -4.49
+detailed route, extracted               504       +4.53  5.79   -2.31  -1.81  -0.24
+routed block after its repair           504       +0.21  1.11   -2.31  -1.81  -1.52
+routed block after its repair, all      816       -0.06  0.86   -2.41  -1.80  -1.46
+endpoints it read below 15 ps
+======================================= ========= ====== ====== ====== ====== ======
+
+The margins hold on the fast grade. The clock tree and global route stages
+misread hold by up to 7.9 and 5.3 ps in either direction, so a margin there
+would buy buffers that sign-off does not need, as in the standard grade, and
+both repair only endpoints that miss. After the routed block's repair, no
+endpoint that the stage read below 15 ps lost more than 2.41 ps to sign-off,
+within the margin of 4.5 ps, which section 4.11 set to cover a loss of
+4.17 ps. No endpoint missed hold at sign-off and none came within 2 ps of
+it. The layout is therefore unchanged.
+
+Hold stays thin for a reason that the table shows. The routed stage repairs
+to 4.5 ps and leaves every endpoint that it reads above that, and the SRAM
+write data pins behind hold buffers read 1.37 ps worse at sign-off than at
+the stage on average (0.60 to 2.31 ps). The lowest endpoint, ``wd_in[22]`` of bank 1, read
++4.90 ps at the stage, so it got no buffer, and +2.91 ps at sign-off. The
+register data pins behind hold buffers read 0.47 ps better at sign-off on
+average. The same run on the standard grade's release layout (``make
+diagnosis``, run record r19) found a loss of at most 3.38 ps after the
+routed repair on the 812 endpoints that the stage read below 15 ps, again
+at SRAM write data pins, of which those behind hold buffers read 1.89 ps
+worse on average. That is within the margin as well, and leaves the
+standard grade at +2.1 ps.
 
 7.11 Register test at 0.8 ns
 ----------------------------
 
-The bench's set-at-clear sweep of ``+test=registers`` expects the first
-clipped row that outlives a clearing write at 2 x ``CLEAR_DELAY`` core
-cycles behind the boundary that its busy sweep measured. That holds where
-``hclk`` has two core cycles. At 0.8 ns it has 2.5, so the clearing write
-acts 4 core cycles later than the bench expects, and the bench fails the
-block at 0.8 ns although the block behaves as the interface specification
-states. ``make ratio-check`` runs the same test at the grade's period on a
-copy of the bench whose boundary is ``CLEAR_DELAY`` x 2.0 / 0.8 cycles
-behind, and it passes at 0.8 ns and at 1.0 ns. The sign-off items that run
-the test at 0.8 ns stand in ``signoff/pending``.
+The bench's set-at-clear sweep of ``+test=registers`` times a clipped row of
+the last lane against a clearing write of ``STATUS`` and expects the flag to
+stay set from a boundary offset on. Up to version 3.0 the bench placed that
+boundary 2 x ``CLEAR_DELAY`` core cycles behind the one its busy sweep
+measured, which holds only where ``hclk`` has two core cycles. At 0.8 ns it
+has 2.5, so the clearing write acts 4 core cycles later, and the bench
+failed the block at 0.8 ns although the block behaves as the interface
+specification states. Release 3.0 left the fast grade's sign-off open on
+that test.
+
+From version 3.0.1 the bench derives the boundary from both periods. Both
+sweeps start each offset at an ``hclk`` edge and offer their beats from the
+first ``clk_core`` edge after it. The clearing write starts ``CLEAR_DELAY``
+``hclk`` cycles later in its offset than the busy sweep's write, that is
+``CLEAR_DELAY`` x ``hclk_period_ns`` / ``core_period_ns`` core cycles later:
+16 at 1.0 ns and 20 at 0.8 ns. The clipped row's final vector is accepted
+one edge after its offset's beat and reaches the requantizer's last stage 14
+edges later, while the busy sweep's first rejected write acted 3 edges after
+its beat, so the flag stays set from offset ``first_rejected`` +
+``CLEAR_DELAY`` x ``hclk_period_ns`` / ``core_period_ns`` - 12 on. The
+bench fails, saying which case was missed, where that count of core cycles
+is not whole (0.9 ns gives 17.78), where an offset's first core edge follows
+its ``hclk`` edge by another time than in the busy sweep's first rejected
+offset, or where the boundary lies outside the sweep's offsets. The test
+passes at 1.0 ns and at 0.8 ns, and fails at both with the boundary one
+cycle off (run record r19).
 
 7.12 Throughput
 ---------------

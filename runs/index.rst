@@ -35,4 +35,6 @@ r16  14829f8               release   33,289      +31.6    0.0      +2.6   1 edge
 r17  ec3f4ca to d61a65a    trials    33,961      +39.1    0.0      +4.5   0 edges  0     5,819.4  r17_speed_grade_trials.rst
 r18  2b9be56, spe          release   34,308      +30.7    0.0      +2.1   0 edges  0     5,835.3  r18_release_3_0.rst
 r18  2b9be56, spe_1250     release   33,961      +46.9    0.0      +2.9   0 edges  0     5,819.4  r18_release_3_0.rst
+r19  3d36c91, spe          release   34,308      +30.7    0.0      +2.1   0 edges  0     5,835.3  r19_release_3_0_1.rst
+r19  3d36c91, spe_1250     release   33,961      +46.9    0.0      +2.9   0 edges  0     5,819.4  r19_release_3_0_1.rst
 ==== ===================== ========= =========== ======== ======== ====== ======== ===== ======== ===============================

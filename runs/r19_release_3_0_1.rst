@@ -1,0 +1,310 @@
+.. ============================================================================
+.. r19_release_3_0_1.rst
+.. Bench correction, constraints from one table, and the release run of 3.0.1
+.. ============================================================================
+
+==============================================
+r19: sign-off and release run of version 3.0.1
+==============================================
+
+1. Runs
+=======
+
+Version 3.0.1 corrects the bench's set-at-clear sweep, writes the four
+constraint files from one table and two templates, and repeats the hold
+correlation on the fast grade. It keeps the RTL, flow, settings and layouts
+of 3.0. Every layout ran on 8 threads. The runs of this record were:
+
+- ``+test=registers`` of the corrected bench at 1.0 ns and 0.8 ns, and on
+  four broken copies of it (section 2);
+- ``signoff run`` with ``--only lock,design,bench,coverage,mutants`` for each
+  grade at ``1f489e0`` (section 2);
+- ``make constraints-check`` on the committed files and on four wrong inputs
+  (section 3);
+- ``make layout``, ``signoff run``, ``make views`` and ``make diagnosis`` for
+  each grade in the working build at ``3d36c91`` (sections 3 and 4);
+- ``make signoff SIGNOFF_FLAGS=--record`` on a clean checkout of
+  ``3d36c91`` with an empty build folder, and ``signoff run`` with
+  ``--release`` for each grade in the same folder (sections 5 and 6);
+- CI (``.ci/run`` with an empty ``HOME``) on clean clones (section 7).
+
+2. Bench
+========
+
+2.1 Change
+----------
+
+The sweep's boundary is now ``CLEAR_DELAY`` x ``hclk_period_ns`` /
+``core_period_ns`` core cycles behind the busy sweep's, in place of 2 x
+``CLEAR_DELAY`` (design specification, section 7.11). The sweep fails
+instead of rounding where that count is not whole, where an offset's first
+core edge follows its ``hclk`` edge by another time than in the busy
+sweep's first rejected offset, where the busy sweep found no boundary, or
+where the boundary lies outside the sweep's offsets. Nothing else in the
+bench changed. The diff against ``2c54d7f`` (release 3.0) is::
+
+  -  int busy_first_rejected = 0;
+  +  int  busy_first_rejected = 0;
+  +  real busy_first_phase_ns = -1.0;
+     ...
+  +    realtime              start;
+  +    real                  phase;
+     ...
+         @(posedge hclk);
+  +      start = $realtime;
+         fork
+     ...
+             @(posedge clk_core);
+  +          phase = $realtime - start;
+             repeat (offset) @(posedge clk_core);
+     ...
+  -        if (first_rejected < 0)
+  -          first_rejected = offset;
+  +        if (first_rejected < 0) begin
+  +          first_rejected      = offset;
+  +          busy_first_phase_ns = phase;
+  +        end
+     ...
+  -  // A clipped row on the last lane meets a clearing write of STATUS. Its
+  -  // ... (8 lines)
+  -  // first_rejected + 2 * CLEAR_DELAY - 12 on.
+  +  // A clipped row on the last lane meets a clearing write of STATUS. Both
+  +  // ... (20 lines: the derivation in core_period_ns and hclk_period_ns
+  +  // and the cases that it covers)
+  +  // sweep fails and says which case was missed, instead of rounding.
+     ...
+  -    boundary = busy_first_rejected + 2 * CLEAR_DELAY - 12;
+  +    real                  clear_cycles;
+  +    realtime              start;
+  +    real                  phase;
+  +    if (busy_first_rejected <= 0 || busy_first_phase_ns < 0.0) begin
+  +      check(1'b0, "set at clear: the busy sweep found no first rejected offset, ...");
+  +      return;
+  +    end
+  +    clear_cycles = CLEAR_DELAY * hclk_period_ns / core_period_ns;
+  +    boundary     = $rtoi($floor(clear_cycles + 0.5));
+  +    if (clear_cycles - boundary > 0.001 || boundary - clear_cycles > 0.001) begin
+  +      check(1'b0, $sformatf("set at clear: ... between core edges; ..."));
+  +      return;
+  +    end
+  +    boundary = busy_first_rejected + boundary - 12;
+  +    if (boundary - 3 < 0 || boundary + 3 > 127) begin
+  +      check(1'b0, $sformatf("set at clear: boundary at offset %0d, outside ..."));
+  +      return;
+  +    end
+     ...
+         @(posedge hclk);
+  +      start = $realtime;
+         fork
+     ...
+             @(posedge clk_core);
+  +          phase = $realtime - start;
+     ...
+  +      check(phase - busy_first_phase_ns < 0.001 && busy_first_phase_ns - phase < 0.001,
+  +            $sformatf("set at clear: offset %0d starts ... not derived for this phase", ...));
+
+``git diff 2c54d7f -- tb/spe_tb.sv`` gives the whole diff, 140 lines, all in
+the two sweeps. The five rows of ``signoff/pending`` and ``make
+ratio-check`` with its copy of the bench were removed.
+
+2.2 Register test
+-----------------
+
+``poppy sim`` ran ``+test=registers`` with the RTL of ``design.json``, the
+bank and clock gate models, and the bench or a copy of it. The corrected
+bench passed at both periods, and each broken copy failed::
+
+  bench         period  busy boundary  set-at-clear sweep                         result
+  corrected     1.0 ns  offset 9       rows 10 to 16, set from offset 13          BENCH PASS
+  corrected     0.8 ns  offset 12      rows 17 to 23, set from offset 20          BENCH PASS
+  one cycle on  1.0 ns  offset 9       saturated 1 at offset 13, 0 expected       BENCH FAIL
+  one cycle on  0.8 ns  offset 12      saturated 1 at offset 20, 0 expected       BENCH FAIL
+  one back      1.0 ns  offset 9       saturated 0 at offset 12, 1 expected       BENCH FAIL
+  one back      0.8 ns  offset 12      saturated 0 at offset 19, 1 expected       BENCH FAIL
+  corrected     0.9 ns  offset 10      "8 hclk cycles of 2.000 ns are 17.7778     BENCH FAIL
+                                       cycles of 0.900 ns, between core edges"
+  phase + 0.1   0.8 ns  offset 12      "offset 17 starts 0.681 ns after its hclk  BENCH FAIL
+                                       edge, the busy sweep's first rejected
+                                       offset 0.781 ns" (7 offsets)
+
+"One cycle on" and "one back" take the boundary one offset later and one
+earlier (``- 11`` and ``- 13`` in place of ``- 12``), and "phase + 0.1"
+records the busy sweep's phase 0.1 ns late. At 0.5 ns the busy sweep itself
+finds no boundary within its 20 offsets, so the bench fails there before
+the set-at-clear sweep, which then fails once with "the busy sweep found no
+first rejected offset". The 1.0 ns and 0.8 ns pairs are the two that the
+grades use.
+
+2.3 Bench, coverage and mutants of both grades
+----------------------------------------------
+
+``signoff run SIGNOFF.toml --only lock,design,bench,coverage,mutants`` at
+``1f489e0`` gave, for each grade::
+
+  spe       lock 3 of 3, design 14 of 14, bench 16 of 16 (clk_core 1.0 ns),
+            coverage lines 574 of 574 and branches 261 of 261,
+            mutants all 30 of 30 caught, control 20 of 20 caught
+  spe_1250  lock 3 of 3, design 14 of 14, bench 16 of 16 (clk_core 0.8 ns),
+            coverage lines 574 of 574 and branches 261 of 261,
+            mutants all 30 of 30 caught, control 20 of 20 caught
+
+No mutant survived at either period, so none needed a better test. Both
+runs reported ``bench_cycles`` 16,471 and ``bench_cycles_loading`` 16,598.
+
+3. Constraints
+==============
+
+``constraints/grades.json`` holds each grade's two periods and its port
+shares, and ``constraints/func.sdc.in`` and ``constraints/shift.sdc.in``
+each mode's lines. ``scripts/write_constraints.py`` wrote the four files.
+With comments removed and spaces squeezed, each file's commands equal those
+of ``2c54d7f``; the only change inside a command is one space less after
+``-period 800`` in the fast grade's functional clock.
+
+``make constraints-check`` passed on the committed files::
+
+  constraints check: PASS, 2 grades x 2 modes as written, 20 port entries of
+  the sign-off configurations and limits at their shares, and 2 design files'
+  clocks at the grade's periods
+
+and failed on each of four wrong inputs::
+
+  weight budget 530 in spe_1250_func.sdc   constraints/spe_1250_func.sdc: differs
+                                           from constraints/func.sdc.in with the
+                                           values of spe_1250
+  load budget 0.45 in spe_1250.toml        spe_1250.toml: load_* input_ns =
+                                           [0.0, 0.45], [0.0, 0.36] from the load share
+  core period 0.85 in designs/spe_1250.json  designs/spe_1250.json: clk_core
+                                           period_ns = 0.85, 0.8 in the grade table
+  weight share 60 in a copy of the table   the four files, both grades' weight
+                                           entries of the configurations and limits
+                                           (12 differences)
+
+A period of 810 ps in a copy of the table stopped the writer with "spe_1250
+weight: 65% of 810 ps is 526.5 ps, not a whole ps".
+
+Both grades were then laid out and signed off in the working build at
+``3d36c91``. Each gave SIGNOFF PASS (29 checks) with the figures of r18:
+setup +30.7 ps, hold +2.1 ps, ``cell_area_um2`` 5,835.3 and
+``logic_power_mw`` 21.825 for ``spe``, and +46.9 ps, +2.9 ps, 5,819.4 and
+27.39 for ``spe_1250``. The clean checkout of section 5 gave the same.
+
+4. Hold correlation of the fast grade
+=====================================
+
+``make diagnosis GRADE=spe_1250`` ran on the fast grade's layout of section
+3. Its sessions of the layout tool read each stage's database and agreed
+with the stages' own hold reports within 0.17 ps. An excerpt of
+``build/spe_1250/diagnosis/hold_correlation.txt`` (sign-off less stage, ps,
+FF, ``func``)::
+
+  hold buffers           837
+  endpoints behind them  504, matched in every column 504, unmatched 0
+
+  Difference                              n    mean     std     min      p1      p5
+  (d)-(a) sign-off - global_route       504    2.25    5.86   -5.34   -4.92   -4.49
+  (d)-(b) sign-off - cts                504    1.72    6.30   -7.90   -7.11   -6.02
+  (d)-(c) sign-off - route              504    4.53    5.79   -2.31   -1.81   -0.24
+  (d)-(e) sign-off - hold               504    0.21    1.11   -2.31   -1.81   -1.52
+    all, (e) < 15 ps: (d)-(e)           816   -0.06    0.86   -2.41   -1.80   -1.46
+
+  (d)-(e) by endpoint pin                 n    mean     std     min
+  SRAM pin                               64   -1.37    0.38   -2.31
+  register D                            417    0.47    0.96   -0.32
+  register SI                            23   -0.11    1.17   -1.72
+
+  Endpoints below a sign-off slack   behind hold buffers  all endpoints
+  0 ps                                                 0              0
+  2 ps                                                 0              0
+  5 ps                                                14             28
+
+  Lowest sign-off slack: gen_bank[1].u_sram.u_ram/wd_in[22], +4.90 ps at the
+  hold repair stage, +2.91 ps at sign-off
+
+The same run on the standard grade (``make diagnosis``) gave, for the 812
+endpoints that its hold repair stage read below 15 ps, a loss of at most
+3.38 ps (mean -0.43, 1% -2.77), and -1.89 ps on average at the 111 SRAM pins
+behind hold buffers. The row ``all, (e) < 15 ps`` is new in
+``scripts/hold_correlation.py`` in this version. Both grades stay within the
+routed stage's margin of 4.5 ps, so the layout was not changed (design
+specification, section 7.10).
+
+The power table of the same target had failed the fast grade, since the
+diagnosis passed the standard grade's limits (4 mW a bank) to
+``scripts/power_breakdown.py``. It now passes each grade's limits, and the
+fast grade's table passes at 5 mW a bank.
+
+5. Sign-off record
+==================
+
+Commit ``3d36c91`` was cloned into a new folder, whose build link pointed
+to an empty folder, and ``make signoff SIGNOFF_FLAGS=--record`` ran there.
+It built, checked and signed off the standard grade and then the fast grade
+in 29 minutes (02:02 to 02:31). ``make constraints-check``, every project
+check and the 27 checks of the views passed in both grades. The verdicts
+were::
+
+  make signoff, spe        SIGNOFF PASS spe: 28 passed; not applicable: frozen,
+                           antenna, rebuilt, levels, faults, record
+  make signoff, spe_1250   SIGNOFF PASS spe_1250: 28 passed; not applicable:
+                           frozen, antenna, rebuilt, levels, faults, record
+
+The record wrote both grades' rows of ``runs/signoff.csv``, which came out
+byte for byte as committed for 3.0, so the record left the checkout
+unchanged. The figures of both grades against r18 are given in the
+following table. Slack is in ps, power in mW at TT with the workload, drop
+at TT.
+
+=================================== ============ ============ ============ ============
+Figure                              spe (r18)    spe (r19)    spe_1250     spe_1250
+                                                              (r18)        (r19)
+=================================== ============ ============ ============ ============
+Verdict, ``make signoff``           PASS         PASS         OPEN         PASS
+synthesized cells                   30,012       30,012       30,019       30,019
+placed cells                        34,308       34,308       33,961       33,961
+``cell_area_um2``                   5,835.3      5,835.3      5,819.4      5,819.4
+hold buffers                        1,195        1,195        837          837
+setup, func, SS                     +30.7        +30.7        +46.9        +46.9
+setup, func, TT / FF                +190.8 /     +190.8 /     +122.7 /     +122.8 /
+                                    +221.0       +221.0       +152.4       +152.4
+hold, func, SS / TT / FF            +12.7 /      +12.7 /      +15.5 /      +15.5 /
+                                    +8.9 / +2.1  +8.9 / +2.1  +9.6 / +2.9  +9.6 / +2.9
+setup, shift, SS                    +158.2       +158.2       +61.7        +61.7
+hold, shift, FF                     +2.1         +2.1         +2.9         +2.9
+power                               76.99        76.99        96.08        96.08
+``logic_power_mw``                  21.82        21.82        27.39        27.39
+leakage / clock power               1.06 / 4.13  1.06 / 4.13  1.08 / 5.17  1.08 / 5.17
+IR drop                             1.45%        1.45%        2.06%        2.06%
+``bench_cycles`` /                  16,471 /     16,471 /     16,471 /     16,471 /
+``bench_cycles_loading``            16,598       16,598       16,598       16,598
+=================================== ============ ============ ============ ============
+
+No figure moved. The fast grade's TT setup reads +122.8 ps here for
++122.7 ps in r18, which is the same slack of 122.75 ps rounded the other
+way. Only the verdict of the fast grade changed, since its bench, coverage,
+mutants and gate-level runs now pass at 0.8 ns. The layouts are those of
+3.0: the constraints' commands, the RTL, the flow and its settings are
+unchanged, and the flow repeats at a fixed thread count.
+
+6. Release runs
+===============
+
+(Written after the release runs.)
+
+7. CI
+=====
+
+CI (``.ci/run`` with an empty ``HOME`` and an empty build folder) passed on
+a clean clone of ``3d36c91`` in 423 s (7.1 minutes). It ran the constraints
+check, the standard grade's lock, design, bench, coverage and mutants, the
+fast grade's lock, design and bench at 0.8 ns (16 of 16 items), the model's
+tests, the proofs, and each grade's flow through placement with its checks.
+
+8. Not done
+===========
+
+No chip-top trial of either grade's views was made, and no test patterns
+were generated. Hold at FF stays at +2.1 ps in the standard grade and
++2.9 ps in the fast grade, within the repair margins but less than the few
+ps by which a top's flat timing can read a block's internal hold worse than
+the block alone.
