@@ -44,15 +44,17 @@ repeated on the fast grade. Its margins hold, so the layout is unchanged
 On a clean checkout of ``3d36c91`` with an empty build folder, ``make
 signoff SIGNOFF_FLAGS=--record`` gave SIGNOFF PASS for both grades, with
 every project check and the views check passing, and every figure equal to
-release 3.0 (run record r19, ``runs/r19_release_3_0_1.rst``). The release
-commit differs from ``3d36c91`` only in records and documents. ``signoff
-run`` with ``--release`` ran for each grade on the same build at the release
-commit, as r19 records.
+release 3.0 (run record r19, ``runs/r19_release_3_0_1.rst``). Release
+3.0.1 is commit ``839a38d`` (tag ``v3.0.1``), which differs from
+``3d36c91`` only in records and documents. ``signoff run`` with
+``--release`` ran for each grade on the same build at the release commit
+and gave SIGNOFF PASS for both, 29 checks each.
 
 ============================== ======================== ======================== ========================
 Figure                         Limit                    ``spe``                  ``spe_1250``
 ============================== ======================== ======================== ========================
 Sign-off, ``make signoff``     SIGNOFF PASS             SIGNOFF PASS             SIGNOFF PASS
+Sign-off, ``--release``        SIGNOFF PASS             SIGNOFF PASS, 29 checks  SIGNOFF PASS, 29 checks
 Setup slack, SS, functional    at least 0               +30.7 ps at 1.0 ns       +46.9 ps at 0.8 ns
 Hold slack, FF                 at least 0               +2.1 ps                  +2.9 ps
 Setup slack, SS, shift         at least 0 at 10 ns      +158.2 ps                +61.7 ps

@@ -41,70 +41,150 @@ instead of rounding where that count is not whole, where an offset's first
 core edge follows its ``hclk`` edge by another time than in the busy
 sweep's first rejected offset, where the busy sweep found no boundary, or
 where the boundary lies outside the sweep's offsets. Nothing else in the
-bench changed. The diff against ``2c54d7f`` (release 3.0) is::
+bench changed. ``git diff 2c54d7f -- tb/spe_tb.sv`` (release 3.0) gives::
 
+  diff --git a/tb/spe_tb.sv b/tb/spe_tb.sv
+  index f261a77..ee7d939 100644
+  --- a/tb/spe_tb.sv
+  +++ b/tb/spe_tb.sv
+  @@ -1916,7 +1916,8 @@ module spe_tb;
+     // VPR write rejected in exactly three consecutive cycles.
+     localparam int BUSY_SWEEP = 20;
+   
   -  int busy_first_rejected = 0;
   +  int  busy_first_rejected = 0;
   +  real busy_first_phase_ns = -1.0;
-     ...
+   
+     task automatic sweep_busy_window();
+       logic [BEAT_BITS-1:0] idle_beat;
+  @@ -1928,6 +1929,8 @@ module spe_tb;
+       int                   value;
+       bit                   error;
+       bit                   aborted;
   +    realtime              start;
   +    real                  phase;
-     ...
+       first_rejected = -1;
+       rejected       = 0;
+       weight_gap     = 0;
+  @@ -1936,6 +1939,7 @@ module spe_tb;
+           idle_beat[lane * ENTRY_BITS +: ENTRY_BITS] = idle_entry(1'b0, scramble(32'(offset * LANES + lane)));
+         value = 100 + offset;
          @(posedge hclk);
   +      start = $realtime;
          fork
-     ...
+           begin
+             repeat (4) @(posedge hclk);
+  @@ -1943,6 +1947,7 @@ module spe_tb;
+           end
+           begin
              @(posedge clk_core);
   +          phase = $realtime - start;
              repeat (offset) @(posedge clk_core);
-     ...
+             #(drive_skew_ns / 2.0);
+             offer_beat(idle_beat, 0);
+  @@ -1954,8 +1959,10 @@ module spe_tb;
+         wanted = data == 32'(value) ? SLOT0_READY | LOAD_SLOT : SLOT0_READY | LOAD_SLOT | ERR_CONFIG;
+         expect_status(wanted, $sformatf("busy sweep: STATUS after the VPR write at offset %0d", offset));
+         if (data != 32'(value)) begin
   -        if (first_rejected < 0)
   -          first_rejected = offset;
   +        if (first_rejected < 0) begin
   +          first_rejected      = offset;
   +          busy_first_phase_ns = phase;
   +        end
-     ...
+           check(offset == first_rejected + rejected,
+                 $sformatf("busy sweep: VPR write at offset %0d rejected apart from offset %0d", offset, first_rejected));
+           rejected++;
+  @@ -1968,14 +1975,25 @@ module spe_tb;
+       busy_first_rejected = first_rejected;
+     endtask
+   
   -  // A clipped row on the last lane meets a clearing write of STATUS. Its
-  -  // ... (8 lines)
+  -  // final vector is accepted one edge after the beat of the busy sweep's
+  -  // offset, and its value enters the requantizer's last stage 14 edges later.
+  -  // The busy sweep's first rejected write acted 3 edges after its idle beat
+  -  // was accepted, and the clearing write starts CLEAR_DELAY hclk cycles
+  -  // later. Rows that reach the last stage at the clearing edge or after it
+  -  // leave the flag set, so the flag reads 1 from offset
   -  // first_rejected + 2 * CLEAR_DELAY - 12 on.
   +  // A clipped row on the last lane meets a clearing write of STATUS. Both
-  +  // ... (20 lines: the derivation in core_period_ns and hclk_period_ns
-  +  // and the cases that it covers)
+  +  // sweeps start an offset at an hclk edge and offer its beats from the
+  +  // first clk_core edge after that edge, so an offset counts core cycles
+  +  // from there. The busy sweep's first rejected write acted 3 edges after
+  +  // its idle beat was accepted. The clearing write starts CLEAR_DELAY hclk
+  +  // cycles later in its offset than the busy sweep's write, which is
+  +  // CLEAR_DELAY * hclk_period_ns / core_period_ns core cycles later: 16 at
+  +  // 1.0 ns and 2.0 ns, 20 at 0.8 ns and 2.0 ns. The clipped row's final
+  +  // vector is accepted one edge after the beat of its offset, and its value
+  +  // enters the requantizer's last stage 14 edges later. Rows that reach the
+  +  // last stage at the clearing edge or after it leave the flag set, so the
+  +  // flag reads 1 from offset
+  +  // first_rejected + CLEAR_DELAY * hclk_period_ns / core_period_ns - 12 on.
+  +  // The derivation holds where that count of core cycles is whole, where the
+  +  // offset's first clk_core edge follows its hclk edge by the same time as in
+  +  // the busy sweep's first rejected offset, so that the clearing write meets
+  +  // the synchronizer's edges as the busy sweep's write did, and where the
+  +  // sweep's offsets (0 to 127) reach the boundary. Outside these cases the
   +  // sweep fails and says which case was missed, instead of rounding.
-     ...
+     localparam int CLEAR_DELAY = 8;
+   
+     task automatic sweep_set_at_clear();
+  @@ -1988,7 +2006,26 @@ module spe_tb;
+       bit                   aborted;
+       int                   boundary;
+       int                   lane;
   -    boundary = busy_first_rejected + 2 * CLEAR_DELAY - 12;
   +    real                  clear_cycles;
   +    realtime              start;
   +    real                  phase;
   +    if (busy_first_rejected <= 0 || busy_first_phase_ns < 0.0) begin
-  +      check(1'b0, "set at clear: the busy sweep found no first rejected offset, ...");
+  +      check(1'b0, "set at clear: the busy sweep found no first rejected offset, so the sweep has no boundary");
   +      return;
   +    end
   +    clear_cycles = CLEAR_DELAY * hclk_period_ns / core_period_ns;
   +    boundary     = $rtoi($floor(clear_cycles + 0.5));
   +    if (clear_cycles - boundary > 0.001 || boundary - clear_cycles > 0.001) begin
-  +      check(1'b0, $sformatf("set at clear: ... between core edges; ..."));
+  +      check(1'b0, $sformatf("set at clear: %0d hclk cycles of %0.3f ns are %0.4f cycles of %0.3f ns, between core edges; the sweep's boundary is not derived for this pair of periods",
+  +                            CLEAR_DELAY, hclk_period_ns, clear_cycles, core_period_ns));
   +      return;
   +    end
   +    boundary = busy_first_rejected + boundary - 12;
   +    if (boundary - 3 < 0 || boundary + 3 > 127) begin
-  +      check(1'b0, $sformatf("set at clear: boundary at offset %0d, outside ..."));
+  +      check(1'b0, $sformatf("set at clear: boundary at offset %0d, outside the offsets 3 to 124 that the sweep can reach",
+  +                            boundary));
   +      return;
   +    end
-     ...
+       lane     = LANES - 1;
+       write_vpr(1);
+       for (int offset = boundary - 3; offset <= boundary + 3; offset++) begin
+  @@ -2004,6 +2041,7 @@ module spe_tb;
+         expected_rows[lane].push_back(expected_word(lane, 16'h0400 + 16'(offset),
+                                                     vector_product(vector_entry(index, 32'h7F7F_7F7F), 0), 65535, 0));
          @(posedge hclk);
   +      start = $realtime;
          fork
-     ...
+           begin
+             repeat (4 + CLEAR_DELAY) @(posedge hclk);
+  @@ -2011,6 +2049,7 @@ module spe_tb;
+           end
+           begin
              @(posedge clk_core);
   +          phase = $realtime - start;
-     ...
+             repeat (offset) @(posedge clk_core);
+             #(drive_skew_ns / 2.0);
+             offer_beat(header_beat, 0);
+  @@ -2018,6 +2057,9 @@ module spe_tb;
+           end
+         join
+         check(!error && !aborted, $sformatf("set at clear: STATUS write at offset %0d not OKAY", offset));
   +      check(phase - busy_first_phase_ns < 0.001 && busy_first_phase_ns - phase < 0.001,
-  +            $sformatf("set at clear: offset %0d starts ... not derived for this phase", ...));
+  +            $sformatf("set at clear: offset %0d starts %0.3f ns after its hclk edge, the busy sweep's first rejected offset %0.3f ns; the sweep's boundary is not derived for this phase",
+  +                      offset, phase, busy_first_phase_ns));
+         wait_results(200, "set at clear");
+         wait_core(8);
+         read_register(ADDR_STATUS, status);
 
-``git diff 2c54d7f -- tb/spe_tb.sv`` gives the whole diff, 140 lines, all in
-the two sweeps. The five rows of ``signoff/pending`` and ``make
+All of it lies in the two sweeps. The five rows of ``signoff/pending`` and ``make
 ratio-check`` with its copy of the bench were removed.
 
 2.2 Register test
@@ -289,7 +369,27 @@ unchanged, and the flow repeats at a fixed thread count.
 6. Release runs
 ===============
 
-(Written after the release runs.)
+The records and documents were committed as ``839a38d`` (tag ``v3.0.1``),
+which changes only files under ``doc/`` and ``runs/`` and the README
+against ``3d36c91``. The folder of section 5 was moved to that commit with
+``git pull``, and ``signoff run SIGNOFF.toml -D build=build/GRADE --out
+build/GRADE/release --release`` ran for the standard grade and then the
+fast grade, with nothing else run in the folder in between. The verdicts
+were::
+
+  --release, spe           SIGNOFF PASS spe: 29 passed; not applicable: frozen,
+                           antenna, rebuilt, levels, faults
+  --release, spe_1250      SIGNOFF PASS spe_1250: 29 passed; not applicable:
+                           frozen, antenna, rebuilt, levels, faults
+
+They took 397 s and 428 s. Both passed the record check (18 of 18 items),
+so every figure lay within 2% of the record, and both printed the figures of
+section 5. The fast grade's release run passed where that of 3.0 had failed
+on the bench, coverage, mutants and gate-level runs.
+
+The final DEF and netlist of each grade in this folder were byte for byte
+those of the working build of section 3, which was laid out separately from
+the same sources.
 
 7. CI
 =====

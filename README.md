@@ -24,8 +24,7 @@ and routing congestion of both grades are in `doc/images`.
 Figures come from run r19 (`runs/r19_release_3_0_1.rst`): `make signoff
 SIGNOFF_FLAGS=--record` on a clean checkout of commit `3d36c91` with an
 empty build folder, beside the locked limits, and `signoff run` with
-`--release` for each grade on the same build at the release commit (tag
-`v3.0.1`), recorded in r19, section 6.
+`--release` for each grade on the same build at release commit `839a38d`.
 The layouts and figures are those of release 3.0 (r18). Slow corner is SS
 0.63 V 100 C, fast is FF, both with 5% OCV. Power and drop are taken at TT
 (0.70 V).
@@ -35,7 +34,7 @@ The layouts and figures are those of release 3.0 (r18). Slow corner is SS
 | Target | Limit or goal | Result |
 |---|---|---|
 | Sign-off verdict (`make signoff`) | SIGNOFF PASS | SIGNOFF PASS, 28 checks |
-| `--release` | SIGNOFF PASS | r19, section 6 |
+| `--release` | SIGNOFF PASS | SIGNOFF PASS, 29 checks |
 | `clk_core` period | 1.0 ns | 1.0 ns |
 | Setup, SS, func (30 ps uncertainty) | at least 0 | +30.7 ps |
 | Hold, FF, func and shift (8 ps uncertainty) | at least 0 | +2.1 ps |
@@ -60,7 +59,7 @@ The layouts and figures are those of release 3.0 (r18). Slow corner is SS
 | Target | Limit or goal | Result |
 |---|---|---|
 | Sign-off verdict (`make signoff`) | SIGNOFF PASS | SIGNOFF PASS, 28 checks |
-| `--release` | SIGNOFF PASS | r19, section 6 |
+| `--release` | SIGNOFF PASS | SIGNOFF PASS, 29 checks |
 | `clk_core` period | 0.8 ns | 0.8 ns |
 | Setup, SS, func (30 ps uncertainty) | at least 0 | +46.9 ps |
 | Hold, FF, func and shift (8 ps uncertainty) | at least 0 | +2.9 ps |
@@ -91,7 +90,7 @@ the specification's assumption of 4 mW a bank (5 mW in the fast grade).
 
 | Version | Commit | Tag | Release run | Contents |
 |---|---|---|---|---|
-| 3.0.1 | the commit of tag `v3.0.1` | `v3.0.1` | r19 | both grades signed off: the bench's set-at-clear boundary from both clock periods, constraints of both grades from one table, hold correlation of the fast grade |
+| 3.0.1 | `839a38d` | `v3.0.1` | r19 | both grades signed off: the bench's set-at-clear boundary from both clock periods, constraints of both grades from one table, hold correlation of the fast grade |
 | 3.0 | `2c54d7f` | `v3.0` | r18 | the 1.25 GHz grade beside the standard one, accumulator prefix adder, denser M8 and M9 grid; the fast grade's sign-off stayed open on the bench's set-at-clear sweep |
 | 2.0 | `e3d70aa` | `v2.0` | r16 | 1.1 function in the RTL, lane control and arbiter clock gates, hold and clock power recovery, shift-mode timing models |
 | 1.1 | `655afe1` | `v1.1` | r12 | saturation flag and `ID` revision as a metal-only change of the 1.0 layout |
@@ -109,14 +108,14 @@ The RTL of 1.0 was frozen at commit `c1d3579`. Version 3.0 changed only the
 lane accumulator's adder (commits `fc7fb4a`, `37aa691`, `2b9be56`), and
 3.0.1 changes no RTL. The outline of 171.18 x 85.59 um (14,651 um2) stays
 frozen in both grades. The figures of this README come from run r19 on
-commit `3d36c91`, which the release commit changes only in records and
-documents.
+commit `3d36c91` and the release runs from `839a38d`, which changes only
+records and documents against it.
 
 Closed:
 
 - Both grades are signed off: `make signoff` gave SIGNOFF PASS for `spe` and
-  `spe_1250`, with every project check and the views check passing in both
-  (r19).
+  `spe_1250`, with every project check and the views check passing in both,
+  and `--release` gave SIGNOFF PASS for both, 29 checks each (r19).
 - The bench derives the set-at-clear sweep's boundary from both clock
   periods and fails on a pair of periods that its derivation does not cover
   (design specification, section 7.11). Bench, coverage and mutants pass at
