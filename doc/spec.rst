@@ -811,7 +811,7 @@ in ``constraints/grades.json``, and each mode's lines once, in
 ``constraints/func.sdc.in`` and ``constraints/shift.sdc.in``, which both
 grades share. ``scripts/write_constraints.py`` (``make constraints``)
 writes the four files ``constraints/<grade>_<mode>.sdc`` from them, with
-each budget the grade's share of its period in whole ps; a share that gives
+each budget the grade's share of its period in whole ps. A share that gives
 a fraction of a ps stops it. The files it writes hold the same commands as
 those of 3.0 in both grades, and the layouts and sign-off figures of both
 grades came out as in 3.0 (run record r19). ``make constraints-check``, run

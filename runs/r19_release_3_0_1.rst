@@ -190,7 +190,7 @@ ratio-check`` with its copy of the bench were removed.
 2.2 Register test
 -----------------
 
-``poppy sim`` ran ``+test=registers`` with the RTL of ``design.json``, the
+The simulator ran ``+test=registers`` with the RTL of ``design.json``, the
 bank and clock gate models, and the bench or a copy of it. The corrected
 bench passed at both periods, and each broken copy failed::
 
@@ -238,7 +238,7 @@ runs reported ``bench_cycles`` 16,471 and ``bench_cycles_loading`` 16,598.
 shares, and ``constraints/func.sdc.in`` and ``constraints/shift.sdc.in``
 each mode's lines. ``scripts/write_constraints.py`` wrote the four files.
 With comments removed and spaces squeezed, each file's commands equal those
-of ``2c54d7f``; the only change inside a command is one space less after
+of ``2c54d7f``. The only change inside a command is one space less after
 ``-period 800`` in the fast grade's functional clock.
 
 ``make constraints-check`` passed on the committed files::

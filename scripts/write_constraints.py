@@ -4,20 +4,10 @@
 # Constraints of every grade from one template a mode
 # ============================================================================
 
-"""Write constraints/<grade>_<mode>.sdc for every grade and mode.
+"""Write constraints/<grade>_<mode>.sdc from the grade table and mode templates.
 
-Each grade's clock periods and port shares stand in constraints/grades.json,
-and each mode's lines in constraints/<mode>.sdc.in, which every grade shares.
-A budget is the grade's share of its period, in whole ps; a share that gives
-a fraction of a ps is an error, never rounded.
-
-With --check nothing is written. The check fails when a constraints file
-differs from what the template and the table give, when a port budget of a
-grade's sign-off configuration (signoff/<grade>.toml, [[timing.port]]) is not
-the budget that the same share gives, when a functional budget of the
-specification's limits (signoff/<grade>.limits.toml) is not the grade's share,
-and when a clock of the grade's design
-file (design.json, designs/<grade>.json) has another period.
+A budget is the grade's share of its period in whole ps, and a share that
+gives a fraction of a ps stops the script rather than being rounded.
 """
 
 import argparse

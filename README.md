@@ -91,7 +91,7 @@ the specification's assumption of 4 mW a bank (5 mW in the fast grade).
 | Version | Commit | Tag | Release run | Contents |
 |---|---|---|---|---|
 | 3.0.1 | `839a38d` | `v3.0.1` | r19 | both grades signed off: the bench's set-at-clear boundary from both clock periods, constraints of both grades from one table, hold correlation of the fast grade |
-| 3.0 | `2c54d7f` | `v3.0` | r18 | the 1.25 GHz grade beside the standard one, accumulator prefix adder, denser M8 and M9 grid; the fast grade's sign-off stayed open on the bench's set-at-clear sweep |
+| 3.0 | `2c54d7f` | `v3.0` | r18 | the 1.25 GHz grade beside the standard one, accumulator prefix adder, denser M8 and M9 grid, with the fast grade's sign-off left open on the bench's set-at-clear sweep |
 | 2.0 | `e3d70aa` | `v2.0` | r16 | 1.1 function in the RTL, lane control and arbiter clock gates, hold and clock power recovery, shift-mode timing models |
 | 1.1 | `655afe1` | `v1.1` | r12 | saturation flag and `ID` revision as a metal-only change of the 1.0 layout |
 | 1.0 | `5c310f7` | `v1.0` | r09 | the block as first signed off |
