@@ -1,9 +1,10 @@
 # ============================================================================
 # spe_func.sdc
 # Functional mode constraints of spe
-# Written by scripts/write_constraints.py from constraints/func.sdc.in
-# and constraints/grades.json: change those and run make constraints.
 # ============================================================================
+
+# Written by scripts/write_constraints.py from constraints/func.sdc.in
+# and constraints/grades.json. Change those and run make constraints.
 
 # Times in ps, loads in fF.
 

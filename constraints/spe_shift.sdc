@@ -1,9 +1,10 @@
 # ============================================================================
 # spe_shift.sdc
 # Scan shift mode constraints of spe
-# Written by scripts/write_constraints.py from constraints/shift.sdc.in
-# and constraints/grades.json: change those and run make constraints.
 # ============================================================================
+
+# Written by scripts/write_constraints.py from constraints/shift.sdc.in
+# and constraints/grades.json. Change those and run make constraints.
 
 # Times in ps, loads in fF.
 

@@ -26,14 +26,14 @@ RULE = "# " + "=" * 76
 PLACEHOLDER = re.compile(r"@([A-Z_]+)@")
 
 # Budgets in the sign-off configuration: port pattern, modes the entry names
-# (None: every mode), and the share that sets its budget.
+# (None for every mode), the share that sets its budget, and its budget keys
 TOML_BUDGETS = [
-    ("scan_in*", None, "scan"),
-    ("scan_out*", None, "scan"),
-    ("weight_*", ["shift"], "weight"),
-    ("load_*", ["shift"], "load"),
-    ("result_*", ["shift"], "result"),
-    ("ahb_*", ["shift"], "ahb"),
+    ("scan_in*", None, "scan", ("input_ns",)),
+    ("scan_out*", None, "scan", ("output_ns",)),
+    ("weight_*", ["shift"], "weight", ("input_ns", "output_ns")),
+    ("load_*", ["shift"], "load", ("input_ns", "output_ns")),
+    ("result_*", ["shift"], "result", ("input_ns", "output_ns")),
+    ("ahb_*", ["shift"], "ahb", ("input_ns", "output_ns")),
 ]
 
 
@@ -52,13 +52,22 @@ def budget(period_ps, share, name):
     return period_ps * share // 100
 
 
-def values(grade, entry):
-    core = entry["core_period_ps"]
-    hclk = entry["hclk_period_ps"]
+def field(entry, key, where):
+    if key not in entry:
+        raise InputError(f"{where}: no {key}")
+    return entry[key]
+
+
+def values(grade, entry, source):
+    where = f"{source}, grade {grade}"
+    core = field(entry, "core_period_ps", where)
+    hclk = field(entry, "hclk_period_ps", where)
     table = {"CORE_PERIOD": core, "HCLK_PERIOD": hclk}
     shares = {}
     for period, key in ((core, "core_shares"), (hclk, "hclk_shares")):
-        for port, share in entry[key].items():
+        for port, share in field(entry, key, where).items():
+            if port in shares:
+                raise InputError(f"{where}: {port} has a share of both periods")
             table[f"{port.upper()}_SHARE"] = share
             table[f"{port.upper()}_BUDGET"] = budget(period, share, f"{grade} {port}")
             shares[port] = table[f"{port.upper()}_BUDGET"]
@@ -66,13 +75,10 @@ def values(grade, entry):
 
 
 def render(grade, entry, mode, template, table):
-    used = set()
-
     def fill(match):
         name = match.group(1)
         if name not in table:
             raise InputError(f"{template}: no value for @{name}@ in grade {grade}")
-        used.add(name)
         return str(table[name])
 
     lines = [line for line in template.read_text().splitlines() if not line.startswith("#@")]
@@ -80,10 +86,11 @@ def render(grade, entry, mode, template, table):
     header = [
         RULE,
         f"# {grade}_{mode}.sdc",
-        f"# {MODES[mode]} of {entry['title']}",
-        f"# Written by scripts/write_constraints.py from constraints/{mode}.sdc.in",
-        "# and constraints/grades.json: change those and run make constraints.",
+        f"# {MODES[mode]} of {field(entry, 'title', grade)}",
         RULE,
+        "",
+        f"# Written by scripts/write_constraints.py from constraints/{mode}.sdc.in",
+        "# and constraints/grades.json. Change those and run make constraints.",
     ]
     return "\n".join(header) + "\n" + body
 
@@ -93,15 +100,16 @@ def toml_misses(grade, shares):
     config = tomllib.loads(path.read_text())
     entries = config.get("timing", {}).get("port", [])
     misses = []
-    for pattern, modes, port in TOML_BUDGETS:
+    for pattern, modes, port, keys in TOML_BUDGETS:
         found = [e for e in entries if e.get("name") == pattern and e.get("modes") == modes]
         if len(found) != 1:
             misses.append(f"{path.name}: {len(found)} [[timing.port]] entries for {pattern} "
                           f"in modes {modes or 'all'}, 1 expected")
             continue
         wanted = shares[port] / 1000.0
-        for key in ("input_ns", "output_ns"):
+        for key in keys:
             if key not in found[0]:
+                misses.append(f"{path.name}: {pattern} has no {key}")
                 continue
             low, high = found[0][key]
             if low != 0.0 or abs(high - wanted) > 1e-9:
@@ -152,7 +160,8 @@ def limit_misses(grade, entry, shares):
 
 def design_misses(grade, entry):
     path = ROOT / ("design.json" if grade == "spe" else f"designs/{grade}.json")
-    clocks = {clock["port"]: clock for clock in json.loads(path.read_text())["clocks"]}
+    design = json.loads(path.read_text())
+    clocks = {field(clock, "port", shown(path)): clock for clock in field(design, "clocks", shown(path))}
     misses = []
     for port, key in (("clk_core", "core_period_ps"), ("hclk", "hclk_period_ps")):
         wanted = entry[key] / 1000.0
@@ -160,9 +169,9 @@ def design_misses(grade, entry):
         if clock is None:
             misses.append(f"{shown(path)}: no clock {port}")
             continue
-        for field in ("period_ns", "target_ns"):
-            if abs(clock.get(field, -1.0) - wanted) > 1e-9:
-                misses.append(f"{shown(path)}: {port} {field} = {clock.get(field)}, {wanted:g} in the grade table")
+        for name in ("period_ns", "target_ns"):
+            if abs(clock.get(name, -1.0) - wanted) > 1e-9:
+                misses.append(f"{shown(path)}: {port} {name} = {clock.get(name)}, {wanted:g} in the grade table")
     return misses
 
 
@@ -175,12 +184,12 @@ def main():
     arguments = parser.parse_args()
 
     table_file = Path(arguments.grades)
-    grades = json.loads(table_file.read_text())["grades"]
+    grades = field(json.loads(table_file.read_text()), "grades", shown(table_file))
     out = Path(arguments.out)
     misses = []
     written = 0
     for grade, entry in grades.items():
-        table, shares = values(grade, entry)
+        table, shares = values(grade, entry, shown(table_file))
         for mode in MODES:
             text = render(grade, entry, mode, ROOT / "constraints" / f"{mode}.sdc.in", table)
             target = out / f"{grade}_{mode}.sdc"
@@ -216,6 +225,6 @@ def main():
 if __name__ == "__main__":
     try:
         sys.exit(main())
-    except (InputError, KeyError, OSError, ValueError) as error:
+    except (InputError, OSError, ValueError) as error:
         print(f"constraints: FAIL, {error}")
         sys.exit(1)
