@@ -34,7 +34,8 @@ constraints                         ``constraints/spe_func.sdc``,    ``constrain
                                     ``constraints/spe_shift.sdc``    ``constraints/spe_1250_shift.sdc``
 bound on crossings and reset pins   1.0 ns                           0.8 ns
 bank power assumed at sign-off      4 mW a bank                      5 mW a bank
-sign-off verdict                    SIGNOFF PASS, 29 checks passed   SIGNOFF PASS, 29 checks passed
+sign-off verdict                    SIGNOFF PASS, 28 checks passed   SIGNOFF PASS, 28 checks passed
+release verdict (``--release``)     SIGNOFF PASS, 29 checks passed   SIGNOFF PASS, 29 checks passed
 worst setup slack at SS, functional +30.7 ps                         +46.9 ps
 worst setup slack at SS, shift      +158.2 ps                        +61.7 ps
 worst hold slack at FF, functional  +2.1 ps                          +2.9 ps

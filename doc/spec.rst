@@ -806,20 +806,18 @@ In ``shift`` each grade keeps the port budgets of its own ``func`` mode, as
 the standard grade does, although the shift clocks run at 10 ns. A
 neighbour's scan path is thus held to the same budget in both modes.
 
-From version 3.0.1 each grade's clock periods and port shares stand once,
-in ``constraints/grades.json``, and each mode's lines once, in
+Each grade's clock periods and port shares stand once, in
+``constraints/grades.json``, and each mode's lines once, in
 ``constraints/func.sdc.in`` and ``constraints/shift.sdc.in``, which both
-grades share. ``scripts/write_constraints.py`` (``make constraints``)
-writes the four files ``constraints/<grade>_<mode>.sdc`` from them, with
-each budget the grade's share of its period in whole ps. A share that gives
-a fraction of a ps stops it. The files it writes hold the same commands as
-those of 3.0 in both grades, and the layouts and sign-off figures of both
-grades came out as in 3.0 (run record r19). ``make constraints-check``, run
-by CI and by ``make signoff``, writes nothing and fails where a constraints
-file differs from its template and grade, where a port budget of a grade's
-sign-off configuration or a functional budget of its limits is not the
-grade's share, or where a clock of the grade's design file has another
-period than the table.
+grades share. ``scripts/write_constraints.py`` (``make constraints``) writes
+the four files ``constraints/<grade>_<mode>.sdc`` from them, with each
+budget the grade's share of its period in whole ps. A share that gives a
+fraction of a ps stops it. ``make constraints-check``, run by CI and by
+``make signoff``, writes nothing and fails where a constraints file differs
+from its template and grade, where a port budget of a grade's sign-off
+configuration or a functional budget of its limits is not the grade's
+share, or where a clock of the grade's design file has another period than
+the table.
 
 The scan budget is the project's own, since the specification's limits set
 none, and is an assumption of the integration notes. A chain's clock is
@@ -1061,19 +1059,20 @@ endpoints it read below 15 ps
 ======================================= ========= ====== ====== ====== ====== ======
 
 The margins hold on the fast grade. The clock tree and global route stages
-misread hold by up to 7.9 and 5.3 ps in either direction, so a margin there
-would buy buffers that sign-off does not need, as in the standard grade, and
-both repair only endpoints that miss. After the routed block's repair, no
+read hold up to 7.9 and 5.3 ps better than sign-off and up to 19.7 and
+20.3 ps worse, so a margin there would buy buffers that sign-off does not
+need, as in the standard grade, and both repair only endpoints that miss. After the routed block's repair, no
 endpoint that the stage read below 15 ps lost more than 2.41 ps to sign-off,
 within the margin of 4.5 ps, which section 4.11 set to cover a loss of
 4.17 ps. No endpoint missed hold at sign-off and none came within 2 ps of
 it. The layout is therefore unchanged.
 
-Hold stays thin for a reason that the table shows. The routed stage repairs
-to 4.5 ps and leaves every endpoint that it reads above that, and the SRAM
-write data pins behind hold buffers read 1.37 ps worse at sign-off than at
-the stage on average (0.60 to 2.31 ps). The lowest endpoint, ``wd_in[22]`` of bank 1, read
-+4.90 ps at the stage, so it got no buffer, and +2.91 ps at sign-off. The
+Hold stays thin for two reasons, which the diagnosis shows by endpoint pin.
+The routed stage repairs to 4.5 ps and leaves every endpoint that it reads
+above that, and the SRAM write data pins behind hold buffers read 1.37 ps
+worse at sign-off than at the stage on average (0.60 to 2.31 ps). The lowest
+endpoint, ``wd_in[22]`` of bank 1, read +4.90 ps at the stage, so it got no
+buffer, and +2.91 ps at sign-off. The
 register data pins behind hold buffers read 0.47 ps better at sign-off on
 average. The same run on the standard grade's release layout (``make
 diagnosis``, run record r19) found a loss of at most 3.38 ps after the
@@ -1087,30 +1086,28 @@ standard grade at +2.1 ps.
 
 The bench's set-at-clear sweep of ``+test=registers`` times a clipped row of
 the last lane against a clearing write of ``STATUS`` and expects the flag to
-stay set from a boundary offset on. Up to version 3.0 the bench placed that
-boundary 2 x ``CLEAR_DELAY`` core cycles behind the one its busy sweep
-measured, which holds only where ``hclk`` has two core cycles. At 0.8 ns it
-has 2.5, so the clearing write acts 4 core cycles later, and the bench
-failed the block at 0.8 ns although the block behaves as the interface
-specification states. Release 3.0 left the fast grade's sign-off open on
-that test.
+stay set from a boundary offset on. Both sweeps start each offset at an
+``hclk`` edge and offer their beats from the first ``clk_core`` edge after
+it. The clearing write starts ``CLEAR_DELAY`` ``hclk`` cycles later in its
+offset than the busy sweep's write, which is ``CLEAR_DELAY`` x
+``hclk_period_ns`` / ``core_period_ns`` core cycles later (16 at 1.0 ns and
+20 at 0.8 ns). The clipped row's final vector is accepted one edge after its
+offset's beat and reaches the requantizer's last stage 14 edges later, while
+the busy sweep's first rejected write acted 3 edges after its beat. The flag
+therefore stays set from offset ``first_rejected`` + ``CLEAR_DELAY`` x
+``hclk_period_ns`` / ``core_period_ns`` - 12 on.
 
-From version 3.0.1 the bench derives the boundary from both periods. Both
-sweeps start each offset at an ``hclk`` edge and offer their beats from the
-first ``clk_core`` edge after it. The clearing write starts ``CLEAR_DELAY``
-``hclk`` cycles later in its offset than the busy sweep's write, that is
-``CLEAR_DELAY`` x ``hclk_period_ns`` / ``core_period_ns`` core cycles later:
-16 at 1.0 ns and 20 at 0.8 ns. The clipped row's final vector is accepted
-one edge after its offset's beat and reaches the requantizer's last stage 14
-edges later, while the busy sweep's first rejected write acted 3 edges after
-its beat, so the flag stays set from offset ``first_rejected`` +
-``CLEAR_DELAY`` x ``hclk_period_ns`` / ``core_period_ns`` - 12 on. The
-bench fails, saying which case was missed, where that count of core cycles
-is not whole (0.9 ns gives 17.78), where an offset's first core edge follows
-its ``hclk`` edge by another time than in the busy sweep's first rejected
-offset, or where the boundary lies outside the sweep's offsets. The test
-passes at 1.0 ns and at 0.8 ns, and fails at both with the boundary one
-cycle off (run record r19).
+That count holds only where the clearing write meets the core's
+synchronizer as the busy sweep's write did. At 0.8 ns an ``hclk`` cycle
+holds 2.5 core cycles, so ``hclk`` edges take two phases against
+``clk_core``. Each offset of the sweep therefore starts at the first
+``hclk`` edge whose next core edge follows it by the same time as in the
+busy sweep's first rejected offset. The bench fails, and says which case was
+missed, where ``clk_core`` is not the faster clock, where the count of core
+cycles is not whole (0.9 ns gives 17.78), where none of eight ``hclk`` edges
+has that phase, or where the boundary lies outside the sweep's offsets. The
+test passes at 1.0 ns and at 0.8 ns, and fails at both with the boundary one
+cycle off either way (run record r19).
 
 7.12 Throughput
 ---------------
