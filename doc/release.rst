@@ -19,9 +19,11 @@ and rebuilds the layouts and views of 3.0 unchanged.
 The bench's set-at-clear sweep of ``+test=registers`` now takes its boundary
 from both clock periods, ``CLEAR_DELAY`` x ``hclk_period_ns`` /
 ``core_period_ns`` core cycles behind the busy sweep's, where 3.0 assumed
-two core cycles to each ``hclk`` cycle. It fails, saying why, on a pair of
-periods that puts the boundary between core edges or outside the cases
-that its derivation covers (design specification, section 7.11). The fast
+two core cycles to each ``hclk`` cycle. Each offset starts at an ``hclk``
+edge with the busy sweep's phase against ``clk_core``. The sweep fails,
+saying why, on a pair of periods that puts the boundary between core edges
+or outside the cases that its derivation covers (design specification,
+section 7.11). The fast
 grade's bench, gate-level runs, coverage and mutants therefore pass at
 0.8 ns, the five pending items of 3.0 are gone, and so is ``make
 ratio-check``. CI runs the bench of both grades.
@@ -41,12 +43,13 @@ repeated on the fast grade. Its margins hold, so the layout is unchanged
 3.0.1.2 Figures
 ---------------
 
-On a clean checkout of ``3d36c91`` with an empty build folder, ``make
+On a clean checkout of ``bbabfa3`` with an empty build folder, ``make
 signoff SIGNOFF_FLAGS=--record`` gave SIGNOFF PASS for both grades, with
 every project check and the views check passing, and every figure equal to
-release 3.0 (run record r19, ``runs/r19_release_3_0_1.rst``). Release
-3.0.1 is commit ``839a38d`` (tag ``v3.0.1``), which differs from
-``3d36c91`` only in records and documents. ``signoff run`` with
+release 3.0 (run record r19, ``runs/r19_release_3_0_1.rst``). The final DEF
+and netlist of both grades are those of 3.0. Release 3.0.1 is commit
+the commit of tag ``v3.0.1``, which differs from ``bbabfa3`` only in
+records and documents. ``signoff run`` with
 ``--release`` ran for each grade on the same build at the release commit
 and gave SIGNOFF PASS for both, 29 checks each.
 

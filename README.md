@@ -22,10 +22,11 @@ and routing congestion of both grades are in `doc/images`.
 ## Targets and results
 
 Figures come from run r19 (`runs/r19_release_3_0_1.rst`): `make signoff
-SIGNOFF_FLAGS=--record` on a clean checkout of commit `3d36c91` with an
+SIGNOFF_FLAGS=--record` on a clean checkout of commit `bbabfa3` with an
 empty build folder, beside the locked limits, and `signoff run` with
-`--release` for each grade on the same build at release commit `839a38d`.
-The layouts and figures are those of release 3.0 (r18). Slow corner is SS
+`--release` for each grade on the same build at the release commit (tag `v3.0.1`).
+The layouts are byte for byte those of release 3.0 (r18), and so are the
+figures. Slow corner is SS
 0.63 V 100 C, fast is FF, both with 5% OCV. Power and drop are taken at TT
 (0.70 V).
 
@@ -90,7 +91,7 @@ the specification's assumption of 4 mW a bank (5 mW in the fast grade).
 
 | Version | Commit | Tag | Release run | Contents |
 |---|---|---|---|---|
-| 3.0.1 | `839a38d` | `v3.0.1` | r19 | both grades signed off: the bench's set-at-clear boundary from both clock periods, constraints of both grades from one table, hold correlation of the fast grade |
+| 3.0.1 | tag `v3.0.1` | `v3.0.1` | r19 | both grades signed off: the bench's set-at-clear boundary from both clock periods, constraints of both grades from one table, hold correlation of the fast grade |
 | 3.0 | `2c54d7f` | `v3.0` | r18 | the 1.25 GHz grade beside the standard one, accumulator prefix adder, denser M8 and M9 grid, with the fast grade's sign-off left open on the bench's set-at-clear sweep |
 | 2.0 | `e3d70aa` | `v2.0` | r16 | 1.1 function in the RTL, lane control and arbiter clock gates, hold and clock power recovery, shift-mode timing models |
 | 1.1 | `655afe1` | `v1.1` | r12 | saturation flag and `ID` revision as a metal-only change of the 1.0 layout |
@@ -108,7 +109,7 @@ The RTL of 1.0 was frozen at commit `c1d3579`. Version 3.0 changed only the
 lane accumulator's adder (commits `fc7fb4a`, `37aa691`, `2b9be56`), and
 3.0.1 changes no RTL. The outline of 171.18 x 85.59 um (14,651 um2) stays
 frozen in both grades. The figures of this README come from run r19 on
-commit `3d36c91` and the release runs from `839a38d`, which changes only
+commit `bbabfa3` and the release runs from the release commit, which changes only
 records and documents against it.
 
 Closed:
@@ -117,8 +118,9 @@ Closed:
   `spe_1250`, with every project check and the views check passing in both,
   and `--release` gave SIGNOFF PASS for both, 29 checks each (r19).
 - The bench derives the set-at-clear sweep's boundary from both clock
-  periods and fails on a pair of periods that its derivation does not cover
-  (design specification, section 7.11). Bench, coverage and mutants pass at
+  periods, starts each offset at an `hclk` edge of the busy sweep's phase,
+  and fails on a pair of periods that its derivation does not cover (design
+  specification, section 7.11). Bench, coverage and mutants pass at
   1.0 ns and 0.8 ns, and CI runs the bench of both grades. The pending items
   of 3.0 and `make ratio-check` are gone.
 - Each grade's periods and port shares stand once, in
@@ -131,6 +133,8 @@ Closed:
   routed block's repair no endpoint read below 15 ps lost more than 2.41 ps
   to sign-off, within the margin of 4.5 ps, so the layout was kept (design
   specification, section 7.10).
+- The final DEF and netlist of both grades are byte for byte those of
+  release 3.0 rebuilt from its commit (r19).
 - The limits of both grades are copied unchanged into `signoff/` and the
   lock check passes with both. The fast grade was closed at 0.8 ns with a
   prefix adder in the accumulator, a repair margin of 25 ps and the sources,
@@ -140,18 +144,23 @@ Open items:
 
 - Hold at FF is +2.1 ps in the standard grade and +2.9 ps in the fast
   grade, met and within the repair margins, but thin: a top that times the
-  block flat may read hold inside it a few ps worse than the block alone.
-  No chip-top trial of either grade's views was made, and no test patterns
+  block flat may read hold inside it a few ps worse than the block alone. A
+  trial with a routed-stage margin of 8.5 ps reached +6.3 ps and +6.7 ps with
+  1,300 and 1,166 hold buffers and unchanged setup, checked for slack only
+  (r19, section 5). It is left for a later version, since 3.0.1 keeps the
+  layouts of 3.0.
+- No chip-top trial of either grade's views was made, and no test patterns
   were generated.
 - The standard grade has 1,195 hold buffers against 877 in 2.0, within the
   goal of 1,500 (r18).
-- Sign-off's own RTL comparison rests 476 of 25,823 compare points of
-  the standard grade and 624 of the fast grade (lane multipliers'
-  first stage) on 20,000 random cycles. The project's equivalence check
+- Sign-off's own RTL comparison rests 476 of 25,823 compare points of the
+  standard grade and 624 of the fast grade on 20,000 random cycles in r19,
+  a set that changes between runs of the same netlist (66 in each grade in
+  an earlier release run of the same layouts). The project's equivalence check
   proves each grade's synthesized netlist equal to the RTL at every output
   and bank pin (a checked certificate), and sign-off's equiv check proves
   the final netlist equal to the synthesized one register by register, so
-  those points are covered in full by the two together (r18).
+  those points are covered in full by the two together.
 - Sign-off adds the specification's bank power on top of the bank view's
   own, so power and drop are judged above the specification's assumption;
   the bank view is typical-only, so bank paths, power and drop are estimates.
