@@ -48,7 +48,7 @@ signoff SIGNOFF_FLAGS=--record`` gave SIGNOFF PASS for both grades, with
 every project check and the views check passing, and every figure equal to
 release 3.0 (run record r19, ``runs/r19_release_3_0_1.rst``). The final DEF
 and netlist of both grades are those of 3.0. Release 3.0.1 is commit
-the commit of tag ``v3.0.1``, which differs from ``bbabfa3`` only in
+``9ab9318`` (tag ``v3.0.1``), which differs from ``bbabfa3`` only in
 records and documents. ``signoff run`` with
 ``--release`` ran for each grade on the same build at the release commit
 and gave SIGNOFF PASS for both, 29 checks each.

@@ -1081,6 +1081,12 @@ at SRAM write data pins, of which those behind hold buffers read 1.89 ps
 worse on average. That is within the margin as well, and leaves the
 standard grade at +2.1 ps.
 
+A larger margin at the routed stage would leave more room for a top that
+times the block flat. A trial at 8.5 ps on copies of both release layouts
+gave +6.3 ps with 1,300 hold buffers in the standard grade and +6.7 ps with
+1,166 in the fast grade, with setup unchanged, under sign-off's slack check
+alone (run record r19, section 5). The release keeps 4.5 ps.
+
 7.11 Register test at 0.8 ns
 ----------------------------
 

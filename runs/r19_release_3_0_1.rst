@@ -426,7 +426,7 @@ left 66 in each grade.
 8. Release runs
 ===============
 
-The records and documents were committed as the release commit (tag
+The records and documents were committed as ``9ab9318`` (tag
 ``v3.0.1``), which changes only files under ``doc/`` and ``runs/`` and the
 README against ``bbabfa3``. The folder of section 7 was moved to that
 commit with ``git pull``, and ``signoff run SIGNOFF.toml -D
@@ -434,7 +434,15 @@ build=build/GRADE --out build/GRADE/release --release`` ran for the
 standard grade and then the fast grade, with nothing else run in the folder
 in between. The verdicts were::
 
-  (recorded once the runs have ended)
+  --release, spe           SIGNOFF PASS spe: 29 passed; not applicable: frozen,
+                           antenna, rebuilt, levels, faults
+  --release, spe_1250      SIGNOFF PASS spe_1250: 29 passed; not applicable:
+                           frozen, antenna, rebuilt, levels, faults
+
+They took 518 s and 464 s. Both passed the record check (18 of 18 items),
+so every figure lay within 2% of the record, and both printed the figures
+of section 7. The fast grade's release run passed where that of 3.0 had
+failed on the bench, coverage, mutants and gate-level runs.
 
 9. Layouts against 3.0
 ======================
@@ -449,7 +457,14 @@ bytes, which were not traced.
 10. CI
 ======
 
-CI is recorded once it has run on the release commit.
+CI (``.ci/run`` with an empty ``HOME`` and an empty build folder) passed on
+a clean clone of ``9ab9318`` in 611 s (10.2 minutes), while the release runs of
+section 8 shared the machine. It ran the constraints check, the standard
+grade's lock, design, bench, coverage and mutants, the fast grade's lock,
+design and bench at 0.8 ns (16 of 16 items), the model's tests, the proofs,
+and each grade's flow through placement with its checks. On clean clones of
+``3d36c91`` and ``5414287``, with the machine otherwise idle, it had taken
+423 s.
 
 11. Not done
 ============

@@ -24,7 +24,7 @@ and routing congestion of both grades are in `doc/images`.
 Figures come from run r19 (`runs/r19_release_3_0_1.rst`): `make signoff
 SIGNOFF_FLAGS=--record` on a clean checkout of commit `bbabfa3` with an
 empty build folder, beside the locked limits, and `signoff run` with
-`--release` for each grade on the same build at the release commit (tag `v3.0.1`).
+`--release` for each grade on the same build at release commit `9ab9318`.
 The layouts are byte for byte those of release 3.0 (r18), and so are the
 figures. Slow corner is SS
 0.63 V 100 C, fast is FF, both with 5% OCV. Power and drop are taken at TT
@@ -91,7 +91,7 @@ the specification's assumption of 4 mW a bank (5 mW in the fast grade).
 
 | Version | Commit | Tag | Release run | Contents |
 |---|---|---|---|---|
-| 3.0.1 | tag `v3.0.1` | `v3.0.1` | r19 | both grades signed off: the bench's set-at-clear boundary from both clock periods, constraints of both grades from one table, hold correlation of the fast grade |
+| 3.0.1 | `9ab9318` | `v3.0.1` | r19 | both grades signed off: the bench's set-at-clear boundary from both clock periods, constraints of both grades from one table, hold correlation of the fast grade |
 | 3.0 | `2c54d7f` | `v3.0` | r18 | the 1.25 GHz grade beside the standard one, accumulator prefix adder, denser M8 and M9 grid, with the fast grade's sign-off left open on the bench's set-at-clear sweep |
 | 2.0 | `e3d70aa` | `v2.0` | r16 | 1.1 function in the RTL, lane control and arbiter clock gates, hold and clock power recovery, shift-mode timing models |
 | 1.1 | `655afe1` | `v1.1` | r12 | saturation flag and `ID` revision as a metal-only change of the 1.0 layout |
@@ -109,7 +109,7 @@ The RTL of 1.0 was frozen at commit `c1d3579`. Version 3.0 changed only the
 lane accumulator's adder (commits `fc7fb4a`, `37aa691`, `2b9be56`), and
 3.0.1 changes no RTL. The outline of 171.18 x 85.59 um (14,651 um2) stays
 frozen in both grades. The figures of this README come from run r19 on
-commit `bbabfa3` and the release runs from the release commit, which changes only
+commit `bbabfa3` and the release runs from `9ab9318`, which changes only
 records and documents against it.
 
 Closed:
@@ -183,7 +183,7 @@ model's unit tests, the proofs of the
 arbiters' round-robin bound and of the accumulator adder, and for each grade
 the flow through placement with its checks, the equivalence of the placed
 netlist with the RTL, the early sign-off run, the floorplan and scan check
-and the spare cell check. It took 7.1 minutes on a clean clone of `3d36c91`.
+and the spare cell check. It took 10.2 minutes on a clean clone of release commit `9ab9318`, beside the release runs, and 7.1 minutes on an otherwise idle machine on `3d36c91`.
 
 `make signoff` builds both grades from the RTL to GDS in `build/spe` and
 `build/spe_1250`, runs the project's own checks, writes and checks the
