@@ -15,9 +15,10 @@ built from the same RTL, ports, outline and function: the standard grade
 ![Layout of the 1.25 GHz grade: eight FS banks in one row, lane datapath slices west of each bank](doc/images/spe_1250_layout.png)
 
 The picture shows the routed block of the fast grade from run r18 (171.18 x
-85.59 um), which run r19 rebuilt unchanged, with the lane datapath registers highlighted as bit-ordered slices
-beside each bank's read pins. The standard grade's layout, spare cell groups
-and routing congestion of both grades are in `doc/images`.
+85.59 um), which run r19 rebuilt unchanged, with the lane datapath registers
+highlighted as bit-ordered slices beside each bank's read pins. The standard
+grade's layout, spare cell groups and routing congestion of both grades are
+in `doc/images`.
 
 ## Targets and results
 
@@ -179,11 +180,12 @@ The test command, which CI runs through `.ci/run`, is:
 It runs the constraints check, the sign-off command's lock, design, bench,
 coverage and mutant checks (with the two random-start runs) on the standard
 grade, the lock, design and bench checks of the fast grade at 0.8 ns, the
-model's unit tests, the proofs of the
-arbiters' round-robin bound and of the accumulator adder, and for each grade
-the flow through placement with its checks, the equivalence of the placed
-netlist with the RTL, the early sign-off run, the floorplan and scan check
-and the spare cell check. It took 10.2 minutes on a clean clone of release commit `9ab9318`, beside the release runs, and 7.1 minutes on an otherwise idle machine on `3d36c91`.
+model's unit tests, the proofs of the arbiters' round-robin bound and of the
+accumulator adder, and for each grade the flow through placement with its
+checks, the equivalence of the placed netlist with the RTL, the early
+sign-off run, the floorplan and scan check and the spare cell check. It took
+10.2 minutes on a clean clone of release commit `9ab9318`, beside the
+release runs, and 7.1 minutes on an otherwise idle machine on `3d36c91`.
 
 `make signoff` builds both grades from the RTL to GDS in `build/spe` and
 `build/spe_1250`, runs the project's own checks, writes and checks the
