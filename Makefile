@@ -17,7 +17,7 @@ export FLOW_HOME
 # sources into a folder of its own: spe is the standard grade at 1.0 GHz and
 # spe_1250 the 1.25 GHz grade (design specification, section 7). Targets
 # build the grade that GRADE names, and signoff builds every grade.
-GRADES       := spe spe_1250
+GRADES       := spe spe_1250 spe_square
 GRADE        ?= spe
 CONFIG       := signoff/$(GRADE).toml
 DESIGN_JSON  := $(if $(filter spe,$(GRADE)),design.json,designs/$(GRADE).json)
@@ -198,8 +198,9 @@ diagnosis:
 
 # Setup slack by endpoint class at global route, and at SS in the grade's
 # last sign-off run where there is one; clocks, box and slack of each lane's
-# accumulator loop in the final layout.
-.PHONY: endpoint-classes accumulator-loop
+# accumulator loop in the final layout; span of the crossbar's read data
+# nets at global route.
+.PHONY: endpoint-classes accumulator-loop crossbar-wires
 
 endpoint-classes: $(BUILD_DIR)/route/global_route.def
 	$(PYTHON) scripts/endpoint_classes.py $(BUILD_DIR)/route/global_route_endpoints.tsv \
@@ -213,6 +214,12 @@ accumulator-loop: $(FINAL_DIR)/spe.def
 	  $(PICTURE_TOOL) -no_init -exit scripts/accumulator_loop.tcl > $(FINAL_DIR)/accumulator_loop.log 2>&1 \
 	  || { tail -n 20 $(FINAL_DIR)/accumulator_loop.log; exit 1; }
 	cat $(FINAL_DIR)/accumulator_loop.rpt
+
+crossbar-wires: $(BUILD_DIR)/route/global_route.def
+	WIRES_DEF=$< WIRES_REPORT=$(BUILD_DIR)/route/crossbar_wires.rpt \
+	  $(PICTURE_TOOL) -no_init -exit scripts/crossbar_wires.tcl > $(BUILD_DIR)/route/crossbar_wires.log 2>&1 \
+	  || { tail -n 20 $(BUILD_DIR)/route/crossbar_wires.log; exit 1; }
+	cat $(BUILD_DIR)/route/crossbar_wires.rpt
 
 # ----------------------------------------------------------------------------
 # Sign-off

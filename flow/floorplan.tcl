@@ -104,8 +104,10 @@ set_layers
 # ----------------------------------------------------------------------------
 
 # Bank k is the east end of tile k, so that the channel west of it holds the
-# bank's arbiter and the lane slices beside its pins. The row is flipped (FS)
-# to bring the read data pins to the north end and the address pins south.
+# bank's arbiter and the lane slices beside its pins. The south row is
+# flipped (FS) to bring the read data pins to the north end and the address
+# pins south. A second row stands north of it across a band of BANK_ROW_GAP,
+# unflipped, so that both rows' read data pins face the band.
 set banks {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq $::env(BANK_MASTER)} {
@@ -115,7 +117,9 @@ foreach inst [$block getInsts] {
 }
 set banks [lsort -integer -index 0 $banks]
 set tiles [llength $banks]
-set tile_pitch [expr {$core_width / $tiles}]
+set bank_rows $::env(BANK_ROWS)
+set row_tiles [expr {$tiles / $bank_rows}]
+set tile_pitch [expr {$core_width / $row_tiles}]
 
 set bank_master [[lindex $banks 0 1] getMaster]
 set bank_width  [microns [$bank_master getWidth]]
@@ -123,18 +127,26 @@ set bank_height [microns [$bank_master getHeight]]
 
 # Flipped, a pin at height y in the LEF lands at bottom + height - y. A bottom
 # edge on 1.08 + 2.16 n um puts every M4 pin centre on an M4 track and the
-# edge on a row boundary.
+# edge on a row boundary. Unflipped, the pin lands at bottom + y, and a
+# bottom edge on 2.16 n um does the same.
 set bank_step   [expr {8 * $row_height}]
 set bank_base   [expr {4 * $row_height}]
-set bank_target [expr {$core_bottom + ($core_height - $bank_height) / 2}]
+set rows_height [expr {$bank_rows * $bank_height + ($bank_rows - 1) * $::env(BANK_ROW_GAP)}]
+set bank_target [expr {$core_bottom + ($core_height - $rows_height) / 2}]
 set bank_bottom [expr {$bank_base + $bank_step * round(($bank_target - $bank_base) / $bank_step)}]
+set row_bottoms [list $bank_bottom]
+for {set row 1} {$row < $bank_rows} {incr row} {
+  set target [expr {[lindex $row_bottoms end] + $bank_height + $::env(BANK_ROW_GAP)}]
+  lappend row_bottoms [expr {$bank_step * round($target / $bank_step)}]
+}
 
 foreach entry $banks {
   lassign $entry index inst
-  set east [expr {$core_left + ($index + 1) * $tile_pitch}]
+  set row  [expr {$index / $row_tiles}]
+  set east [expr {$core_left + ($index % $row_tiles + 1) * $tile_pitch}]
   set west [expr {round(($east - $bank_width) * 1000) / 1000.0}]
-  place_macro -macro_name [$inst getName] -location [list $west $bank_bottom] \
-    -orientation MX -exact
+  place_macro -macro_name [$inst getName] -location [list $west [lindex $row_bottoms $row]] \
+    -orientation [expr {$row == 0 ? "MX" : "R0"}] -exact
   $inst setPlacementStatus FIRM
 }
 
@@ -216,15 +228,17 @@ proc bus {name width} {
   return $bits
 }
 
-# Weight port, lane k under tile k
+# Weight port, lane k under tile k. Where tiles of several rows share a
+# column, the column's width is divided among them, south row to the west.
 set weight_width [expr {[llength [get_ports weight_data*]] / $tiles}]
+set lane_span [expr {$tile_pitch / $bank_rows}]
 for {set lane 0} {$lane < $tiles} {incr lane} {
   set bits {}
   for {set bit 0} {$bit < $weight_width} {incr bit} {
     lappend bits "weight_data\[[expr {$lane * $weight_width + $bit}]\]"
   }
-  set west [expr {$core_left + $lane * $tile_pitch}]
-  place_along_edge $bits south $west [expr {$west + $tile_pitch}]
+  set west [expr {$core_left + $lane % $row_tiles * $tile_pitch + $lane / $row_tiles * $lane_span}]
+  place_along_edge $bits south $west [expr {$west + $lane_span}]
 }
 set middle [expr {$die_width / 2}]
 place_on_edge weight_valid south [expr {$middle - 0.1}]

@@ -30,16 +30,18 @@ foreach term [[[lindex $banks 0 1] getMaster] getMTerms] {
 set core [$block getCoreArea]
 set halo [database_units $::env(BANK_HALO_X)]
 
-# Lane k sits in the channel west of bank k, between the halos.
+# Lane k sits in the channel west of bank k, between the halos of bank k
+# and the bank west of it in the same row.
 set channels [dict create]
 set pin_heights [dict create]
-set previous_east [$core xMin]
+set previous_east [dict create]
 foreach entry $banks {
   lassign $entry index inst
   set box [$inst getBBox]
-  set west_limit [expr {$index == 0 ? [$core xMin] : $previous_east + $halo}]
+  set row [$box yMin]
+  set west_limit [expr {[dict exists $previous_east $row] ? [dict get $previous_east $row] + $halo : [$core xMin]}]
   dict set channels $index [list $west_limit [expr {[$box xMin] - $halo}]]
-  set previous_east [$box xMax]
+  dict set previous_east $row [$box xMax]
   for {set bit 0} {$bit < $read_bits} {incr bit} {
     set pin [[$inst findITerm "rd_out\[$bit\]"] getBBox]
     dict set pin_heights $index $bit [expr {([$pin yMin] + [$pin yMax]) / 2}]

@@ -9,6 +9,7 @@ import fnmatch
 import os
 import re
 import sys
+import tomllib
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
@@ -84,7 +85,7 @@ def pin_height_in_die(component, macro, pin):
     return component.y + centre
 
 
-def check_outline(check, floorplan, settings, macros):
+def check_outline(check, floorplan, settings, macros, goals):
     left, bottom, right, top, _ = row_bounds(floorplan)
     core_area = (right - left) * (top - bottom)
     cells = 0.0
@@ -107,18 +108,40 @@ def check_outline(check, floorplan, settings, macros):
     check.item("outline", abs(aspect - wanted) <= 0.005 * wanted,
                f"die {x1 - x0:.3f} x {y1 - y0:.3f} um, {aspect:.4f}:1")
 
+    # The limits' outline goals, where they give them
+    area = (x1 - x0) * (y1 - y0)
+    for goal in goals:
+        if goal.get("figure") == "die_area_um2":
+            check.item("die_area", area <= goal["max"], f"{area:.1f} um2, at most {goal['max']}")
+        if goal.get("figure") == "die_aspect":
+            check.item("die_aspect", goal["min"] <= aspect <= goal["max"],
+                       f"width over height {aspect:.4f}, {goal['min']} to {goal['max']}")
+
 
 def check_banks(check, placed, settings, macros):
     master = settings["BANK_MASTER"]
     banks = sorted((c for c in placed.components.values() if c.master == master), key=lambda c: c.name)
     check.item("bank_count", len(banks) == 8, f"{len(banks)} instances of {master}")
-    wrong = [c.name for c in banks if c.orient != "FS"]
-    check.item("bank_orientation", not wrong, "all FS" if not wrong else f"not FS: {', '.join(wrong)}")
-    heights = {round(c.y, 3) for c in banks}
-    check.item("bank_row", len(heights) == 1, f"bottom edges at {sorted(heights)} um")
     order = sorted(banks, key=lambda c: int(re.search(r"\[(\d+)\]", c.name).group(1)))
-    ascending = all(a.x < b.x for a, b in zip(order, order[1:]))
-    check.item("bank_order", ascending, "bank k west of bank k+1" if ascending else "banks out of index order")
+
+    # Banks 0 to n-1 form the south row, flipped, and any further row of n
+    # stands north of it unflipped, so that every row's read pins face the
+    # band between the rows.
+    rows = int(settings.get("BANK_ROWS", "1"))
+    per_row = len(order) // rows
+    wanted = {c.name: "FS" if i // per_row == 0 else "N" for i, c in enumerate(order)}
+    wrong = [f"{c.name} {c.orient}" for c in order if c.orient != wanted[c.name]]
+    check.item("bank_orientation", not wrong, f"{rows} row(s), south row FS, others N" if not wrong
+               else f"{len(wrong)} wrong, first {', '.join(wrong[:4])}")
+    heights = [sorted({round(c.y, 3) for c in order[r * per_row:(r + 1) * per_row]}) for r in range(rows)]
+    rising = all(len(h) == 1 for h in heights) and all(a[0] < b[0] for a, b in zip(heights, heights[1:]))
+    check.item("bank_row", rising and len(order) == rows * per_row,
+               f"{rows} row(s) of {per_row}, bottom edges at {[h[0] for h in heights]} um" if rising
+               else f"bottom edges by row {heights}")
+    ascending = all(a.x < b.x for r in range(rows)
+                    for a, b in zip(order[r * per_row:(r + 1) * per_row], order[r * per_row + 1:(r + 1) * per_row]))
+    check.item("bank_order", ascending, "bank k west of bank k+1 in each row" if ascending
+               else "banks out of index order")
     unfixed = [c.name for c in banks if c.status != "FIXED"]
     check.item("bank_fixed", not unfixed, "all fixed" if not unfixed else f"not fixed: {', '.join(unfixed)}")
     return order
@@ -176,17 +199,21 @@ def check_pins(check, placed, banks, settings, macros):
     check.item("pin_sides", not wrong, "every port group on its edge" if not wrong
                else f"{len(wrong)} wrong, first {', '.join(wrong[:6])}")
 
-    # Lane k's weight bits lie under tile k, between the east edges of banks
-    # k-1 and k.
+    # Lane k's weight bits lie under tile k, between the east edge of the
+    # bank west of bank k in its row and that of bank k.
     lanes = len(banks)
     weights = [p for p in placed.pins.values() if re.match(r"weight_data\[\d+\]$", p.name)]
     width = len(weights) // lanes
     left, _, _, _, _ = row_bounds(placed)
-    bounds = [left] + [box_of(bank, macros)[2] for bank in banks]
+    tiles = []
+    for bank in banks:
+        x0, y0, x1, _ = box_of(bank, macros)
+        west = [box_of(b, macros)[2] for b in banks if round(b.y, 3) == round(bank.y, 3) and b.x < bank.x]
+        tiles.append((max(west, default=left), x1))
     misplaced = []
     for pin in weights:
         lane = int(re.search(r"\[(\d+)\]", pin.name).group(1)) // width
-        if not bounds[lane] - TOLERANCE <= pin.x <= bounds[lane + 1] + TOLERANCE:
+        if not tiles[lane][0] - TOLERANCE <= pin.x <= tiles[lane][1] + TOLERANCE:
             misplaced.append(pin.name)
     check.item("weight_lanes", not misplaced, f"{len(weights)} bits, lane k under tile k" if not misplaced
                else f"{len(misplaced)} outside their tile, first {misplaced[0]}")
@@ -355,19 +382,24 @@ def check_scan(check, placed, settings, macros):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--settings", default="flow/settings.mk")
+    parser.add_argument("--settings", nargs="+", default=["flow/settings.mk"],
+                        help="settings files, a later one overriding an earlier")
+    parser.add_argument("--limits", help="the grade's limits, for its outline goals")
     parser.add_argument("--floorplan", required=True)
     parser.add_argument("--placed", required=True)
     parser.add_argument("--report", required=True)
     arguments = parser.parse_args()
 
-    settings = read_settings(arguments.settings)
+    settings = {}
+    for path in arguments.settings:
+        settings.update(read_settings(path))
+    goals = tomllib.loads(Path(arguments.limits).read_text()).get("goal", []) if arguments.limits else []
     macros = read_lef(platform_lefs(settings, os.environ.get("FLOW_HOME", "/opt/orfs/flow")))
     floorplan = read_def(arguments.floorplan)
     placed = read_def(arguments.placed)
 
     check = Check()
-    check_outline(check, floorplan, settings, macros)
+    check_outline(check, floorplan, settings, macros, goals)
     banks = check_banks(check, placed, settings, macros)
     check_keepouts(check, floorplan, placed, banks, settings, macros)
     check_pins(check, placed, banks, settings, macros)

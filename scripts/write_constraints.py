@@ -159,7 +159,8 @@ def limit_misses(grade, entry, shares):
 
 
 def design_misses(grade, entry):
-    path = ROOT / ("design.json" if grade == "spe" else f"designs/{grade}.json")
+    config = tomllib.loads((ROOT / "signoff" / f"{grade}.toml").read_text())
+    path = ROOT / field(config, "design", f"signoff/{grade}.toml")
     design = json.loads(path.read_text())
     clocks = {field(clock, "port", shown(path)): clock for clock in field(design, "clocks", shown(path))}
     misses = []
