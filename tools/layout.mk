@@ -29,7 +29,7 @@ FLOW_REPORT = flow/report.tcl
 # command line renews that stage and the ones after it, and no other.
 COMMON_SETTINGS    = DESIGN NETLIST SDC_FILE PLATFORM_DIR BANK_MASTER VT_LIST DONT_USE THREADS \
                      MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_ROUTING_LAYER ROUTING_ADJUSTMENT
-FLOORPLAN_SETTINGS = CORE_UTILIZATION CORE_ROWS DIE_ASPECT CORE_MARGIN BANK_HALO_X BANK_HALO_Y TAP_DISTANCE \
+FLOORPLAN_SETTINGS = CORE_UTILIZATION CORE_ROWS DIE_ASPECT CORE_MARGIN BANK_ROWS BANK_ROW_GAP BANK_HALO_X BANK_HALO_Y TAP_DISTANCE \
                      TAP_MASTER PIN_LAYER_HORIZONTAL PIN_LAYER_VERTICAL SCAN_CHAINS
 GRID_SETTINGS      = STRAPS_M5 STRAPS_M6 STRAPS_M7 STRAPS_M8 STRAPS_M9 BANK_STRAPS_M5 \
                      BANK_HALO_X BANK_HALO_Y
@@ -309,12 +309,17 @@ $(eval $(call spare_check_rules,$(FINAL_DIR),final,$(FINAL_DIR)/spe.def,$(FINAL_
 
 layout-check: $(PLACE_DIR)/floorplan_check.rpt $(PLACE_DIR)/spare_check.rpt
 
+# The check reads the grade's own settings after the common ones, and its
+# limits for the outline goals.
+CHECK_SETTINGS = flow/settings.mk $(wildcard flow/grade_$(GRADE).mk)
+CHECK_LIMITS   = signoff/$(GRADE).limits.toml
+
 $(PLACE_DIR)/floorplan_check.sha256: $(FLOORPLAN_DIR)/floorplan.def $(PLACE_DIR)/spe.def \
-    scripts/check_floorplan.py scripts/def_reader.py flow/settings.mk FORCE
+    scripts/check_floorplan.py scripts/def_reader.py $(CHECK_SETTINGS) $(CHECK_LIMITS) FORCE
 	$(call refresh_stamp)
 
 $(PLACE_DIR)/floorplan_check.rpt: $(PLACE_DIR)/floorplan_check.sha256
-	$(PYTHON) scripts/check_floorplan.py --settings flow/settings.mk \
+	$(PYTHON) scripts/check_floorplan.py --settings $(CHECK_SETTINGS) --limits $(CHECK_LIMITS) \
 	  --floorplan $(FLOORPLAN_DIR)/floorplan.def --placed $(PLACE_DIR)/spe.def --report $@
 
 # ----------------------------------------------------------------------------
