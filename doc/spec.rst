@@ -1122,3 +1122,180 @@ Both grades run the same cycles. In the release run ``bench_cycles`` was
 16,471 and ``bench_cycles_loading`` 16,598 in both (run record r18), so the
 projection of section 4.7 takes 16.47 us at 1.0 GHz and 13.18 us at
 1.25 GHz.
+
+8. Square-outline derivative
+============================
+
+8.1 Configuration
+-----------------
+
+From version 4.0 the standard grade also comes in a square outline of the
+same area, ``spe_square``, for a die whose slots are 1:1. It is built from the
+same RTL, top module ``spe``, ports, function, clocks, modes, constraints and
+limits as ``spe`` at 1.0 GHz, in the folder ``build/spe_square``, and
+``make signoff`` builds and signs it off after both grades. It differs from
+``spe`` only in the items of the following table.
+
+=================================== ============================== ==============================
+Item                                ``spe``                        ``spe_square``
+=================================== ============================== ==============================
+outline                             171.18 x 85.59 um, 309 rows    120.96 x 120.96 um, 440 rows
+bank rows                           one row of eight, FS           south row of four FS, north
+                                                                   row of four unflipped
+tile pitch                          21.13 um                       29.70 um
+hold margin of the routed stage     4.5 ps (section 4.11)          8.5 ps (section 8.6)
+constraints                         ``spe_func.sdc``,              ``spe_square_func.sdc``,
+                                    ``spe_shift.sdc``              ``spe_square_shift.sdc``,
+                                                                   written from the same values
+layout settings                     ``flow/settings.mk``           the same, then
+                                                                   ``flow/grade_spe_square.mk``
+=================================== ============================== ==============================
+
+The pins keep their edges. The derivative's views describe a cell named
+``spe``, like those of the grades, and a chip uses one of them.
+
+8.2 Outline
+-----------
+
+The outline must be square within 1% and no larger than the 14,652 um2 of
+the frozen 2:1 outline. With the 1.08 um margin of section 3.1 on every side,
+a die of n rows of 0.27 um is 0.27 n + 2.16 um high. The floorplan script
+makes the die as wide as it is high and fills the core width with whole
+0.054 um sites. 440 rows give a die of 120.96 um a side (14,631.3 um2) with a
+core of 118.80 um, exactly 2,200 sites, so the outline is square to the
+site. 441 rows would give 14,696.7 um2, over the limit. The same cells and
+banks take 53.80% of the core at the floorplan, as in ``spe`` (53.85%).
+
+8.3 Arrangement
+---------------
+
+The arrangement keeps the tile of section 3.3, a bank at the east end of a
+channel that holds the bank's arbiter and its lane's datapath, and chooses
+between one row of eight tiles and two rows of four.
+
+One row across the middle of the square gives a tile pitch of 14.85 um. The
+channel west of a bank is then 6.49 um wide, 4.33 um between the halos, so a
+row in it holds about three slice registers. A lane's 274 slice registers
+then fill a column 37 um tall instead of 16 um beside the ``rd_out`` pins,
+and the multiplier and adder-tree logic between the columns has no room in
+the channel and moves above the bank row. At placement the adder tree of
+lane 5 missed by 54.7 ps, and at global route the stall, arbiter and clock
+gate enable paths, which span the block, kept only 29 to 77 ps (run record
+r20, trial A).
+
+Two rows of four give a tile pitch of 29.70 um and channels of 21.34 um,
+19.18 um between the halos, nearly twice those of ``spe``. Banks 0 to 3 form
+the south row, flipped (FS) as in ``spe``, with the read pins at their north
+ends. Banks 4 to 7 form the north row, unflipped, with the read pins at their
+south ends. Both rows' read pins therefore face one crossbar band between the
+rows, and every lane's capture slices stand beside that band. Lane k stays in
+the channel west of bank k, so lanes 0 to 3 are in the south row and lanes 4
+to 7 in the north row. The arrangement is given in the following table, from
+the south edge, in um.
+
+=================== =============== ========= ================================================
+Region              Height          Rows      Contents
+=================== =============== ========= ================================================
+south strip         1.08 to 13.50   46        weight capture registers, lane FIFOs
+south bank row      14.04 to 56.04            banks 0 to 3 (FS), tiles 0 to 3
+crossbar band       56.58 to 66.42  36        read data of all eight banks, select muxes
+north bank row      66.96 to 108.96           banks 4 to 7 (N), tiles 4 to 7
+north strip         109.50 to 119.88 38       requantizer and result port (north-east),
+                                              AHB-Lite slave, bridge and registers
+=================== =============== ========= ================================================
+
+Each bank's bottom edge lies on the grid that puts its M4 pins on M4 tracks,
+1.08 + 2.16 n um for a flipped bank and 2.16 n um for an unflipped one. The
+south row is centred with the band in the core, and the north row stands at
+least ``BANK_ROW_GAP`` (10.8 um) above it. Both rows lie on the same four
+columns, so a channel of the north row stands above one of the south row.
+
+Two rows shorten the block's control wires. The request, stall and arbiter
+wires join every lane to every bank, and the tile columns span 89 um instead
+of 148 um along the 2:1 row. At global route the stall, arbiter and bank pin
+paths kept 107 to 160 ps (run record r20, trial B). The cost is that lanes 4 to 7 stand across the south bank
+row from the weight pins. Their entries leave the capture registers on the
+south edge and reach their FIFOs within one cycle, and their request stage
+reaches the north row's slices through the channels of the south row, whose
+21.34 um hold about 590 M3, 440 M5 and 330 M7 tracks. The load port's write
+bus also rises through those channels to the north row's ``wd_in`` pins.
+
+8.4 Pins and port registers
+---------------------------
+
+The pins stay on their edges. On the south edge, the 29.70 um below a tile
+column is shared by the two lanes whose tiles stand in it, the south row's
+lane in its west half and the north row's lane in its east half. Lane k's 44
+bits therefore lie on 14.85 um, about 0.34 um a pin against 0.48 um in
+``spe``, which is seven M5 tracks. ``weight_valid`` and ``weight_ready``
+stand at the centre. The capture registers (1.35 um each) stand in the first
+rows under their pins, within 5.2 um of the edge for lanes 1 to 6 and within
+12.7 um for the lanes at the corners, against 6.8 um in ``spe``. That keeps
+the 350 ps of the weight port (section 4.5) for the pin buffer and a short
+wire. The
+``weight_ready`` flop drives only its pin, and its duplicate drives the
+capture enables across 118.8 um, against 169 um in ``spe``.
+
+The load pins stand on the west edge at the height of bank 0's ``wd_in``
+pins, from 21.76 to 38.46 um against 30.40 to 47.10 um in ``spe``, on the
+same 0.12 um steps. The result pins stand at the north-east corner of
+the east edge, and the AHB-Lite and scan pins on the north edge, as in
+section 3.5.
+
+8.5 Crossbar band and capture slices
+------------------------------------
+
+The band between the rows is 10.92 um high, with 227 M4 and 170 M6 tracks.
+Each lane's select muxes stand in the band beside its tile, so every
+boundary between tile columns is crossed by the read data of the banks on
+either side of it, at most 256 wires, which takes 64% of those tracks before
+power straps. The band spans the four tile columns, and the read pins of the
+outer banks stand 89 um apart, against 148 um in ``spe``. Its congestion is
+judged at global route.
+
+The slice script of section 3.4 places each lane's registers in the channel
+west of its bank, in the order of the bank's ``rd_out`` pins, which lie
+along the band edge of the channel in both rows. The channel's rows are found
+beside the bank within its own row, so a north-row channel ends at the west
+bank of the north row and not at that of the south row. With 19.18 um of
+rows, a lane's 274 slice registers fit beside the 16.4 um of pins at the fill
+of 75% (``SLICE_ROW_FILL``) with room for the logic between the columns.
+
+8.6 Power grid and drop
+-----------------------
+
+The grid of section 3.6 and 7.9 is used unchanged: M5 and M6 straps at
+5.4 um, M7, M8 and M9 at 10.8 um, and M5 at 2.16 um over each bank to reach
+its M4 supply straps. The bank grid follows each bank whatever its
+orientation. The supply is fed over the whole length of the M9 straps, so
+the drop is set by the descent from M9 to the rails (section 7.9), which the
+outline does not change, and the same cells and banks draw the same current
+over the same area. The drop is therefore expected near the 1.45% that
+``spe`` read at sign-off, against the limit of 3%. The placement stage's
+estimate was 1.28% on VDD and 0.95% on VSS, against 1.29% and 0.80% for
+``spe`` (run record r20).
+
+8.7 Clock tree
+--------------
+
+The trees are built by the script and settings of section 2.1. ``clk_core``
+enters at the centre of the north edge, and its furthest register lies
+about 180 um away along x and y, against about 170 um in ``spe``, so the
+insertion delay stays near that of ``spe``. The south row's bank clock pins
+are at the south ends of its banks, and the north row's at the north ends,
+and each bank gets its own buffer from the ungated tree nearby with the lead
+of 25 ps.
+
+8.8 Hold repair margin
+----------------------
+
+The routed stage repairs hold to 8.5 ps beyond the 8 ps uncertainty, against
+4.5 ps in the grades (section 4.11). The largest loss from that stage to
+sign-off after its repair was 4.17 ps in the correlation of section 4.11,
+and 3.38 ps and 2.41 ps in that of section 7.10, and with 4.5 ps the
+release layouts kept only +2.1 and +2.9 ps at FF. A top that times the block
+flat, with the block's parasitics read in its own session, can read hold
+inside the block a few ps worse than the block alone. The larger margin
+keeps about 6 ps at FF after the largest loss seen. On the release layout of
+``spe`` it gave +6.3 ps with 1,300 hold buffers, within the goal of 1,500,
+and left setup as it was (section 7.10).

@@ -18,7 +18,7 @@ export CORE_ROWS  = 440
 
 # One row of eight banks would leave channels of 4.3 um, too narrow for a
 # lane's slices beside its read pins. Two rows of four leave 19.2 um, and
-# face each other across the crossbar band (section 8.2).
+# face each other across the crossbar band (section 8.3).
 export BANK_ROWS    = 2
 export BANK_ROW_GAP = 10.8
 
@@ -28,5 +28,5 @@ export BANK_ROW_GAP = 10.8
 
 # The routed stage keeps 8.5 ps of hold beyond the uncertainty, against 4.5
 # in the grades, so that about 6 ps remain at FF after the largest loss to
-# sign-off seen so far (section 8.6).
+# sign-off seen so far (section 8.8).
 export ECO_HOLD_MARGIN = 8.5
