@@ -105,9 +105,11 @@ early: $(PLACE_DEF)
 # ----------------------------------------------------------------------------
 
 # CI calls 'make -k ci', so a failed step skips only the steps behind it.
-# Both grades share the RTL and the bench. The bench runs at each grade's
-# period, and coverage and mutants on the standard grade's configuration.
-# Each grade is then placed and checked in its own folder.
+# The grades share the RTL and the bench. The bench runs at each speed
+# grade's period, and coverage and mutants on the standard grade's
+# configuration. The square derivative runs the standard grade's period, so
+# its configuration is checked for the lock and the design alone. Each grade
+# is then placed and checked in its own folder.
 .PHONY: ci-grade $(addprefix ci-grade-,$(GRADES))
 
 ci: constraints-check ci-signoff model-test formal $(addprefix ci-grade-,$(GRADES))
@@ -115,6 +117,7 @@ ci: constraints-check ci-signoff model-test formal $(addprefix ci-grade-,$(GRADE
 ci-signoff:
 	$(SIGNOFF) run signoff/spe.toml --only lock,design,bench,coverage,mutants --out build/spe/ci
 	$(SIGNOFF) run signoff/spe_1250.toml --only lock,design,bench --out build/spe_1250/ci
+	$(SIGNOFF) run signoff/spe_square.toml --only lock,design --out build/spe_square/ci
 
 # ----------------------------------------------------------------------------
 # Constraints
