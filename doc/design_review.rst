@@ -586,3 +586,105 @@ version 3.0.1, as in the following table.
      - It names ``scripts/endpoint_classes.py`` and the timing run of the
        layout tool on each global route database.
      - review only
+
+7. Review of the square-outline derivative
+==========================================
+
+The plan of ``spe_square`` (design specification, section 8) was reviewed
+before detailed routing from the requirements, the specification and the
+derivative's plan alone, with the platform's LEF, track and Liberty files
+for the figures. The review worked the south pins and their capture rows,
+the channels beside the banks, the crossbar band, the weight port and its
+ready driver, the drop on the square grid, the outline and bank grid
+arithmetic, the clock tree and the hold margin. It found no fault in the
+outline (440 rows, 14,631.3 um2, 2,200 sites), the banks' pins on M4 tracks
+in both orientations, the read pins facing the band in both rows, the
+weight port's 295 ps inside the block, the slice rows (28 of the 60 beside a
+bank's read pins) or the clock tree's reach (179 um against 169 um). Its
+findings are listed in the following table. Section 8 of the specification
+carries every fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 36 8 30 21
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - The requirements set a 2:1 outline, and the plan said that the
+       derivative has the limits of ``spe``, so the 1:1 die and the
+       unflipped north row would fail the outline and the floorplan check.
+     - high
+     - None to the layout. The derivative has limits of its own with the
+       square outline as goals (``die_area_um2``, ``die_aspect``), and the
+       floorplan check reads the grade's settings, which give the bank rows
+       and their orientations. Section 8.1 now says so.
+     - sign-off goals of ``spe_square``; floorplan check passing on the
+       derivative and failing on the 2:1 outline (run record r20)
+   * - S2
+     - The region table placed lane control nowhere. With capture, FIFOs
+       and lane control the 12.42 um south strip would be 85 to 95% full,
+       and the spare groups of lanes 4 to 7 could not stand beside both
+       their lane control and their arbiter.
+     - high
+     - The table gives lane control and the arbiters to the channels of
+       their rows, where global placement puts them. The spare group of a
+       tile stands at the cell of its units nearest the bank's south-west
+       corner, which is at the band in the north row.
+     - region fill at placement (strip 54%, channels 59% and 53%) and
+       spare check at every stage (run record r20)
+   * - S3
+     - The plan said that two rows shorten the control wires, but the
+       north row's address pins are at its north end, so lane 0 to bank
+       7 is about 184 um (170 um in ``spe``) and the stall to the weight
+       port about 154 um (100 um).
+     - medium
+     - Section 8.3 gives those distances and the measured slack of the
+       paths instead of the claim. The paths stay registered as in section
+       4.6.
+     - stall, arbiter and bank pin classes at global route (107 to 160 ps)
+       and setup at sign-off (run record r20)
+   * - S4
+     - The 8.5 ps hold margin was said to keep about 6 ps after the largest
+       loss seen, which leaves 8.5 - 4.17 = 4.33 ps, and its buffer count
+       came from the layout of ``spe``.
+     - low
+     - Section 8.8 calls the margin a choice, gives 4.3 and 5.1 ps, and
+       takes the buffer count from the derivative's own sign-off run.
+     - hold at FF and hold buffer check of the derivative (run record r20)
+   * - S5
+     - The drop figures were percentages of 0.7 V, so 10.2 mV read as 1.45%
+       where it is 1.62% of the 0.63 V of the targets.
+     - low
+     - Section 8.6 gives the drops in mV against 18.9 mV and names the
+       basis of the sign-off check's percentages.
+     - drop at sign-off in mV (run record r20)
+   * - S6
+     - 354 pins at seven M5 tracks need 2,478 tracks where the core span has
+       2,475, so valid and ready at the centre cannot leave every lane
+       inside its half-column at that spacing.
+     - low
+     - Section 8.4 states the pin script's rule of at least one free track
+       between pins, which leaves six or seven, and that valid and ready
+       take free tracks between lanes 5 and 2.
+     - floorplan check ``weight_lanes`` and the floorplan report
+   * - S7
+     - The band and north strip started at 56.58 and 109.50 um, off the row
+       grid, and the band's height differed between sections 8.3 and 8.5.
+     - low
+     - The table gives the rows' bounds (56.70 and 109.62 um) and says that
+       the band is 10.92 um between the banks' edges.
+     - review only
+   * - S8
+     - Section 3.6 said that no intermediate strap runs along the crossbar
+       band, but the grid keeps its M6 straps there, so the band's track
+       count left them out.
+     - low
+     - Section 3.6 now describes the M6 straps in the band, as in every
+       grade, and section 8.5 counts them (69% of the 373 tracks left). No
+       keep-out is added, because the band routed with 2 edges over the
+       adjusted capacity, all with free tracks.
+     - global route congestion of the derivative (run record r20)

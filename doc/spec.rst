@@ -427,8 +427,9 @@ has no buffer.
 Signals use M1 to M7. M8 and M9 carry the VDD and VSS mesh over the whole die.
 The standard-cell rails on M1 and M2 follow the rows, and the mesh reaches
 them through intermediate straps and stacked vias. Over each bank the straps
-also land on the bank's M4 supply straps. No intermediate strap runs along
-the crossbar band, which needs its horizontal tracks for the crossbar.
+also land on the bank's M4 supply straps. The M6 straps (0.288 um wide,
+alternating VDD and VSS every 2.75 um) cross the crossbar band as well, and
+take about 6 of every 43 M6 tracks there.
 
 Static IR drop must stay within 3% of 0.63 V, which is 18.9 mV per rail. Each
 bank is assumed to draw 4 mW, an estimate, because the macro abstract gives no
@@ -1131,10 +1132,13 @@ projection of section 4.7 takes 16.47 us at 1.0 GHz and 13.18 us at
 
 From version 4.0 the standard grade also comes in a square outline of the
 same area, ``spe_square``, for a die whose slots are 1:1. It is built from the
-same RTL, top module ``spe``, ports, function, clocks, modes, constraints and
-limits as ``spe`` at 1.0 GHz, in the folder ``build/spe_square``, and
-``make signoff`` builds and signs it off after both grades. It differs from
-``spe`` only in the items of the following table.
+same RTL, top module ``spe``, ports, function, clocks, modes and constraints
+as ``spe`` at 1.0 GHz, in the folder ``build/spe_square``, and
+``make signoff`` builds and signs it off after both grades. Its limits
+(``signoff/spe_square.limits.toml``) are those of ``spe`` with a square
+outline in place of the 2:1 one, as the goals ``die_area_um2`` (at most
+14,652 um2) and ``die_aspect`` (width over height from 0.99 to 1.01). It
+differs from ``spe`` only in the items of the following table.
 
 =================================== ============================== ==============================
 Item                                ``spe``                        ``spe_square``
@@ -1193,16 +1197,23 @@ the channel west of bank k, so lanes 0 to 3 are in the south row and lanes 4
 to 7 in the north row. The arrangement is given in the following table, from
 the south edge, in um.
 
-=================== =============== ========= ================================================
-Region              Height          Rows      Contents
-=================== =============== ========= ================================================
-south strip         1.08 to 13.50   46        weight capture registers, lane FIFOs
-south bank row      14.04 to 56.04            banks 0 to 3 (FS), tiles 0 to 3
-crossbar band       56.58 to 66.42  36        read data of all eight banks, select muxes
-north bank row      66.96 to 108.96           banks 4 to 7 (N), tiles 4 to 7
-north strip         109.50 to 119.88 38       requantizer and result port (north-east),
-                                              AHB-Lite slave, bridge and registers
-=================== =============== ========= ================================================
+=================== ================ ===== ===============================================
+Region              Height           Rows  Contents
+=================== ================ ===== ===============================================
+south strip         1.08 to 13.50    46    weight capture registers, lane FIFOs
+south bank row      14.04 to 56.04   160   banks 0 to 3 (FS), channels 0 to 3 with lane
+                                           datapaths, lane control and arbiters
+crossbar band       56.70 to 66.42   36    read data of all eight banks, select muxes
+north bank row      66.96 to 108.96  160   banks 4 to 7 (N), channels 4 to 7 with lane
+                                           datapaths, lane control and arbiters
+north strip         109.62 to 119.88 38    requantizer and result port (north-east),
+                                           AHB-Lite slave, bridge and registers
+=================== ================ ===== ===============================================
+
+The heights of the strips and the band are those of their rows, which stop
+0.54 um short of a bank (``BANK_HALO_Y``). A bank row's height is that of its
+banks, and its rows are those of its channels (13.50 to 56.70 um and 66.42
+to 109.62 um). The band is 10.92 um between the banks' edges.
 
 Each bank's bottom edge lies on the grid that puts its M4 pins on M4 tracks,
 1.08 + 2.16 n um for a flipped bank and 2.16 n um for an unflipped one. The
@@ -1210,11 +1221,23 @@ south row is centred with the band in the core, and the north row stands at
 least ``BANK_ROW_GAP`` (10.8 um) above it. Both rows lie on the same four
 columns, so a channel of the north row stands above one of the south row.
 
-Two rows shorten the block's control wires. The request, stall and arbiter
-wires join every lane to every bank, and the tile columns span 89 um instead
-of 148 um along the 2:1 row. At global route the stall, arbiter and bank pin
-paths kept 107 to 160 ps (run record r20, trial B). The cost is that lanes 4 to 7 stand across the south bank
-row from the weight pins. Their entries leave the capture registers on the
+The south strip is half as tall as that of ``spe`` and holds only the
+capture registers and the FIFOs. Lane control and the arbiters are left to
+global placement, which puts them in the channels, with room to spare there.
+At placement the strip was 54% full,
+the channels of the south and north rows 59% and 53%, the band 59% and the
+north strip 32% (run record r20).
+
+The north row's address and control pins lie at the north ends of its
+banks, so the wires from a lane's request stage to an arbiter of the north
+row, and the stall back to every lane and to the weight port, are longer
+than in ``spe``. From lane 0 in the south strip to bank 7's address pins is
+about 184 um against about 170 um in ``spe``, and from bank 7 to the weight
+port's credit about 154 um against about 100 um. These paths are registered
+as in section 4.6, and at global route the stall, arbiter and bank pin
+paths kept 107 to 160 ps against 70 to 145 ps in ``spe`` (run record r20,
+trial B). Sign-off times them at SS with the rest. Lanes 4 to 7 also stand
+across the south bank row from the weight pins. Their entries leave the capture registers on the
 south edge and reach their FIFOs within one cycle, and their request stage
 reaches the north row's slices through the channels of the south row, whose
 21.34 um hold about 590 M3, 440 M5 and 330 M7 tracks. The load port's write
@@ -1227,8 +1250,10 @@ The pins stay on their edges. On the south edge, the 29.70 um below a tile
 column is shared by the two lanes whose tiles stand in it, the south row's
 lane in its west half and the north row's lane in its east half. Lane k's 44
 bits therefore lie on 14.85 um, about 0.34 um a pin against 0.48 um in
-``spe``, which is seven M5 tracks. ``weight_valid`` and ``weight_ready``
-stand at the centre. The capture registers (1.35 um each) stand in the first
+``spe``. The pin script keeps at least one free M5 track (0.048 um) between
+pins, so neighbours stand six or seven tracks apart. ``weight_valid`` and
+``weight_ready`` take free tracks at the centre, between lanes 5 and 2, and
+the lanes' pins beside them move by a track or two. The capture registers (1.35 um each) stand in the first
 rows under their pins, within 5.2 um of the edge for lanes 1 to 6 and within
 12.7 um for the lanes at the corners, against 6.8 um in ``spe``. That keeps
 the 350 ps of the weight port (section 4.5) for the pin buffer and a short
@@ -1246,10 +1271,10 @@ section 3.5.
 ------------------------------------
 
 The band between the rows is 10.92 um high, with 227 M4 and 170 M6 tracks.
-Each lane's select muxes stand in the band beside its tile, so every
-boundary between tile columns is crossed by the read data of the banks on
-either side of it, at most 256 wires, which takes 64% of those tracks before
-power straps. The band spans the four tile columns, and the read pins of the
+Four M6 straps cross it and take about 24 of the M6 tracks. Each lane's
+select muxes stand in the band beside its tile, so every boundary between
+tile columns is crossed by the read data of the banks on either side of it,
+at most 256 wires, which takes 69% of the 373 tracks left. The band spans the four tile columns, and the read pins of the
 outer banks stand 89 um apart, against 148 um in ``spe``. Its congestion is
 judged at global route.
 
@@ -1270,10 +1295,12 @@ its M4 supply straps. The bank grid follows each bank whatever its
 orientation. The supply is fed over the whole length of the M9 straps, so
 the drop is set by the descent from M9 to the rails (section 7.9), which the
 outline does not change, and the same cells and banks draw the same current
-over the same area. The drop is therefore expected near the 1.45% that
-``spe`` read at sign-off, against the limit of 3%. The placement stage's
-estimate was 1.28% on VDD and 0.95% on VSS, against 1.29% and 0.80% for
-``spe`` (run record r20).
+over the same area. The drop is therefore expected near the 10.2 mV that
+``spe`` read at sign-off (run record r18), against the limit of 3% of
+0.63 V, 18.9 mV. The sign-off check states its percentages against 0.7 V,
+so 10.2 mV reads there as 1.45%, and it is 1.62% of 0.63 V. The placement
+stage's estimate was 8.1 mV on VDD and 6.0 mV on VSS, against 8.2 mV and
+5.1 mV for ``spe`` (run record r20).
 
 8.7 Clock tree
 --------------
@@ -1294,8 +1321,10 @@ The routed stage repairs hold to 8.5 ps beyond the 8 ps uncertainty, against
 sign-off after its repair was 4.17 ps in the correlation of section 4.11,
 and 3.38 ps and 2.41 ps in that of section 7.10, and with 4.5 ps the
 release layouts kept only +2.1 and +2.9 ps at FF. A top that times the block
-flat, with the block's parasitics read in its own session, can read hold
-inside the block a few ps worse than the block alone. The larger margin
-keeps about 6 ps at FF after the largest loss seen. On the release layout of
-``spe`` it gave +6.3 ps with 1,300 hold buffers, within the goal of 1,500,
-and left setup as it was (section 7.10).
+flat reads the block's hold with its own clock arrivals and parasitics, so
+the block's own slack is the top's only reserve. The margin of 8.5 ps is a
+choice, which keeps at least 4.3 ps at FF after the largest loss seen and
+5.1 ps after the standard grade's own. On the release layout of ``spe`` it
+gave +6.3 ps with 1,300 hold buffers, within the goal of 1,500, and left
+setup as it was (section 7.10). The derivative's own count is that of its
+sign-off run.
