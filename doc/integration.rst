@@ -731,3 +731,93 @@ abstract were not made. The kit has no antenna rules. The row of spare cells
 fails when a spare of the final layout is missing from the netlist or has
 another cell there. The spare check of the layout stages (section 7.3) holds
 each group to its cells.
+
+11. Square-outline derivative
+=============================
+
+11.1 Outline and views
+----------------------
+
+From version 4.0 the standard grade also comes as ``spe_square``, a square
+die of 120.96 um by 120.96 um (14,631 um2) for a slot of 1:1. It has the RTL,
+ports, function, clocks, modes and port budgets of ``spe`` at 1.0 GHz, and
+its own layout and views in ``build/spe_square/views``, with the files of
+section 2.1. The views describe the same cell ``spe`` with the same pins,
+arcs and modes, so a top changes only the views it reads and the block's
+slot. The core rows start 1.08 um inside the die, as in ``spe``. The banks
+stand in two rows of four, and the figures below are those of the
+derivative's sign-off run of run record r21.
+
+11.2 Pins
+---------
+
+The signal pins keep their edges and their order along each edge, at the
+positions in the following table. Pin shapes and layers are those of
+section 3.2.
+
+====== =============================================== ===== ===== ======================
+Edge   Pins                                            Count Layer Span (um)
+====== =============================================== ===== ===== ======================
+south  ``weight_data``, ``weight_valid``,              354   M5    x 1.212 to 119.676
+       ``weight_ready``
+west   ``load_data``, ``load_valid``, ``load_ready``   130   M4    y 21.132 to 38.460
+east   ``result_data``, ``result_valid``,              34    M4    y 110.124 to 119.724
+       ``result_ready``
+north  AHB-Lite (86), ``hclk``, ``hresetn``            88    M5    x 24.348 to 54.252
+north  ``scan_enable``, ``clk_core``, ``rst_core_n``   3     M5    x 59.964 to 60.972
+north  ``scan_in``, ``scan_out``                       32    M5    x 3.516 to 117.420
+====== =============================================== ===== ===== ======================
+
+Lanes 0 to 3 have their 44 bits of ``weight_data`` in the west halves of
+the four tile columns and lanes 4 to 7 in the east halves, each lane in bit
+order, so lane k's bits lie on x 1.08 + 29.70 (k mod 4) + 14.85 (k div 4)
+to 14.85 um east of that. ``weight_valid`` and ``weight_ready`` stand at
+x 60.396 and 60.540 um, and the clock pins at x 60.444 um (``clk_core``)
+and 24.348 um (``hclk``).
+
+11.3 Supply pins
+----------------
+
+The supply pins are the M9 straps in the following table. Each runs from
+y 1.071 um to y 119.889 um, and the connection at the top is that of
+section 4.2.
+
+====== ====== =========== ====================================
+Net    Straps Width (um)  Centres (um)
+====== ====== =========== ====================================
+VDD    11     1.6         x = 9.236 + 10.88 k, k = 0 to 10
+VSS    11     1.6         x = 3.796 + 10.88 k, k = 0 to 10
+====== ====== =========== ====================================
+
+11.4 Figures that differ from ``spe``
+-------------------------------------
+
+The following table gives the figures of the derivative that a top reads
+differently from those of ``spe`` in sections 4 and 5, from the final
+layouts and their sign-off runs (run record r21). The arrivals are means
+over the sinks at each corner.
+
+========================================= ================ ================
+Figure                                    ``spe``          ``spe_square``
+========================================= ================ ================
+worst setup slack at SS, functional       +30.7 ps         +30.3 ps
+worst hold slack at FF, functional        +2.1 ps          +5.3 ps
+block power at TT, workload               76.99 mW         77.04 mW
+logic power without the banks             21.82 mW         21.90 mW
+worst static drop on VDD                  8.0 mV           13.2 mV
+worst static drop on VSS                  10.2 mV          8.1 mV
+``clk_core`` at the registers, SS         216.3 ps         241.7 ps
+``clk_core`` at the registers, TT         158.1 ps         176.3 ps
+``clk_core`` at the registers, FF         125.6 ps         139.9 ps
+``clk_core`` at the banks, SS             185.5 ps         213.0 ps
+``hclk`` at the registers, SS             69.4 ps          66.5 ps
+largest clock pin slew, SS                60.0 ps          58.9 ps
+hold buffers                              1,195            1,355
+========================================= ================ ================
+
+The ``clk_core`` tree reaches about 180 um from its pin against 170 um in
+``spe``, and it is 25 ps later at SS. A top that balances its own registers
+against the block must take the derivative's arrivals from its views, not
+those of ``spe``. Every drop figure rests on the assumed bank power and is
+an estimate. The largest VDD drop lies in banks 3 and 7, the two banks at
+the east edge (run record r20).

@@ -1300,15 +1300,19 @@ over the same area. The drop is therefore expected near the 10.2 mV that
 0.63 V, 18.9 mV. The sign-off check states its percentages against 0.7 V,
 so 10.2 mV reads there as 1.45%, and it is 1.62% of 0.63 V. The placement
 stage's estimate was 8.1 mV on VDD and 6.0 mV on VSS, against 8.2 mV and
-5.1 mV for ``spe`` (run record r20).
+5.1 mV for ``spe``. At sign-off the drop was 8.1 mV on VSS but 13.2 mV on
+VDD, in banks 3 and 7 at the east edge, against at most 6.3 mV in the other
+banks (run record r20). That is within the limit, and its cause was not
+traced.
 
 8.7 Clock tree
 --------------
 
 The trees are built by the script and settings of section 2.1. ``clk_core``
 enters at the centre of the north edge, and its furthest register lies
-about 180 um away along x and y, against about 170 um in ``spe``, so the
-insertion delay stays near that of ``spe``. The south row's bank clock pins
+about 180 um away along x and y, against about 170 um in ``spe``. The
+insertion delay at the registers was 241.7 ps at SS, against 216.3 ps in
+``spe``, with a register skew of 29.8 ps (run record r20). The south row's bank clock pins
 are at the south ends of its banks, and the north row's at the north ends,
 and each bank gets its own buffer from the ungated tree nearby with the lead
 of 25 ps.
