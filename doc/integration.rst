@@ -44,7 +44,9 @@ worst hold slack at FF, shift       +2.1 ps                          +2.9 ps
 
 The views of both grades describe one cell named ``spe``, in libraries of
 the same names, and the two abstracts ``spe.lef`` are identical. A chip uses
-one grade and reads the views of that grade alone.
+one grade and reads the views of that grade alone. From version 4.0 the
+standard grade also comes in a square outline, ``spe_square``, whose
+outline, pins and figures are given in section 11.
 
 Both grades are signed off from version 3.0.1. In release 3.0 the fast
 grade's sign-off had stayed open on one sweep of the bench's register test,

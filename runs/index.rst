@@ -37,4 +37,10 @@ r18  2b9be56, spe          release   34,308      +30.7    0.0      +2.1   0 edge
 r18  2b9be56, spe_1250     release   33,961      +46.9    0.0      +2.9   0 edges  0     5,819.4  r18_release_3_0.rst
 r19  3d36c91, spe          release   34,308      +30.7    0.0      +2.1   0 edges  0     5,835.3  r19_release_3_0_1.rst
 r19  3d36c91, spe_1250     release   33,961      +46.9    0.0      +2.9   0 edges  0     5,819.4  r19_release_3_0_1.rst
+r20  a008d1c, trial A      glob. rt. 33,880      +26.9    0.0      +0.4   0 edges  n/a   5,786.1  r20_square_outline.rst
+r20  1833e9f, trial B      glob. rt. 34,526      +20.2    0.0      +0.4   0 edges  n/a   5,852.9  r20_square_outline.rst
+r20  28e479a, spe_square   sign-off  34,644      +30.3    0.0      +5.3   0 edges  0     5,861.6  r20_square_outline.rst
+r21  9f04735, spe          release   34,308      +30.7    0.0      +2.1   0 edges  0     5,835.3  r21_release_4_0.rst
+r21  9f04735, spe_1250     release   33,961      +46.9    0.0      +2.9   0 edges  0     5,819.4  r21_release_4_0.rst
+r21  9f04735, spe_square   release   34,644      +30.3    0.0      +5.3   0 edges  0     5,861.6  r21_release_4_0.rst
 ==== ===================== ========= =========== ======== ======== ====== ======== ===== ======== ===============================

@@ -9,34 +9,38 @@ AHB-Lite register port on the asynchronous 500 MHz `hclk`, full scan in 16
 chains and clock-gated lanes. From version 3.0 it comes in two speed grades
 built from the same RTL, ports, outline and function: the standard grade
 `spe` runs `clk_core` at 1.0 GHz, and the fast grade `spe_1250` at 1.25 GHz
-(design specification, section 7). Both grades are signed off from version
-3.0.1.
+(design specification, section 7). From version 4.0 the standard grade also
+comes in a square outline of the same area, `spe_square` (120.96 x
+120.96 um, two rows of four banks), for a die with square slots (design
+specification, section 8). All three are signed off.
 
 ![Layout of the 1.25 GHz grade: eight FS banks in one row, lane datapath slices west of each bank](doc/images/spe_1250_layout.png)
 
 The picture shows the routed block of the fast grade from run r18 (171.18 x
-85.59 um), which run r19 rebuilt unchanged, with the lane datapath registers
-highlighted as bit-ordered slices beside each bank's read pins. The standard
-grade's layout, spare cell groups and routing congestion of both grades are
-in `doc/images`.
+85.59 um), which runs r19 and r21 rebuilt unchanged, with the lane datapath
+registers highlighted as bit-ordered slices beside each bank's read pins.
+The layouts of the standard grade and of `spe_square`
+(`doc/images/spe_square_layout.png`), and the spare cell groups and routing
+congestion of all three, are in `doc/images`.
 
 ## Targets and results
 
-Figures come from run r19 (`runs/r19_release_3_0_1.rst`): `make signoff
-SIGNOFF_FLAGS=--record` on a clean checkout of commit `bbabfa3` with an
+Figures come from run r21 (`runs/r21_release_4_0.rst`): `make signoff
+SIGNOFF_FLAGS=--record` on a clean checkout of commit `9f04735` with an
 empty build folder, beside the locked limits, and `signoff run` with
-`--release` for each grade on the same build at release commit `9ab9318`.
-The layouts are byte for byte those of release 3.0 (r18), and so are the
-figures. Slow corner is SS
-0.63 V 100 C, fast is FF, both with 5% OCV. Power and drop are taken at TT
-(0.70 V).
+`--release` for each configuration on the same build at the release
+commit, tag `v4.0`. The layouts of `spe` and `spe_1250` are byte for byte those
+of release 3.0.1 (r19), and so are their figures. Slow corner is SS 0.63 V
+100 C, fast is FF, both with 5% OCV. Power and drop are taken at TT (0.70 V),
+and the sign-off check states the drop as a share of 0.70 V, so the mV
+figures are also given.
 
 ### Standard grade `spe` (1.0 GHz)
 
 | Target | Limit or goal | Result |
 |---|---|---|
 | Sign-off verdict (`make signoff`) | SIGNOFF PASS | SIGNOFF PASS, 28 checks |
-| `--release` | SIGNOFF PASS | SIGNOFF PASS, 29 checks |
+| `--release` | SIGNOFF PASS | run at the release commit (r21, section 4) |
 | `clk_core` period | 1.0 ns | 1.0 ns |
 | Setup, SS, func (30 ps uncertainty) | at least 0 | +30.7 ps |
 | Hold, FF, func and shift (8 ps uncertainty) | at least 0 | +2.1 ps |
@@ -47,7 +51,7 @@ figures. Slow corner is SS
 | Clock gates | gated lanes | 6,717 of 6,821 registers gated, 104 listed |
 | SLVT share | at most 35% | 5.3% |
 | `die_area_um2` | at most 14,652 (frozen) | 14,651 |
-| Static IR drop | at most 3% | 1.45% (10.2 mV), 77.0 mW |
+| Static IR drop | at most 3% | 1.45% (10.2 mV, 1.62% of 0.63 V), 77.0 mW |
 | Placed cells | at most 70,000 | 34,308 |
 | `logic_power_mw` | goal 22.0 | 21.82 mW |
 | `cell_area_um2` | goal 5,900 | 5,835.3 um2 |
@@ -61,7 +65,7 @@ figures. Slow corner is SS
 | Target | Limit or goal | Result |
 |---|---|---|
 | Sign-off verdict (`make signoff`) | SIGNOFF PASS | SIGNOFF PASS, 28 checks |
-| `--release` | SIGNOFF PASS | SIGNOFF PASS, 29 checks |
+| `--release` | SIGNOFF PASS | run at the release commit (r21, section 4) |
 | `clk_core` period | 0.8 ns | 0.8 ns |
 | Setup, SS, func (30 ps uncertainty) | at least 0 | +46.9 ps |
 | Hold, FF, func and shift (8 ps uncertainty) | at least 0 | +2.9 ps |
@@ -72,7 +76,7 @@ figures. Slow corner is SS
 | Clock gates | gated lanes | 6,717 of 6,821 registers gated, 104 listed |
 | SLVT share | at most 35% | 10.9% |
 | `die_area_um2` | at most 14,652 (frozen) | 14,651 |
-| Static IR drop | at most 3% | 2.06% (14.4 mV), 96.1 mW |
+| Static IR drop | at most 3% | 2.06% (14.4 mV, 2.29% of 0.63 V), 96.1 mW |
 | Placed cells | at most 70,000 | 33,961 |
 | `logic_power_mw` | goal 29.0 | 27.39 mW |
 | `cell_area_um2` | goal 6,400 | 5,819.4 um2 |
@@ -81,7 +85,39 @@ figures. Slow corner is SS
 | `bench_cycles_loading` | at most 17,536 | 16,598, 13.28 us |
 | Mutants, coverage (at 0.8 ns) | at least 85% and 70%, 90% | 100% (30 of 30, 20 of 20), 100% lines and branches |
 
-Both grades run the same cycles, so the projection of 512 rows of 256
+### Square outline `spe_square` (1.0 GHz)
+
+| Target | Limit or goal | Result |
+|---|---|---|
+| Sign-off verdict (`make signoff`) | SIGNOFF PASS | SIGNOFF PASS, 28 checks |
+| `--release` | SIGNOFF PASS | run at the release commit (r21, section 4) |
+| `clk_core` period | 1.0 ns | 1.0 ns |
+| Setup, SS, func (30 ps uncertainty) | at least 0 | +30.3 ps |
+| Hold, FF, func and shift (8 ps uncertainty) | at least 0 | +5.3 ps |
+| Setup, SS, shift at 100 MHz | at least 0 | +143.5 ps |
+| Port budgets outside (weight, load, result, AHB) | 65%, 45%, 40% of the period, 1.0 ns | 650, 450, 400 ps, 1.0 ns |
+| Equivalence | pass | sign-off equiv and rtl pass, placed netlist proved in CI |
+| Scan | full scan | 16 chains, shift simulated |
+| Clock gates | gated lanes | 6,717 of 6,821 registers gated, 104 listed |
+| SLVT share | at most 35% | 4.8% |
+| `die_area_um2` | at most 14,652 | 14,631 |
+| `die_aspect` (width over height) | 0.99 to 1.01 | 1.000 (120.96 x 120.96 um) |
+| Static IR drop | at most 3% | 1.89% (13.2 mV, 2.10% of 0.63 V), 77.0 mW |
+| Placed cells | at most 70,000 | 34,644 |
+| `logic_power_mw` | goal 22.0 | 21.90 mW |
+| `cell_area_um2` | goal 5,900 | 5,861.6 um2 |
+| Hold buffers (`make checks`) | goal 1,500 | 1,355 |
+| Lane datapath flops script-placed, within one row | at least 90% | 100% of 2,192 at every stage |
+| `bench_cycles` | at most 16,512 | 16,471, 16.47 us |
+| `bench_cycles_loading` | at most 17,536 | 16,598, 16.60 us |
+| Mutants, coverage | at least 85% and 70%, 90% | 100% (30 of 30, 20 of 20), 100% lines and branches |
+
+The derivative's layout picture is `doc/images/spe_square_layout.png`. It
+was signed off from its first routed layout, with a routed-stage hold
+margin of 8.5 ps against 4.5 ps in the grades (design specification,
+section 8.8).
+
+All three run the same cycles, so the projection of 512 rows of 256
 vectors takes 16.47 us in the standard grade and 13.18 us in the fast
 grade. Paths into and out of the SRAMs are timed with a typical-only SRAM
 view derated by 10%, so their slack and the SRAM power are estimates. The
@@ -92,6 +128,7 @@ the specification's assumption of 4 mW a bank (5 mW in the fast grade).
 
 | Version | Commit | Tag | Release run | Contents |
 |---|---|---|---|---|
+| 4.0 | release commit | `v4.0` | r21 | the square-outline derivative `spe_square` signed off beside both grades, two bank rows facing the crossbar band, 8.5 ps routed hold margin in the derivative; layouts of both grades unchanged |
 | 3.0.1 | `9ab9318` | `v3.0.1` | r19 | both grades signed off: the bench's set-at-clear boundary from both clock periods, constraints of both grades from one table, hold correlation of the fast grade |
 | 3.0 | `2c54d7f` | `v3.0` | r18 | the 1.25 GHz grade beside the standard one, accumulator prefix adder, denser M8 and M9 grid, with the fast grade's sign-off left open on the bench's set-at-clear sweep |
 | 2.0 | `e3d70aa` | `v2.0` | r16 | 1.1 function in the RTL, lane control and arbiter clock gates, hold and clock power recovery, shift-mode timing models |
@@ -99,69 +136,71 @@ the specification's assumption of 4 mW a bank (5 mW in the fast grade).
 | 1.0 | `5c310f7` | `v1.0` | r09 | the block as first signed off |
 
 Each release is rebuilt from a clean checkout of its commit with an empty
-build folder, by `make signoff`, which builds and signs off both grades from
-3.0 on and the standard grade alone before it. 3.0.1 rebuilds the layouts of
-3.0 unchanged. Main no longer builds the 1.0 database or the 1.1 change.
-`doc/release.rst` holds the release notes of all five.
+build folder, by `make signoff`, which builds and signs off every
+configuration of its commit: all three from 4.0, both grades from 3.0 and
+the standard grade alone before it. 4.0 and 3.0.1 rebuild the layouts of
+`spe` and `spe_1250` of 3.0 unchanged. Main no longer builds the 1.0
+database or the 1.1 change. `doc/release.rst` holds the release notes of
+all six.
 
 ## Status
 
 The RTL of 1.0 was frozen at commit `c1d3579`. Version 3.0 changed only the
 lane accumulator's adder (commits `fc7fb4a`, `37aa691`, `2b9be56`), and
-3.0.1 changes no RTL. The outline of 171.18 x 85.59 um (14,651 um2) stays
-frozen in both grades. The figures of this README come from run r19 on
-commit `bbabfa3` and the release runs from `9ab9318`, which changes only
-records and documents against it.
+3.0.1 and 4.0 change no RTL, bench or test (`git diff 9ab9318 -- rtl/ tb/
+tests/` is empty). The 2:1 outline of 171.18 x 85.59 um (14,651 um2) stays
+frozen in both grades. The figures of this README come from run r21 on
+commit `9f04735` and the release runs from the release commit (tag
+`v4.0`), which changes only records and documents against it.
 
 Closed:
 
-- Both grades are signed off: `make signoff` gave SIGNOFF PASS for `spe` and
-  `spe_1250`, with every project check and the views check passing in both,
-  and `--release` gave SIGNOFF PASS for both, 29 checks each (r19).
+- All three configurations are signed off: `make signoff` gave SIGNOFF PASS
+  for `spe`, `spe_1250` and `spe_square`, with every project check and the
+  views check passing in each (r21). The `--release` runs at the release
+  commit are recorded in r21, section 4.
+- `spe_square` is the standard grade in a square of 120.96 um (440 rows,
+  14,631 um2), with its own limits, constraints written from the grade
+  table, and a settings file that changes the outline, the bank rows and the
+  routed hold margin alone. Its banks stand in two rows of four whose read
+  pins face one crossbar band, chosen over one row of eight at placement and
+  global route (r20, design specification, section 8). Its plan was reviewed
+  before detailed routing, and the eight findings are in the design review,
+  section 7.
+- The floorplan and scan check holds the derivative's outline against its
+  limits, its bank rows and orientations, pins, keep-outs, chains and
+  layers, and failed four items on the 2:1 layout (r20). CI places,
+  checks, proves and early-signs-off the derivative beside the grades.
+- The final DEF and netlist of `spe` and `spe_1250` are byte for byte those
+  of release 3.0.1, from the same checkout as the derivative (r21).
 - The bench derives the set-at-clear sweep's boundary from both clock
-  periods, starts each offset at an `hclk` edge of the busy sweep's phase,
-  and fails on a pair of periods that its derivation does not cover (design
-  specification, section 7.11). Bench, coverage and mutants pass at
-  1.0 ns and 0.8 ns, and CI runs the bench of both grades. The pending items
-  of 3.0 and `make ratio-check` are gone.
-- Each grade's periods and port shares stand once, in
-  `constraints/grades.json`, and each mode's lines once, in a template that
-  both grades share. `scripts/write_constraints.py` writes the four
-  constraint files with the commands of 3.0, and `make constraints-check`
-  (CI and sign-off) fails where a file, a sign-off port budget, a limit's
-  functional share or a design file's clock differs from the table.
-- The hold margin correlation was repeated on the fast grade: after the
-  routed block's repair no endpoint read below 15 ps lost more than 2.41 ps
-  to sign-off, within the margin of 4.5 ps, so the layout was kept (design
-  specification, section 7.10).
-- The final DEF and netlist of both grades are byte for byte those of
-  release 3.0 rebuilt from its commit (r19).
-- The limits of both grades are copied unchanged into `signoff/` and the
-  lock check passes with both. The fast grade was closed at 0.8 ns with a
-  prefix adder in the accumulator, a repair margin of 25 ps and the sources,
-  floorplan and clock plan of the standard grade (r17, r18).
+  periods (design specification, section 7.11), and each grade's periods
+  and port shares stand once, in `constraints/grades.json`, from which
+  `scripts/write_constraints.py` writes the constraint files of all three
+  configurations (3.0.1).
+- The limits of all three are copied unchanged into `signoff/` and the lock
+  check passes.
 
 Open items:
 
 - Hold at FF is +2.1 ps in the standard grade and +2.9 ps in the fast
   grade, met and within the repair margins, but thin: a top that times the
-  block flat may read hold inside it a few ps worse than the block alone. A
-  trial with a routed-stage margin of 8.5 ps reached +6.3 ps and +6.7 ps with
-  1,300 and 1,166 hold buffers and unchanged setup, checked for slack only
-  (r19, section 5). It is left for a later version, since 3.0.1 keeps the
-  layouts of 3.0.
-- No chip-top trial of either grade's views was made, and no test patterns
-  were generated.
-- The standard grade has 1,195 hold buffers against 877 in 2.0, within the
-  goal of 1,500 (r18).
-- Sign-off's own RTL comparison rests 476 of 25,823 compare points of the
-  standard grade and 624 of the fast grade on 20,000 random cycles in r19,
-  a set that changes between runs of the same netlist (66 in each grade in
-  an earlier release run of the same layouts). The project's equivalence check
-  proves each grade's synthesized netlist equal to the RTL at every output
-  and bank pin (a checked certificate), and sign-off's equiv check proves
-  the final netlist equal to the synthesized one register by register, so
-  those points are covered in full by the two together.
+  block flat may read hold inside it a few ps worse than the block alone.
+  The derivative's 8.5 ps margin gave +5.3 ps with 1,355 hold buffers; the
+  grades keep the layouts of 3.0 and their 4.5 ps margin.
+- The derivative's VDD drop is 13.2 mV in banks 3 and 7, the two banks at
+  its east edge, against at most 6.3 mV in the other banks and 10.2 mV as
+  the worst drop of `spe`. It is within the limit of 18.9 mV (3% of
+  0.63 V), and its cause was not traced (r20).
+- No chip-top trial of any configuration's views was made, and no test
+  patterns were generated.
+- Sign-off's own RTL comparison rests up to 624 of 25,823 compare points on
+  20,000 random cycles, a set that changes between runs of the same
+  netlist. The project's equivalence check proves each synthesized netlist
+  equal to the RTL at every output and bank pin (a checked certificate), and
+  sign-off's equiv check proves the final netlist equal to the synthesized
+  one register by register, so those points are covered in full by the two
+  together.
 - Sign-off adds the specification's bank power on top of the bank view's
   own, so power and drop are judged above the specification's assumption;
   the bank view is typical-only, so bank paths, power and drop are estimates.
@@ -180,24 +219,26 @@ The test command, which CI runs through `.ci/run`, is:
 It runs the constraints check, the sign-off command's lock, design, bench,
 coverage and mutant checks (with the two random-start runs) on the standard
 grade, the lock, design and bench checks of the fast grade at 0.8 ns, the
-model's unit tests, the proofs of the arbiters' round-robin bound and of the
-accumulator adder, and for each grade the flow through placement with its
-checks, the equivalence of the placed netlist with the RTL, the early
-sign-off run, the floorplan and scan check and the spare cell check. It took
-10.2 minutes on a clean clone of release commit `9ab9318`, beside the
-release runs, and 7.1 minutes on an otherwise idle machine on `3d36c91`.
+lock and design checks of `spe_square`, the model's unit tests, the proofs
+of the arbiters' round-robin bound and of the accumulator adder, and for
+each of the three the flow through placement with its checks, the
+equivalence of the placed netlist with the RTL, the early sign-off run, the
+floorplan and scan check and the spare cell check. It took 10.6 minutes on
+a clean clone of `9f04735` with an empty `HOME`, beside the release run of
+r21.
 
-`make signoff` builds both grades from the RTL to GDS in `build/spe` and
-`build/spe_1250`, runs the project's own checks, writes and checks the
-hand-off views and runs the whole sign-off of each. Other targets build one
-grade, the standard one unless `GRADE=spe_1250` is given. `make views`
-writes the hand-off views (GDS, LEF, Liberty of the functional and shift
-modes at SS and FF, netlist, SPEF, SDC) into `build/GRADE/views`, and `make
+`make signoff` builds the three configurations from the RTL to GDS in
+`build/spe`, `build/spe_1250` and `build/spe_square`, runs the project's
+own checks, writes and checks the hand-off views and runs the whole
+sign-off of each. Other targets build one configuration, the standard grade
+unless `GRADE=spe_1250` or `GRADE=spe_square` is given. `make views` writes
+the hand-off views (GDS, LEF, Liberty of the functional and shift modes at
+SS and FF, netlist, SPEF, SDC) into `build/GRADE/views`, and `make
 views-check` checks them against the layout. `make constraints` writes the
-constraint files from `constraints/grades.json` and the mode templates, `make
-endpoint-classes` and `make
-accumulator-loop` write the path class and accumulator loop tables of r17
-and r18, and `make diagnosis`, after `make signoff`, writes the hold buffer,
+constraint files from `constraints/grades.json` and the mode templates,
+`make endpoint-classes`, `make accumulator-loop` and `make crossbar-wires`
+write the path class, accumulator loop and crossbar wire tables of r17, r18
+and r20, and `make diagnosis`, after `make signoff`, writes the hold buffer,
 hold correlation and power tables of r14, r15 and r19.
 
 ## Tools
@@ -217,10 +258,10 @@ and equivalence tools listed with their versions in `tools/README.rst`.
 | `model/` | Python reference model, case generator and unit tests |
 | `tests/cases/` | bench cases, generated by `model/gen_cases.py` |
 | `constraints/` | grade table, mode templates and the SDC of each grade and mode written from them |
-| `flow/` | layout scripts by stage, settings, and the fast grade's settings |
+| `flow/` | layout scripts by stage, settings, and the settings of the fast grade and the square derivative |
 | `designs/` | the fast grade's design description |
 | `scripts/` | the project's own checks, reports and diagnosis |
 | `tools/` | make includes and scripts of the tool steps |
-| `signoff/` | sign-off configuration and locked limits of each grade |
+| `signoff/` | sign-off configuration and locked limits of each grade and of the derivative |
 | `doc/` | specification, interface, design review, integration notes; `doc/images` is written by `make doc-pictures` |
 | `runs/` | table and records of the runs |
