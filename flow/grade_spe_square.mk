@@ -23,6 +23,17 @@ export BANK_ROWS    = 2
 export BANK_ROW_GAP = 10.8
 
 # ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+
+# The M7 straps start 0.7 of a pitch into the core, against 0.5 in the
+# grades, so that a VDD and a VSS strap cross every bank. At 0.5 the two
+# banks of the east column had only a VSS strap above them, and their VDD
+# drop reached 13.2 mV against at most 6.3 mV in the other banks (section
+# 8.6).
+export STRAPS_M7 = 0.544 10.8 0.7
+
+# ----------------------------------------------------------------------------
 # Repair behind the clock tree
 # ----------------------------------------------------------------------------
 

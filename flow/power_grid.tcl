@@ -20,8 +20,13 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Core grid
 # ----------------------------------------------------------------------------
 
+# A strap setting holds width and pitch, and may add the offset of the first
+# strap as a share of the pitch in place of the layer's own below.
 proc straps {grid layer setting offset} {
-  lassign $::env($setting) width pitch
+  lassign $::env($setting) width pitch share
+  if {$share ne ""} {
+    set offset $share
+  }
   add_pdn_stripe -grid $grid -layer $layer -width $width -pitch $pitch \
     -offset [expr {$offset * $pitch}] -snap_to_grid
 }
