@@ -802,24 +802,26 @@ over the sinks at each corner.
 ========================================= ================ ================
 Figure                                    ``spe``          ``spe_square``
 ========================================= ================ ================
-worst setup slack at SS, functional       +30.7 ps         +30.3 ps
-worst hold slack at FF, functional        +2.1 ps          +5.3 ps
-block power at TT, workload               76.99 mW         77.04 mW
-logic power without the banks             21.82 mW         21.90 mW
-worst static drop on VDD                  8.0 mV           13.2 mV
-worst static drop on VSS                  10.2 mV          8.1 mV
-``clk_core`` at the registers, SS         216.3 ps         241.7 ps
-``clk_core`` at the registers, TT         158.1 ps         176.3 ps
-``clk_core`` at the registers, FF         125.6 ps         139.9 ps
-``clk_core`` at the banks, SS             185.5 ps         213.0 ps
-``hclk`` at the registers, SS             69.4 ps          66.5 ps
-largest clock pin slew, SS                60.0 ps          58.9 ps
-hold buffers                              1,195            1,355
+worst setup slack at SS, functional       +30.7 ps         +31.9 ps
+worst hold slack at FF, functional        +2.1 ps          +6.7 ps
+block power at TT, workload               76.99 mW         76.91 mW
+logic power without the banks             21.82 mW         21.77 mW
+worst static drop on VDD                  8.0 mV           9.5 mV
+worst static drop on VSS                  10.2 mV          7.2 mV
+``clk_core`` at the registers, SS         216.3 ps         223.5 ps
+``clk_core`` at the registers, TT         158.1 ps         163.6 ps
+``clk_core`` at the registers, FF         125.6 ps         130.0 ps
+``clk_core`` at the banks, SS             185.5 ps         192.1 ps
+register skew of ``clk_core``, SS         28.5 ps          36.1 ps
+``hclk`` at the registers, SS             69.4 ps          63.1 ps
+largest clock pin slew, SS                60.0 ps          51.8 ps
+hold buffers                              1,195            1,419
 ========================================= ================ ================
 
 The ``clk_core`` tree reaches about 180 um from its pin against 170 um in
-``spe``, and it is 25 ps later at SS. A top that balances its own registers
+``spe``, and it is 7 ps later at SS. A top that balances its own registers
 against the block must take the derivative's arrivals from its views, not
 those of ``spe``. Every drop figure rests on the assumed bank power and is
 an estimate. The largest VDD drop lies in banks 3 and 7, the two banks at
-the east edge (run record r20).
+the east edge, and the derivative's M7 straps start at 0.7 of their pitch
+against 0.5 in ``spe`` (run record r20, section 6).

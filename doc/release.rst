@@ -27,7 +27,9 @@ crossbar band between the rows. One row of eight, the first arrangement,
 left channels of 4.33 um that could not hold a lane's slices beside its
 read pins, and failed placement by 54.7 ps (run record r20). The routed
 stage repairs hold to 8.5 ps in the derivative, against 4.5 ps in the
-grades. The floorplan and slice scripts take the bank rows from settings,
+grades, and its M7 straps start at 0.7 of their pitch so that a strap of
+each net crosses every bank, which took the VDD drop of its east banks from
+13.2 to 9.5 mV. The floorplan and slice scripts take the bank rows from settings,
 and with the defaults lay out ``spe`` and ``spe_1250`` byte for byte as in
 3.0.1. The floorplan check also holds each configuration's outline to the
 goals of its limits. No RTL, bench or test changed.
@@ -35,13 +37,14 @@ goals of its limits. No RTL, bench or test changed.
 4.0.2 Figures
 -------------
 
-On a clean checkout of ``9f04735`` with an empty build folder, ``make
+On a clean checkout of ``9ee2ac6`` with an empty build folder, ``make
 signoff SIGNOFF_FLAGS=--record`` gave SIGNOFF PASS for all three, with every
 project check and the views check passing (run record r21,
-``runs/r21_release_4_0.rst``). The final DEF and netlist of ``spe`` and
+``runs/r21_release_4_0.rst``). A first record at ``9f04735`` and its commit
+``c218311`` were superseded by the grid fix. The final DEF and netlist of ``spe`` and
 ``spe_1250`` are those of 3.0.1. Release 4.0 is the commit tagged
-``v4.0``, which differs from ``9f04735`` only in records and documents, and
-its ``--release`` runs are recorded in run record r21, section 4. The
+``v4.0``, which differs from ``9ee2ac6`` only in records and documents, and
+its ``--release`` runs are recorded in run record r21, section 5. The
 derivative's figures are given below beside those of ``spe``.
 
 ============================== ======================== ======================== ========================
@@ -50,14 +53,14 @@ Figure                         Limit                    ``spe``                 
 Sign-off, ``make signoff``     SIGNOFF PASS             SIGNOFF PASS             SIGNOFF PASS
 Outline                        square within 1%         171.18 x 85.59 um        120.96 x 120.96 um
                                (derivative)
-Setup slack, SS, functional    at least 0               +30.7 ps                 +30.3 ps
-Hold slack, FF                 at least 0               +2.1 ps                  +5.3 ps
-Setup slack, SS, shift         at least 0 at 10 ns      +158.2 ps                +143.5 ps
-Placed cells                   at most 70,000           34,308                   34,644
-Hold buffers                   at most 1,500            1,195                    1,355
-``cell_area_um2``              5,900                    5,835.3 um2              5,861.6 um2
-``logic_power_mw``             22.0                     21.82 mW                 21.90 mW
-Static IR drop                 at most 3%               10.2 mV                  13.2 mV
+Setup slack, SS, functional    at least 0               +30.7 ps                 +31.9 ps
+Hold slack, FF                 at least 0               +2.1 ps                  +6.7 ps
+Setup slack, SS, shift         at least 0 at 10 ns      +158.2 ps                +160.6 ps
+Placed cells                   at most 70,000           34,308                   34,584
+Hold buffers                   at most 1,500            1,195                    1,419
+``cell_area_um2``              5,900                    5,835.3 um2              5,835.5 um2
+``logic_power_mw``             22.0                     21.82 mW                 21.77 mW
+Static IR drop                 at most 3%               10.2 mV                  9.5 mV
 ``bench_cycles_loading``       at most 17,536           16,598 (16.60 us)        16,598 (16.60 us)
 Mutants, coverage              85% / 70%, 90%           100%, 100%               100%, 100%
 Router violations, DRC, LVS    none                     none                     none
@@ -67,8 +70,8 @@ Router violations, DRC, LVS    none                     none                    
 ----------------------
 
 Hold at FF stays +2.1 ps and +2.9 ps in the grades, whose layouts are
-those of 3.0. The derivative's VDD drop is highest in the two banks at its
-east edge, within the limit, and its cause was not traced. No view was
+those of 3.0. The derivative's register skew is 36.1 ps at SS, above the
+tree's target of 30 ps, with setup and hold met. No view was
 tried in a chip top, and no test patterns were generated. The bank paths'
 slack, the power and the drop rest on the bank's typical-only view and
 placeholder power and are estimates.

@@ -1147,7 +1147,8 @@ outline                             171.18 x 85.59 um, 309 rows    120.96 x 120.
 bank rows                           one row of eight, FS           south row of four FS, north
                                                                    row of four unflipped
 tile pitch                          21.13 um                       29.70 um
-hold margin of the routed stage     4.5 ps (section 4.11)          8.5 ps (section 8.6)
+hold margin of the routed stage     4.5 ps (section 4.11)          8.5 ps (section 8.8)
+offset of the M7 straps             0.5 of the pitch               0.7 of the pitch (section 8.6)
 constraints                         ``spe_func.sdc``,              ``spe_square_func.sdc``,
                                     ``spe_shift.sdc``              ``spe_square_shift.sdc``,
                                                                    written from the same values
@@ -1289,9 +1290,10 @@ of 75% (``SLICE_ROW_FILL``) with room for the logic between the columns.
 8.6 Power grid and drop
 -----------------------
 
-The grid of section 3.6 and 7.9 is used unchanged: M5 and M6 straps at
-5.4 um, M7, M8 and M9 at 10.8 um, and M5 at 2.16 um over each bank to reach
-its M4 supply straps. The bank grid follows each bank whatever its
+The grid of sections 3.6 and 7.9 is used with the same widths and
+pitches: M5 and M6 straps at 5.4 um, M7, M8 and M9 at 10.8 um, and M5 at
+2.16 um over each bank to reach its M4 supply straps. Only the M7 straps
+start at another offset, so that a strap of each net crosses every bank. The bank grid follows each bank whatever its
 orientation. The supply is fed over the whole length of the M9 straps, so
 the drop is set by the descent from M9 to the rails (section 7.9), which the
 outline does not change, and the same cells and banks draw the same current
@@ -1300,10 +1302,16 @@ over the same area. The drop is therefore expected near the 10.2 mV that
 0.63 V, 18.9 mV. The sign-off check states its percentages against 0.7 V,
 so 10.2 mV reads there as 1.45%, and it is 1.62% of 0.63 V. The placement
 stage's estimate was 8.1 mV on VDD and 6.0 mV on VSS, against 8.2 mV and
-5.1 mV for ``spe``. At sign-off the drop was 8.1 mV on VSS but 13.2 mV on
-VDD, in banks 3 and 7 at the east edge, against at most 6.3 mV in the other
-banks (run record r20). That is within the limit, and its cause was not
-traced.
+5.1 mV for ``spe``. With the M7 straps at the grades' offset of half a pitch,
+sign-off read 8.1 mV on VSS but 13.2 mV on VDD, in banks 3 and 7 at the east
+edge, against at most 6.3 mV in the other banks. The last VDD strap on M7
+stood at x 109.84 um, west of those banks (x 111.52 to 119.88 um), and none
+stood east of them, so their VDD current ran along the thin M6 straps to
+that one strap. In ``spe`` every bank has a strap of each net across it or
+within 2 um on both sides. The M7 straps of the derivative therefore start
+0.7 of a pitch into the core, which puts a VDD and a VSS strap across each
+of the eight banks. That took the drop of banks 3 and 7 to 8.5 and 9.5 mV
+and the worst VSS drop to 7.2 mV (run record r20, section 6).
 
 8.7 Clock tree
 --------------
@@ -1311,8 +1319,9 @@ traced.
 The trees are built by the script and settings of section 2.1. ``clk_core``
 enters at the centre of the north edge, and its furthest register lies
 about 180 um away along x and y, against about 170 um in ``spe``. The
-insertion delay at the registers was 241.7 ps at SS, against 216.3 ps in
-``spe``, with a register skew of 29.8 ps (run record r20). The south row's bank clock pins
+insertion delay at the registers was 223.5 ps at SS, against 216.3 ps in
+``spe``, and the register skew 36.1 ps, above the target of 30 ps of
+section 2.1 (run record r20, section 6). Setup and hold are met with it. The south row's bank clock pins
 are at the south ends of its banks, and the north row's at the north ends,
 and each bank gets its own buffer from the ungated tree nearby with the lead
 of 25 ps.

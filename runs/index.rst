@@ -40,7 +40,8 @@ r19  3d36c91, spe_1250     release   33,961      +46.9    0.0      +2.9   0 edge
 r20  a008d1c, trial A      glob. rt. 33,880      +26.9    0.0      +0.4   0 edges  n/a   5,786.1  r20_square_outline.rst
 r20  1833e9f, trial B      glob. rt. 34,526      +20.2    0.0      +0.4   0 edges  n/a   5,852.9  r20_square_outline.rst
 r20  28e479a, spe_square   sign-off  34,644      +30.3    0.0      +5.3   0 edges  0     5,861.6  r20_square_outline.rst
-r21  9f04735, spe          release   34,308      +30.7    0.0      +2.1   0 edges  0     5,835.3  r21_release_4_0.rst
-r21  9f04735, spe_1250     release   33,961      +46.9    0.0      +2.9   0 edges  0     5,819.4  r21_release_4_0.rst
-r21  9f04735, spe_square   release   34,644      +30.3    0.0      +5.3   0 edges  0     5,861.6  r21_release_4_0.rst
+r20  before 9ee2ac6, C     sign-off  34,584      +31.9    0.0      +6.7   0 edges  0     5,835.5  r20_square_outline.rst
+r21  9ee2ac6, spe          release   34,308      +30.7    0.0      +2.1   0 edges  0     5,835.3  r21_release_4_0.rst
+r21  9ee2ac6, spe_1250     release   33,961      +46.9    0.0      +2.9   0 edges  0     5,819.4  r21_release_4_0.rst
+r21  9ee2ac6, spe_square   release   34,584      +31.9    0.0      +6.7   0 edges  0     5,835.5  r21_release_4_0.rst
 ==== ===================== ========= =========== ======== ======== ====== ======== ===== ======== ===============================

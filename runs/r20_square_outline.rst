@@ -25,7 +25,9 @@ Every layout ran on 8 threads with seed 17. The runs of this record were:
 - the floorplan check on the derivative and on the 2:1 layout of ``spe``;
 - ``make ci-grade`` and ``make signoff-grade`` for ``GRADE=spe_square`` in
   the working build at ``28e479a`` (``build/spe_square``), after the review
-  of section 8 (design review, section 7).
+  of section 8 (design review, section 7);
+- trial C, the layout and sign-off run of the derivative with the M7
+  straps offset by 0.7 of their pitch (``build/m7_0.7``, section 6).
 
 2. Outline
 ==========
@@ -176,14 +178,69 @@ The drop was 13.2 mV on VDD and 8.1 mV on VSS, within 18.9 mV. It was not
 spread as in ``spe``. By bank, the largest VDD drop was 11.7 mV in bank 3
 and 13.2 mV in bank 7, the two banks of the east column, against 4.4 to
 6.3 mV in the other six and 5.5 to 6.9 mV in every bank of ``spe``. VSS
-stayed at 4.6 to 5.9 mV in every bank. The cause of the east column's VDD
-drop was not traced. Section 8.6 of the specification had expected a drop
-near that of ``spe``.
+stayed at 4.6 to 5.9 mV in every bank. Section 8.6 of the specification
+had expected a drop near that of ``spe``. Section 6 gives the cause and the
+fix.
 
-6. Not checked
+6. M7 strap offset
+==================
+
+The east banks' VDD drop was traced to the M7 straps. The grid script
+places them at 10.88 um a net, VSS 5.44 um after VDD, from an offset of half
+a pitch, which put the last VDD strap at x 109.84 um and the last VSS strap
+at 115.28 um. Banks 3 and 7 span x 111.52 to 119.88 um, so only a VSS strap
+crossed them, and their VDD current ran 2 to 10 um along the 0.288 um M6
+straps to the one VDD strap west of them, since none stands east of them
+inside the core. In ``spe`` every bank has a strap of each net across it
+or within 2 um on both sides. The M7 positions of the derivative's grid, read from the power grid
+DEF, were::
+
+  offset 0.5   VDD  ... 88.080  98.960 109.840    VSS  ... 93.520 104.400 115.280
+  offset 0.7   VDD  ... 90.256 101.136 112.016    VSS  ... 95.696 106.576 117.456
+
+An offset of 0.7 of the pitch puts a strap of each net across every one of
+the eight banks, the VDD strap of the third column overlapping its bank's
+east edge by 0.2 um. The strap setting gained an optional offset, and the
+layout ran to GDS with ``STRAPS_M7="0.544 10.8 0.7"`` on the command line
+in ``build/m7_0.7`` (trial C), on ``a826a47`` with the change of
+``flow/power_grid.tcl`` that was then committed unchanged, with the
+setting, as ``9ee2ac6``, then through the sign-off run, which passed
+every check but the record of the first layout. The figures against the
+first layout of section 5 are given in the following table.
+
+=========================== ============= =============
+Figure                      offset 0.5    offset 0.7
+=========================== ============= =============
+drop VDD, banks 3 and 7     11.7, 13.2    8.5, 9.5
+drop VDD, other banks       4.4 to 6.3    4.6 to 6.5
+drop VSS, worst             8.1           7.2
+setup, func, SS             +30.3         +31.9
+hold, func, FF              +5.3          +6.7
+setup, shift, SS            +143.5        +160.6
+placed cells                34,644        34,584
+hold buffers                1,355         1,419
+``cell_area_um2``           5,861.6       5,835.5
+``logic_power_mw``          21.90         21.77
+wire length (um)            239,048       232,480
+``clk_core`` at registers   241.7         223.5
+register skew, SS           29.8          36.1
+=========================== ============= =============
+
+The drop of the east banks fell by 28%, and the VDD drop of every bank is
+now below the worst drop of ``spe`` (10.2 mV). The grids of ``spe`` and
+``spe_1250`` came out byte for byte as before with the changed script. The
+layout changed with the grid beyond the straps: the tree's register skew at
+SS rose from 29.8 to 36.1 ps, above the tree's target of 30 ps (design
+specification, section 2.1), while setup, hold, power and area all
+improved. The skew was not traced. The offset of 0.7 was adopted, and the
+release of r21 uses it.
+
+7. Not checked
 ==============
 
 Trial A was not routed in detail, and no trial of the band's height or of
-a keep-out for the M6 straps in the band was made. The arrangement with
+a keep-out for the M6 straps in the band was made. The first layout's
+release figures in r21 and the first sign-off above were taken before the
+grid fix of section 6. The arrangement with
 the north row flipped, which would put all read pins on the north side of
 their rows and make the crossbar span both rows, was not tried.

@@ -48,18 +48,18 @@ spe_eco1,timed_endpoints,35008
 spe_eco1,wire_length_um,235566
 spe_square,bench_cycles,16471
 spe_square,bench_cycles_loading,16598
-spe_square,cell_area_um2,5861.61
+spe_square,cell_area_um2,5835.47
 spe_square,core_area_um2,14113.4
 spe_square,die_area_um2,14631.3
 spe_square,die_aspect,1
 spe_square,excepted_endpoints,468
 spe_square,exceptions,14
-spe_square,hold_slack_ns,0.00529
-spe_square,logic_power_mw,21.9024
+spe_square,hold_slack_ns,0.006684
+spe_square,logic_power_mw,21.7742
 spe_square,max_delays_ns,1
 spe_square,period_ns,1
-spe_square,power_mw,77.037
-spe_square,setup_slack_ns,0.03029
+spe_square,power_mw,76.9058
+spe_square,setup_slack_ns,0.031933
 spe_square,synth_cells,30012
 spe_square,timed_endpoints,35042
-spe_square,wire_length_um,239048
+spe_square,wire_length_um,232480

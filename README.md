@@ -26,7 +26,7 @@ congestion of all three, are in `doc/images`.
 ## Targets and results
 
 Figures come from run r21 (`runs/r21_release_4_0.rst`): `make signoff
-SIGNOFF_FLAGS=--record` on a clean checkout of commit `9f04735` with an
+SIGNOFF_FLAGS=--record` on a clean checkout of commit `9ee2ac6` with an
 empty build folder, beside the locked limits, and `signoff run` with
 `--release` for each configuration on the same build at the release
 commit, tag `v4.0`. The layouts of `spe` and `spe_1250` are byte for byte those
@@ -40,7 +40,7 @@ figures are also given.
 | Target | Limit or goal | Result |
 |---|---|---|
 | Sign-off verdict (`make signoff`) | SIGNOFF PASS | SIGNOFF PASS, 28 checks |
-| `--release` | SIGNOFF PASS | run at the release commit (r21, section 4) |
+| `--release` | SIGNOFF PASS | run at the release commit (r21, section 5) |
 | `clk_core` period | 1.0 ns | 1.0 ns |
 | Setup, SS, func (30 ps uncertainty) | at least 0 | +30.7 ps |
 | Hold, FF, func and shift (8 ps uncertainty) | at least 0 | +2.1 ps |
@@ -65,7 +65,7 @@ figures are also given.
 | Target | Limit or goal | Result |
 |---|---|---|
 | Sign-off verdict (`make signoff`) | SIGNOFF PASS | SIGNOFF PASS, 28 checks |
-| `--release` | SIGNOFF PASS | run at the release commit (r21, section 4) |
+| `--release` | SIGNOFF PASS | run at the release commit (r21, section 5) |
 | `clk_core` period | 0.8 ns | 0.8 ns |
 | Setup, SS, func (30 ps uncertainty) | at least 0 | +46.9 ps |
 | Hold, FF, func and shift (8 ps uncertainty) | at least 0 | +2.9 ps |
@@ -90,11 +90,11 @@ figures are also given.
 | Target | Limit or goal | Result |
 |---|---|---|
 | Sign-off verdict (`make signoff`) | SIGNOFF PASS | SIGNOFF PASS, 28 checks |
-| `--release` | SIGNOFF PASS | run at the release commit (r21, section 4) |
+| `--release` | SIGNOFF PASS | run at the release commit (r21, section 5) |
 | `clk_core` period | 1.0 ns | 1.0 ns |
-| Setup, SS, func (30 ps uncertainty) | at least 0 | +30.3 ps |
-| Hold, FF, func and shift (8 ps uncertainty) | at least 0 | +5.3 ps |
-| Setup, SS, shift at 100 MHz | at least 0 | +143.5 ps |
+| Setup, SS, func (30 ps uncertainty) | at least 0 | +31.9 ps |
+| Hold, FF, func and shift (8 ps uncertainty) | at least 0 | +6.7 ps |
+| Setup, SS, shift at 100 MHz | at least 0 | +160.6 ps |
 | Port budgets outside (weight, load, result, AHB) | 65%, 45%, 40% of the period, 1.0 ns | 650, 450, 400 ps, 1.0 ns |
 | Equivalence | pass | sign-off equiv and rtl pass, placed netlist proved in CI |
 | Scan | full scan | 16 chains, shift simulated |
@@ -102,20 +102,20 @@ figures are also given.
 | SLVT share | at most 35% | 4.8% |
 | `die_area_um2` | at most 14,652 | 14,631 |
 | `die_aspect` (width over height) | 0.99 to 1.01 | 1.000 (120.96 x 120.96 um) |
-| Static IR drop | at most 3% | 1.89% (13.2 mV, 2.10% of 0.63 V), 77.0 mW |
-| Placed cells | at most 70,000 | 34,644 |
-| `logic_power_mw` | goal 22.0 | 21.90 mW |
-| `cell_area_um2` | goal 5,900 | 5,861.6 um2 |
-| Hold buffers (`make checks`) | goal 1,500 | 1,355 |
+| Static IR drop | at most 3% | 1.36% (9.5 mV, 1.51% of 0.63 V), 76.9 mW |
+| Placed cells | at most 70,000 | 34,584 |
+| `logic_power_mw` | goal 22.0 | 21.77 mW |
+| `cell_area_um2` | goal 5,900 | 5,835.5 um2 |
+| Hold buffers (`make checks`) | goal 1,500 | 1,419 |
 | Lane datapath flops script-placed, within one row | at least 90% | 100% of 2,192 at every stage |
 | `bench_cycles` | at most 16,512 | 16,471, 16.47 us |
 | `bench_cycles_loading` | at most 17,536 | 16,598, 16.60 us |
 | Mutants, coverage | at least 85% and 70%, 90% | 100% (30 of 30, 20 of 20), 100% lines and branches |
 
-The derivative's layout picture is `doc/images/spe_square_layout.png`. It
-was signed off from its first routed layout, with a routed-stage hold
-margin of 8.5 ps against 4.5 ps in the grades (design specification,
-section 8.8).
+The derivative's layout picture is `doc/images/spe_square_layout.png`. Its
+routed stage repairs hold to 8.5 ps against 4.5 ps in the grades, and its
+M7 straps start at 0.7 of their pitch so that both nets cross every bank
+(design specification, sections 8.6 and 8.8).
 
 All three run the same cycles, so the projection of 512 rows of 256
 vectors takes 16.47 us in the standard grade and 13.18 us in the fast
@@ -150,7 +150,7 @@ lane accumulator's adder (commits `fc7fb4a`, `37aa691`, `2b9be56`), and
 3.0.1 and 4.0 change no RTL, bench or test (`git diff 9ab9318 -- rtl/ tb/
 tests/` is empty). The 2:1 outline of 171.18 x 85.59 um (14,651 um2) stays
 frozen in both grades. The figures of this README come from run r21 on
-commit `9f04735` and the release runs from the release commit (tag
+commit `9ee2ac6` and the release runs from the release commit (tag
 `v4.0`), which changes only records and documents against it.
 
 Closed:
@@ -158,7 +158,7 @@ Closed:
 - All three configurations are signed off: `make signoff` gave SIGNOFF PASS
   for `spe`, `spe_1250` and `spe_square`, with every project check and the
   views check passing in each (r21). The `--release` runs at the release
-  commit are recorded in r21, section 4.
+  commit are recorded in r21, section 5.
 - `spe_square` is the standard grade in a square of 120.96 um (440 rows,
   14,631 um2), with its own limits, constraints written from the grade
   table, and a settings file that changes the outline, the bank rows and the
@@ -167,6 +167,12 @@ Closed:
   global route (r20, design specification, section 8). Its plan was reviewed
   before detailed routing, and the eight findings are in the design review,
   section 7.
+- The first layout of the derivative dropped 13.2 mV on VDD in the two
+  banks at its east edge, where no VDD strap on M7 crossed them. Its M7
+  straps now start at 0.7 of their pitch, which puts a strap of each net
+  across every bank and took that drop to 9.5 mV (r20, section 6). The
+  first record and release commit of 4.0, made before this fix, are
+  superseded (r21).
 - The floorplan and scan check holds the derivative's outline against its
   limits, its bank rows and orientations, pins, keep-outs, chains and
   layers, and failed four items on the 2:1 layout (r20). CI places,
@@ -186,12 +192,12 @@ Open items:
 - Hold at FF is +2.1 ps in the standard grade and +2.9 ps in the fast
   grade, met and within the repair margins, but thin: a top that times the
   block flat may read hold inside it a few ps worse than the block alone.
-  The derivative's 8.5 ps margin gave +5.3 ps with 1,355 hold buffers; the
+  The derivative's 8.5 ps margin gave +6.7 ps with 1,419 hold buffers; the
   grades keep the layouts of 3.0 and their 4.5 ps margin.
-- The derivative's VDD drop is 13.2 mV in banks 3 and 7, the two banks at
-  its east edge, against at most 6.3 mV in the other banks and 10.2 mV as
-  the worst drop of `spe`. It is within the limit of 18.9 mV (3% of
-  0.63 V), and its cause was not traced (r20).
+- The derivative's clock tree has a register skew of 36.1 ps at SS,
+  above the tree's target of 30 ps (design specification, section 2.1),
+  after the M7 strap offset changed its layout (29.8 ps before). Setup and
+  hold are met with it, and its cause was not traced (r20, section 6).
 - No chip-top trial of any configuration's views was made, and no test
   patterns were generated.
 - Sign-off's own RTL comparison rests up to 624 of 25,823 compare points on
@@ -223,8 +229,8 @@ lock and design checks of `spe_square`, the model's unit tests, the proofs
 of the arbiters' round-robin bound and of the accumulator adder, and for
 each of the three the flow through placement with its checks, the
 equivalence of the placed netlist with the RTL, the early sign-off run, the
-floorplan and scan check and the spare cell check. It took 10.6 minutes on
-a clean clone of `9f04735` with an empty `HOME`, beside the release run of
+floorplan and scan check and the spare cell check. It took 10.3 minutes on
+a clean clone of `9ee2ac6` with an empty `HOME`, beside the release run of
 r21.
 
 `make signoff` builds the three configurations from the RTL to GDS in
