@@ -42,15 +42,17 @@ signoff SIGNOFF_FLAGS=--record`` gave SIGNOFF PASS for all three, with every
 project check and the views check passing (run record r21,
 ``runs/r21_release_4_0.rst``). A first record at ``9f04735`` and its commit
 ``c218311`` were superseded by the grid fix. The final DEF and netlist of ``spe`` and
-``spe_1250`` are those of 3.0.1. Release 4.0 is the commit tagged
-``v4.0``, which differs from ``9ee2ac6`` only in records and documents, and
-its ``--release`` runs are recorded in run record r21, section 5. The
-derivative's figures are given below beside those of ``spe``.
+``spe_1250`` are those of 3.0.1. Release 4.0 is commit ``888c08a`` (tag
+``v4.0``), which differs from ``9ee2ac6`` only in records and documents.
+``signoff run`` with ``--release`` ran for each configuration on the same
+build at the release commit and gave SIGNOFF PASS for all three, 29 checks
+each. The derivative's figures are given below beside those of ``spe``.
 
 ============================== ======================== ======================== ========================
 Figure                         Limit                    ``spe``                  ``spe_square``
 ============================== ======================== ======================== ========================
 Sign-off, ``make signoff``     SIGNOFF PASS             SIGNOFF PASS             SIGNOFF PASS
+Sign-off, ``--release``        SIGNOFF PASS             SIGNOFF PASS, 29 checks  SIGNOFF PASS, 29 checks
 Outline                        square within 1%         171.18 x 85.59 um        120.96 x 120.96 um
                                (derivative)
 Setup slack, SS, functional    at least 0               +30.7 ps                 +31.9 ps

@@ -119,6 +119,18 @@ README against ``9ee2ac6``. The folder of section 3 was moved to that
 commit with ``git pull``, and ``signoff run SIGNOFF.toml -D
 build=build/GRADE --out build/GRADE/release --release`` ran for each
 configuration in turn, with nothing else run in the folder in between.
+The release commit is ``888c08a``. The verdicts were::
+
+  --release, spe            SIGNOFF PASS spe: 29 passed; not applicable: frozen,
+                            antenna, rebuilt, levels, faults
+  --release, spe_1250       SIGNOFF PASS spe_1250: 29 passed; not applicable:
+                            frozen, antenna, rebuilt, levels, faults
+  --release, spe_square     SIGNOFF PASS spe_square: 29 passed; not applicable:
+                            frozen, antenna, rebuilt, levels, faults
+
+They took about 415 s, 353 s and 367 s. Each passed the record check (18 of
+18 items for the grades, 19 of 19 for the derivative), so every figure lay
+within 2% of the record.
 
 6. CI
 =====

@@ -28,8 +28,8 @@ congestion of all three, are in `doc/images`.
 Figures come from run r21 (`runs/r21_release_4_0.rst`): `make signoff
 SIGNOFF_FLAGS=--record` on a clean checkout of commit `9ee2ac6` with an
 empty build folder, beside the locked limits, and `signoff run` with
-`--release` for each configuration on the same build at the release
-commit, tag `v4.0`. The layouts of `spe` and `spe_1250` are byte for byte those
+`--release` for each configuration on the same build at release commit
+`888c08a` (tag `v4.0`). The layouts of `spe` and `spe_1250` are byte for byte those
 of release 3.0.1 (r19), and so are their figures. Slow corner is SS 0.63 V
 100 C, fast is FF, both with 5% OCV. Power and drop are taken at TT (0.70 V),
 and the sign-off check states the drop as a share of 0.70 V, so the mV
@@ -40,7 +40,7 @@ figures are also given.
 | Target | Limit or goal | Result |
 |---|---|---|
 | Sign-off verdict (`make signoff`) | SIGNOFF PASS | SIGNOFF PASS, 28 checks |
-| `--release` | SIGNOFF PASS | run at the release commit (r21, section 5) |
+| `--release` | SIGNOFF PASS | SIGNOFF PASS, 29 checks |
 | `clk_core` period | 1.0 ns | 1.0 ns |
 | Setup, SS, func (30 ps uncertainty) | at least 0 | +30.7 ps |
 | Hold, FF, func and shift (8 ps uncertainty) | at least 0 | +2.1 ps |
@@ -65,7 +65,7 @@ figures are also given.
 | Target | Limit or goal | Result |
 |---|---|---|
 | Sign-off verdict (`make signoff`) | SIGNOFF PASS | SIGNOFF PASS, 28 checks |
-| `--release` | SIGNOFF PASS | run at the release commit (r21, section 5) |
+| `--release` | SIGNOFF PASS | SIGNOFF PASS, 29 checks |
 | `clk_core` period | 0.8 ns | 0.8 ns |
 | Setup, SS, func (30 ps uncertainty) | at least 0 | +46.9 ps |
 | Hold, FF, func and shift (8 ps uncertainty) | at least 0 | +2.9 ps |
@@ -90,7 +90,7 @@ figures are also given.
 | Target | Limit or goal | Result |
 |---|---|---|
 | Sign-off verdict (`make signoff`) | SIGNOFF PASS | SIGNOFF PASS, 28 checks |
-| `--release` | SIGNOFF PASS | run at the release commit (r21, section 5) |
+| `--release` | SIGNOFF PASS | SIGNOFF PASS, 29 checks |
 | `clk_core` period | 1.0 ns | 1.0 ns |
 | Setup, SS, func (30 ps uncertainty) | at least 0 | +31.9 ps |
 | Hold, FF, func and shift (8 ps uncertainty) | at least 0 | +6.7 ps |
@@ -118,8 +118,8 @@ M7 straps start at 0.7 of their pitch so that both nets cross every bank
 (design specification, sections 8.6 and 8.8).
 
 All three run the same cycles, so the projection of 512 rows of 256
-vectors takes 16.47 us in the standard grade and 13.18 us in the fast
-grade. Paths into and out of the SRAMs are timed with a typical-only SRAM
+vectors takes 16.47 us in the standard grade and in `spe_square`, and
+13.18 us in the fast grade. Paths into and out of the SRAMs are timed with a typical-only SRAM
 view derated by 10%, so their slack and the SRAM power are estimates. The
 SRAM power counts both the placeholder tables of the SRAM's timing view and
 the specification's assumption of 4 mW a bank (5 mW in the fast grade).
@@ -128,7 +128,7 @@ the specification's assumption of 4 mW a bank (5 mW in the fast grade).
 
 | Version | Commit | Tag | Release run | Contents |
 |---|---|---|---|---|
-| 4.0 | release commit | `v4.0` | r21 | the square-outline derivative `spe_square` signed off beside both grades, two bank rows facing the crossbar band, 8.5 ps routed hold margin in the derivative; layouts of both grades unchanged |
+| 4.0 | `888c08a` | `v4.0` | r21 | the square-outline derivative `spe_square` signed off beside both grades, two bank rows facing the crossbar band, 8.5 ps routed hold margin in the derivative; layouts of both grades unchanged |
 | 3.0.1 | `9ab9318` | `v3.0.1` | r19 | both grades signed off: the bench's set-at-clear boundary from both clock periods, constraints of both grades from one table, hold correlation of the fast grade |
 | 3.0 | `2c54d7f` | `v3.0` | r18 | the 1.25 GHz grade beside the standard one, accumulator prefix adder, denser M8 and M9 grid, with the fast grade's sign-off left open on the bench's set-at-clear sweep |
 | 2.0 | `e3d70aa` | `v2.0` | r16 | 1.1 function in the RTL, lane control and arbiter clock gates, hold and clock power recovery, shift-mode timing models |
@@ -150,19 +150,19 @@ lane accumulator's adder (commits `fc7fb4a`, `37aa691`, `2b9be56`), and
 3.0.1 and 4.0 change no RTL, bench or test (`git diff 9ab9318 -- rtl/ tb/
 tests/` is empty). The 2:1 outline of 171.18 x 85.59 um (14,651 um2) stays
 frozen in both grades. The figures of this README come from run r21 on
-commit `9ee2ac6` and the release runs from the release commit (tag
-`v4.0`), which changes only records and documents against it.
+commit `9ee2ac6` and the release runs from `888c08a` (tag `v4.0`), which
+changes only records and documents against it.
 
 Closed:
 
 - All three configurations are signed off: `make signoff` gave SIGNOFF PASS
   for `spe`, `spe_1250` and `spe_square`, with every project check and the
-  views check passing in each (r21). The `--release` runs at the release
-  commit are recorded in r21, section 5.
+  views check passing in each, and `--release` at `888c08a` gave SIGNOFF
+  PASS for each, 29 checks apiece (r21).
 - `spe_square` is the standard grade in a square of 120.96 um (440 rows,
   14,631 um2), with its own limits, constraints written from the grade
-  table, and a settings file that changes the outline, the bank rows and the
-  routed hold margin alone. Its banks stand in two rows of four whose read
+  table, and a settings file that changes the outline, the bank rows, the
+  M7 strap offset and the routed hold margin alone. Its banks stand in two rows of four whose read
   pins face one crossbar band, chosen over one row of eight at placement and
   global route (r20, design specification, section 8). Its plan was reviewed
   before detailed routing, and the eight findings are in the design review,
