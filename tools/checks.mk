@@ -19,7 +19,7 @@ CHECKS_DIR = $(BUILD_DIR)/checks
 ASAP7_DIR  = $(FLOW_HOME)/platforms/asap7
 TECH_LEF   = $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef
 CELL_LEFS  = $(foreach vt,L R SL,$(ASAP7_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
-             $(ASAP7_DIR)/lef/fakeram7_256x32.lef
+             $(ASAP7_DIR)/lef/$(BANK_MASTER).lef
 
 # ----------------------------------------------------------------------------
 # Inputs
@@ -56,10 +56,10 @@ KIT_MODELS  = $(addprefix $(ASAP7_DIR)/verilog/stdcell/, \
                 asap7sc7p5t_OA_RVT_TT_201020.v asap7sc7p5t_SIMPLE_RVT_TT_201020.v \
                 asap7sc7p5t_SEQ_RVT_TT_220101.v empty.v)
 CELL_MODELS = $(CHECKS_DIR)/cell_models.v
-RAM_MODEL   = $(TB_DIR)/models/fakeram7_256x32.sv
+RAM_MODEL   = $(TB_DIR)/models/$(BANK_MASTER).sv
 GATE_MODEL  = $(TB_DIR)/models/ICGx1_ASAP7_75t_R.sv
 
-SIM_OPTIONS     = --timescale 1ns/1ps --threads 4
+SIM_OPTIONS     = --timescale 1ns/1ps --threads 4 $(addprefix -D ,$(RTL_DEFINES))
 NETLIST_OPTIONS = $(SIM_OPTIONS) -nospecify $(CELL_MODELS) $(RAM_MODEL)
 
 # $(call simulation_result,label,log) judges a run whose exit status is in

@@ -8,7 +8,7 @@ EQCHECK ?= eqcheck
 
 SYNTH_DIR   = $(BUILD_DIR)/synth
 SYNTH_SDC   = constraints/$(GRADE)_func.sdc
-SYNTH_INPUT = design.json $(RTL_FILES) $(SYNTH_SDC) tools/synth.tcl
+SYNTH_INPUT = $(DESIGN_JSON) $(RTL_FILES) $(SYNTH_SDC) tools/synth.tcl
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -17,7 +17,7 @@ SYNTH_INPUT = design.json $(RTL_FILES) $(SYNTH_SDC) tools/synth.tcl
 synth: $(SYNTH_DIR)/spe.v
 
 $(SYNTH_DIR)/inputs.sha256: $(SYNTH_INPUT) FORCE
-	$(call content_stamp,$(SYNTH_INPUT),$(shell $(GATESYN) --version))
+	$(call content_stamp,$(SYNTH_INPUT),$(shell $(GATESYN) --version) $(BANK_MASTER) $(RTL_DEFINES))
 
 $(SYNTH_DIR)/spe.v: $(SYNTH_DIR)/inputs.sha256
 	@echo "synthesis: $@"
@@ -39,7 +39,7 @@ LIBERTY     = $(foreach vt,LVT RVT SLVT, \
                 $(LIBERTY_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
                 $(LIBERTY_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
                 $(LIBERTY_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) \
-              $(LIBERTY_DIR)/fakeram7_256x32.lib
+              $(LIBERTY_DIR)/$(BANK_MASTER).lib
 
 .PHONY: eqcheck eqcheck-place
 
@@ -49,13 +49,13 @@ equivalence-place eqcheck-place: $(BUILD_DIR)/equivalence/place/passed
 
 # Reference from the RTL, without the scan outputs that only the netlist
 # drives
-REFERENCE_INPUT = design.json $(RTL_FILES)
+REFERENCE_INPUT = $(DESIGN_JSON) $(RTL_FILES)
 
 $(BUILD_DIR)/equivalence/reference/inputs.sha256: $(REFERENCE_INPUT) FORCE
-	$(call content_stamp,$(REFERENCE_INPUT),$(shell $(GATESYN) --version) $(LIBERTY))
+	$(call content_stamp,$(REFERENCE_INPUT),$(shell $(GATESYN) --version) $(LIBERTY) $(RTL_DEFINES))
 
 $(BUILD_DIR)/equivalence/reference/spe.v: $(BUILD_DIR)/equivalence/reference/inputs.sha256
-	@$(GATESYN) ref --top spe $(addprefix --lib ,$(LIBERTY)) --remove-port scan_out \
+	@$(GATESYN) ref --top spe $(addprefix -D ,$(RTL_DEFINES)) $(addprefix --lib ,$(LIBERTY)) --remove-port scan_out \
 	  --findings $(@D)/findings.txt -o $@ $(RTL_FILES) > $(@D)/ref.log 2>&1 \
 	  || { tail -n 30 $(@D)/ref.log; exit 1; }
 

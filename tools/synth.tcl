@@ -24,14 +24,15 @@ foreach vt {LVT RVT SLVT} {
     $platform/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz \
     $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib]
 }
-read_liberty $platform/lib/NLDM/fakeram7_256x32.lib
+set bank_master $env(BANK_MASTER)
+read_liberty $platform/lib/NLDM/$bank_master.lib
 
 read_lef [list \
   $platform/lef/asap7_tech_1x_201209.lef \
   $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef \
   $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef \
   $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
-  $platform/lef/fakeram7_256x32.lef]
+  $platform/lef/$bank_master.lef]
 
 # ----------------------------------------------------------------------------
 # Cell choice
@@ -61,7 +62,12 @@ set_thread_count 4
 # Design and constraints
 # ----------------------------------------------------------------------------
 
-read_rtl -top spe $sources
+# Derivatives are selected by defines of their design files.
+set define_options {}
+foreach define $env(RTL_DEFINES) {
+  lappend define_options -define $define
+}
+read_rtl -top spe {*}$define_options $sources
 link_design
 
 # A gate whose enable is constant would otherwise be removed.
