@@ -20,14 +20,16 @@ export FLOW_HOME
 GRADES       := spe spe_1250 spe_square
 GRADE        ?= spe
 CONFIG       := signoff/$(GRADE).toml
-DESIGN_JSON  := $(if $(filter spe,$(GRADE)),design.json,designs/$(GRADE).json)
+DESIGN_JSON  := $(shell $(PYTHON) -c 'import tomllib; print(tomllib.load(open("$(CONFIG)", "rb"))["design"])')
 export GRADE
 export BUILD_DIR ?= build/$(GRADE)
 
 # A fresh checkout has no build link, so build/ is made a plain folder.
 $(shell test -e build || mkdir -p build)
 
-RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+RTL_FILES   := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
+RTL_DEFINES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)")).get("defines") or []))')
+export RTL_DEFINES
 
 .PHONY: synth equivalence equivalence-place early formal ci ci-signoff signoff model-test bench doc-pictures FORCE
 FORCE:
@@ -164,7 +166,7 @@ doc-pictures: $(BUILD_DIR)/final/spe.png
 DIAGNOSIS_DIR  = $(BUILD_DIR)/diagnosis
 SIGNOFF_DIR    = $(BUILD_DIR)/signoff
 DIAGNOSIS_LEFS = $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
-                 $(FLOW_HOME)/platforms/asap7/lef/fakeram7_256x32.lef
+                 $(FLOW_HOME)/platforms/asap7/lef/$(BANK_MASTER).lef
 HOLD_DIR       = $(DIAGNOSIS_DIR)/hold
 TIMER         ?= sta
 

@@ -118,8 +118,16 @@ def check_outline(check, floorplan, settings, macros, goals):
                        f"width over height {aspect:.4f}, {goal['min']} to {goal['max']}")
 
 
-def check_banks(check, placed, settings, macros):
+def check_banks(check, placed, settings, macros, banks_wanted):
     master = settings["BANK_MASTER"]
+
+    # Every macro placed is the bank that the limits give power for
+    if banks_wanted:
+        placed_macros = sorted({c.master for c in placed.components.values()
+                                if c.master in macros and macros[c.master].cell_class.startswith("BLOCK")})
+        check.item("bank_master", placed_macros == banks_wanted and master in banks_wanted,
+                   f"settings {master}, placed {', '.join(placed_macros) or 'none'}, "
+                   f"limits {', '.join(banks_wanted)}")
     banks = sorted((c for c in placed.components.values() if c.master == master), key=lambda c: c.name)
     check.item("bank_count", len(banks) == 8, f"{len(banks)} instances of {master}")
     order = sorted(banks, key=lambda c: int(re.search(r"\[(\d+)\]", c.name).group(1)))
@@ -384,7 +392,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--settings", nargs="+", default=["flow/settings.mk"],
                         help="settings files, a later one overriding an earlier")
-    parser.add_argument("--limits", help="the grade's limits, for its outline goals")
+    parser.add_argument("--limits", help="the grade's limits, for its bank and outline goals")
     parser.add_argument("--floorplan", required=True)
     parser.add_argument("--placed", required=True)
     parser.add_argument("--report", required=True)
@@ -393,14 +401,16 @@ def main():
     settings = {}
     for path in arguments.settings:
         settings.update(read_settings(path))
-    goals = tomllib.loads(Path(arguments.limits).read_text()).get("goal", []) if arguments.limits else []
+    limits = tomllib.loads(Path(arguments.limits).read_text()) if arguments.limits else {}
+    goals = limits.get("goal", [])
+    banks_wanted = sorted(limits.get("power", {}).get("macro_mw", {}))
     macros = read_lef(platform_lefs(settings, os.environ.get("FLOW_HOME", "/opt/orfs/flow")))
     floorplan = read_def(arguments.floorplan)
     placed = read_def(arguments.placed)
 
     check = Check()
     check_outline(check, floorplan, settings, macros, goals)
-    banks = check_banks(check, placed, settings, macros)
+    banks = check_banks(check, placed, settings, macros, banks_wanted)
     check_keepouts(check, floorplan, placed, banks, settings, macros)
     check_pins(check, placed, banks, settings, macros)
     check_layers(check, placed, settings)

@@ -19,7 +19,7 @@ read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {L R SL} {
   read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
-read_lef $platform/lef/fakeram7_256x32.lef
+read_lef $platform/lef/$::env(BANK_MASTER).lef
 
 foreach vt {LVT RVT SLVT} {
   foreach view [list \
@@ -31,7 +31,7 @@ foreach vt {LVT RVT SLVT} {
     read_liberty $platform/lib/NLDM/asap7sc7p5t_$view
   }
 }
-read_liberty $platform/lib/NLDM/fakeram7_256x32.lib
+read_liberty $platform/lib/NLDM/$::env(BANK_MASTER).lib
 
 read_def $::env(CHECK_DEF)
 

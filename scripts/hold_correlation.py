@@ -304,7 +304,7 @@ def tables(args):
     netlist_path = build / "final/spe.v"
     if not netlist_path.is_file():
         raise InputError(f"missing final netlist {netlist_path}")
-    netlist = read_netlist(netlist_path, asap7_lefs(args.platform), "spe")
+    netlist = read_netlist(netlist_path, asap7_lefs(args.platform, macros=(os.environ.get("BANK_MASTER", "fakeram7_256x32"),)), "spe")
     buffer_count, ends = hold_buffered_ends(netlist)
 
     signoff, signoff_references = read_signoff(Path(args.signoff))

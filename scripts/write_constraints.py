@@ -62,7 +62,7 @@ def values(grade, entry, source):
     where = f"{source}, grade {grade}"
     core = field(entry, "core_period_ps", where)
     hclk = field(entry, "hclk_period_ps", where)
-    table = {"CORE_PERIOD": core, "HCLK_PERIOD": hclk}
+    table = {"CORE_PERIOD": core, "HCLK_PERIOD": hclk, "BANK": entry.get("bank", "fakeram7_256x32")}
     shares = {}
     for period, key in ((core, "core_shares"), (hclk, "hclk_shares")):
         for port, share in field(entry, key, where).items():
