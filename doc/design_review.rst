@@ -688,3 +688,111 @@ carries every fix.
        keep-out is added, because the band routed with 2 edges over the
        adjusted capacity, all with free tracks.
      - global route congestion of the derivative (run record r20)
+
+8. Review of the parity-protected derivative
+============================================
+
+The plan of ``spe_parity`` (design specification, section 9, and interface
+specification, section 8) was reviewed before its RTL was written, from the
+requirements, the derivative's requirements and the two specifications
+alone. The review worked error marks through slot swaps, rows open across a
+token change, lost arbitration, held final vectors, the finished-row
+register, the result chain and skid register, rows abandoned by a header and
+vectors that read nothing, and it worked the count, the clear and the
+injection at their limits and across both resets. It found the marks on the
+right row in every one of those cases, the recording of a read ahead of its
+result at the port, and the wider read path, the check and the event path
+within a cycle. Its findings are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 36 8 30 21
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - The check register holds its value between vectors, and the plan
+       sent it to the parity registers unqualified. Lane 0 with VPR 1 and
+       the entries H, V (bad), H, V (good) shows the bad read at two edges,
+       so ``PARITY_COUNT`` reads 2 for one read, and it climbs to 65,535
+       after the last vector of a stream.
+     - high
+     - The error that leaves a lane is the check register qualified by the
+       lane's E5 valid bit, a one-cycle pulse (section 9.3).
+     - count against the reference model after single bad reads followed
+       by headers, stalls and the end of the stream (bench, ``errors`` run
+       of the derivative)
+   * - P2
+     - ``PARITY_FIRST`` was said to hold the lowest lane's read, but the
+       order of reads in a beat with a lost arbitration is free (interface
+       5.5), so a load port write that wins bank 2 lets lane 5 be recorded
+       first.
+     - medium
+     - Interface 8.4 states that after a lost arbitration any read in
+       error of the beat may be recorded, and 5.5 refers to it.
+     - bench: the lowest lane in beats without conflict, membership in the
+       beat's reads under conflicts
+   * - P3
+     - The edge at which a read is recorded was not given, so a sweep of the
+       clear over a run of errors could not tell a correct design from one
+       in which the clear wins at the same edge.
+     - medium
+     - Interface 8.4 gives the third edge after the capture, E7 without a
+       retry, one edge later for each retry cycle.
+     - bench sweep of the clear against a run of bad reads
+   * - P4
+     - The limits hold the cycle counts to at most 16,512 and 17,536, so a
+       derivative that lost a cycle a row would pass.
+     - medium
+     - The derivative's configuration holds ``bench_cycles`` and
+       ``bench_cycles_loading`` to 16,471 and 16,598 exactly, as goals of
+       its own.
+     - sign-off goals ``cycles_as_spe`` and ``cycles_loading_as_spe``
+   * - P5
+     - The goals on logic power (22.0 mW) and cell area (5,900 um2) were
+       taken from ``spe`` without the parity logic, whose 400 or so
+       registers alone take about 145 um2.
+     - medium
+     - Section 9.6 gives the trial synthesis and derives the derivative's
+       goals from those of ``spe`` plus the parity logic's own share.
+     - sign-off goals of ``spe_parity``
+   * - P6
+     - Only the 34 capture slices were named for the slice script, so with
+       about 30 new lane registers left to global placement the slice
+       figure could fall near 90%.
+     - medium
+     - The slice script also places the capture word and bank and the check
+       register, 300 registers a lane (section 9.5).
+     - slice check at every stage of the derivative
+   * - P7
+     - The crossbar band carries 272 wires against 256 and was not judged
+       again.
+     - medium
+     - Section 9.5 gives the band's use of its tracks, and the band is
+       judged at global route before detailed routing.
+     - global route congestion of the derivative (run record r22)
+   * - P8
+     - ``ID`` and its revision field changed without being named as an
+       exception, and a bench that probes the unmapped offsets 0x020 to
+       0x02C would turn injection on.
+     - low
+     - Interface 8.1 and 6.2 name the ``ID`` exception. The derivative's
+       bench leaves the new offsets out of its unmapped probes.
+     - bench, ``registers`` run of the derivative
+   * - P9
+     - Section 3.5 ties ``result_data[31:24]`` at the pins, which would
+       leave the mark undriven.
+     - low
+     - Section 9.5 drives bit 24 from the result register with the port's
+       400 ps budget and ties only bits 31 to 25.
+     - sign-off port budgets and the structure check of the derivative
+   * - P10
+     - ``PARITY_INJECT`` was called quasi-static, which reads as a timing
+       exception, and the clock gate table did not list the new registers.
+     - low
+     - The path is timed with no exception, and section 9.4 lists the new
+       registers with their clocks.
+     - sign-off timing; clock gate check of the derivative

@@ -229,7 +229,8 @@ its own over the ``LANES + 1`` requesters. A lane whose entry lost arbitration
 retries it in the next cycle, while the lanes that won keep their reads. The
 order in which requesters of one bank are served is free: it changes only
 timing, since a stream that follows section 5.4 never reads the slot that is
-being loaded. The beat is
+being loaded. In the parity-protected derivative it also decides which
+read in error is recorded first (section 8.4). The beat is
 complete when every lane has issued its entry.
 
 A requester that keeps requesting a bank is granted before any other
@@ -337,7 +338,8 @@ Offset  Name       Access Reset        Contents
 7:0. The revision counts revisions of the register interface, not of the
 layout. It is 0x00 in version 1.0, which reads 0x53500008, and 0x01 from
 version 1.1 on, which reads 0x53500108. Version 2.0 has the registers of 1.1,
-so its revision stays 0x01.
+so its revision stays 0x01. Bit 15 is 0 in every grade and set in the
+parity-protected derivative (section 8.4).
 
 The ``STATUS`` bits are listed in the next table. Unlisted bits read 0.
 
@@ -438,3 +440,149 @@ core side of the bridge finishes the abandoned handshake.
 
 Both resets together clear the whole block. They may be asserted in any order
 and at any time, also in the middle of a transfer between the clocks.
+
+8. Parity-protected derivative
+==============================
+
+8.1 Scope
+---------
+
+``spe_parity`` is the standard grade at 1.0 GHz with parity-protected
+activation banks. Its ports, entry formats, arithmetic, registers, resets,
+result values and cycle counts are those of sections 1 to 7, except for bit
+24 of the result word (section 8.3) and the value of ``ID`` (section 8.4).
+This section gives what it adds. A parity error changes no result value, stalls nothing
+and drops nothing.
+
+8.2 Bank words
+--------------
+
+Each bank word holds one slice and two even parity bits, as listed in the
+following table.
+
+====== ===================================================================
+Bits   Contents
+====== ===================================================================
+31:0   the slice, as in section 3.2
+32     parity of half 0: the XOR of bits 15:0
+33     parity of half 1: the XOR of bits 31:16
+====== ===================================================================
+
+The load port writes both parity bits with every word that it writes, from
+the slice's data and the injection setting of section 8.5. The SRAM contents
+after power-up are unknown, so a slot must be loaded before it is read, as in
+``spe``.
+
+8.3 Check and result mark
+-------------------------
+
+Every read whose slice feeds a lane is checked. These are the reads of the
+vectors of open rows, and not the vectors that read nothing (section 5.3).
+A half is in error when the XOR of its 16 data bits and its parity bit is 1.
+A read is in error when either half is.
+
+A read in error marks the result of the row that made it. A marked result has
+bit 24 set, which is 0 in ``spe``:
+
+====== ===================================================================
+Bits   Contents
+====== ===================================================================
+31:25  zero
+24     mark: at least one read of the row was in error
+23:8   row
+7:0    value
+====== ===================================================================
+
+A row is marked exactly when one of its reads was in error, in whatever lane,
+slot or order the rows finish. The row's value is computed from the data bits
+as read, and the result is sent as usual. A row that is abandoned by a header
+(section 5.3) produces no result, so its errors mark nothing, but they are
+still counted and recorded (section 8.4).
+
+8.4 Registers
+-------------
+
+The derivative adds the registers in the following table, at offsets that
+``spe`` leaves unmapped. All are in the ``clk_core`` domain, reset by the core
+reset alone, and reached like the others (section 6.1).
+
+======= ============== ====== ========== ===========================================
+Offset  Name           Access Reset      Contents
+======= ============== ====== ========== ===========================================
+0x020   PARITY_STATUS  mixed  0          bit 0 ``parity_error``, W1C, sticky
+0x024   PARITY_COUNT   RO     0          bits 15:0, reads in error, saturating at
+                                         65,535
+0x028   PARITY_FIRST   RO     0          the first read in error since the last
+                                         clear (below)
+0x02C   PARITY_INJECT  RW     0          error injection (section 8.5)
+======= ============== ====== ========== ===========================================
+
+``ID`` reads 0x53508108 in the derivative. Bit 15 is set to mark parity
+banks and the registers of this section, and the revision in bits 14:8 is
+0x01 as in ``spe``. No other register changes its meaning, reset value or
+address. Unlisted bits read 0.
+
+The fields of ``PARITY_FIRST`` are listed below.
+
+====== ======== =============================================================
+Bits   Field    Meaning
+====== ======== =============================================================
+7:0    word     bank word of the read (slice index bits 10:3, bit 7 is the
+                slot)
+10:8   bank     bank of the read (slice index bits 2:0)
+12     half0    half 0 of the read was in error
+13     half1    half 1 of the read was in error
+18:16  lane     lane that made the read
+31     valid    a read in error has been recorded
+====== ======== =============================================================
+
+A read in error sets ``parity_error``, adds one to ``PARITY_COUNT`` unless it
+is at 65,535, and is recorded in ``PARITY_FIRST`` if ``valid`` is 0. When
+several reads in error are recorded at the same edge, ``PARITY_COUNT`` adds
+all of them and ``PARITY_FIRST`` takes the one of the lowest lane. A read's error is recorded at the third ``clk_core`` edge after its data is
+captured. For a vector accepted at E0 whose beat had no lost arbitration
+that is E7 of section 5.7, and each retry cycle of the beat makes it one
+edge later. The row that made the read reaches the result register at E15
+or later, so a result that is taken with bit 24 set is always preceded by
+the recording of its read.
+
+When a lane of a beat lost arbitration, the reads of that beat are made in
+the free order of section 5.5, so ``PARITY_FIRST`` may hold any read in error
+of that beat. For a beat without a lost arbitration it holds the one of the
+lowest lane.
+
+Writing 1 to bit 0 of ``PARITY_STATUS`` clears ``parity_error``,
+``PARITY_COUNT`` and ``PARITY_FIRST`` together. Reads in error that are
+recorded at the same edge as the clear are kept: the flag stays set, the count
+becomes the number of those reads, and ``PARITY_FIRST`` holds the one of the
+lowest lane. This is the set-and-clear rule of ``STATUS``. Writes to
+``PARITY_COUNT`` and ``PARITY_FIRST`` are ignored.
+
+8.5 Error injection
+-------------------
+
+``PARITY_INJECT`` makes the load port write wrong parity, so that detection
+can be tested through the ports. Its fields are listed below.
+
+====== ========== ==========================================================
+Bits   Field      Meaning
+====== ========== ==========================================================
+0      half0      invert the half-0 parity bit
+1      half1      invert the half-1 parity bit
+15:8   banks      bank ``b`` is affected when bit ``8+b`` is set
+====== ========== ==========================================================
+
+While a half bit is set, every word that the load port writes to an affected
+bank is written with that parity bit inverted. Every read of such a word is
+then in error in that half. Beats accepted on the load port after the write
+to ``PARITY_INJECT`` has completed on AHB are written with the new setting.
+Beats accepted earlier may be written with either, so software changes the
+setting between tokens to make it apply to whole tokens. The register is 0
+after the core reset.
+
+8.6 Reset
+---------
+
+The core reset clears the registers of this section. Rows in flight are
+dropped with their marks, as in section 7.2, and the SRAM words keep their
+parity bits. The fabric reset leaves them unchanged.

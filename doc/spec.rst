@@ -1341,3 +1341,150 @@ choice, which keeps at least 4.3 ps at FF after the largest loss seen and
 gave +6.3 ps with 1,300 hold buffers, within the goal of 1,500, and left
 setup as it was (section 7.10). The derivative's own count is that of its
 sign-off run.
+
+9. Parity-protected derivative
+==============================
+
+9.1 Configuration
+-----------------
+
+From version 5.0 the standard grade also comes with parity-protected
+activation banks, ``spe_parity``, for a die that must detect soft errors in
+its activation store. Its function is given in section 8 of the interface
+specification. It is built from the same sources as ``spe`` with the
+define ``SPE_PARITY``, which its own design file (``designs/spe_parity.json``)
+and its testbench set. Without the define the sources are those of ``spe``,
+and the netlists of the grades and of ``spe_square`` do not change. The
+derivative takes the standard grade's 2:1 slot, so its limits
+(``signoff/spe_parity.limits.toml``) are those of ``spe`` with the bank
+``fakeram7_256x34`` in place of ``fakeram7_256x32`` and the frozen outline as
+a goal (at most 14,652 um2, width over height from 1.98 to 2.02). It differs
+from ``spe`` in the items of the following table.
+
+=================================== ============================== ==============================
+Item                                ``spe``                        ``spe_parity``
+=================================== ============================== ==============================
+bank                                ``fakeram7_256x32``,           ``fakeram7_256x34``,
+                                    8.36 x 42.0 um                 8.93 x 42.0 um
+bank word                           32 bits                        32 bits and two parity bits
+crossbar and capture register       32 bits a lane                 34 bits a lane
+result bit 24                       0                              mark (interface 8.3)
+registers                           0x000 to 0x010                 and 0x020 to 0x02C
+``ID``                              0x53500108                     0x53508108
+constraints                         ``spe_func.sdc``,              ``spe_parity_func.sdc``,
+                                    ``spe_shift.sdc``              ``spe_parity_shift.sdc``,
+                                                                   written from the same values
+layout settings                     ``flow/settings.mk``           the same, then
+                                                                   ``flow/grade_spe_parity.mk``
+=================================== ============================== ==============================
+
+The derivative's views describe a cell named ``spe``, like those of the
+grades, and a chip uses one of them.
+
+9.2 Write path
+--------------
+
+The load port's write stage (section 1.2) holds the slices of one beat for
+four banks until each bank has taken its write. The parity bits are formed
+there from the capture register, as the beat moves into the write stage, and
+are held in 16 registers beside the data, two for each bank. The injection
+setting inverts them on the way in. The banks' ``wd_in`` pins are therefore
+driven from registers as in ``spe``, and the write data path gains no gate.
+``PARITY_INJECT`` is quasi-static on that path, because software changes it
+between tokens.
+
+9.3 Read path and check
+-----------------------
+
+The bank read path is the SRAM's clock with its lead (section 7.7), the 218 ps
+access, the lane's 8:1 crossbar select and the wire into the capture register
+at E4 (section 4.6). The derivative widens the crossbar and the capture
+register from 32 to 34 bits and adds nothing else to that path. The two
+parity bits are read on the ``rd_out`` pins next to bit 31, so the two extra
+capture slices stand at the end of the lane's column.
+
+The check is one stage later. At E5, beside the first multiplier stage, the
+check register takes the XOR of each captured half with its parity bit, an
+XOR of 17 inputs in five levels, with the read's bank and word. It loads at
+every vector that was captured, and a vector that reads nothing presents a
+zero word with zero parity, which passes. The word travels
+with the vector from the request stage through the issue and capture
+registers, and the bank from the crossbar select through the capture
+register, 19 registers a lane. The check register is clocked like the first multiplier stage, only when a
+vector was captured, so it holds its last value between vectors. The error
+that leaves the lane is therefore the check register qualified by the lane's
+E5 valid bit, a one-cycle pulse of the valid chain, so a read is counted
+once however long the lane then waits.
+
+The error bit then follows its vector through the multiplier stages (E6)
+and the adder tree (E7) beside the first and final flags. At E8 a row error
+register beside the accumulator is loaded with the vector's error on the
+row's first vector and ORs it in on the others, like the accumulator's own
+operand select, and at E9 the finished-row register takes it with the sum.
+The mark then passes with the row through the result chain, the four
+requantizer stages, the result register and the skid register, and appears
+as bit 24 of ``result_data``. Each of those registers gains one bit.
+
+9.4 Parity registers
+--------------------
+
+The registers of interface section 8.4 form one unit,
+``spe_parity_registers``, beside ``spe_registers`` on the same register
+bus, which also drives ``PARITY_INJECT`` to the load port. The read data of
+the two units are ORed. The eight lanes' check registers reach the unit
+from the slices near the banks, a wire of up to 170 um, so the unit
+registers the eight qualified error bits and the lowest lane's record at E6
+and updates ``parity_error``, ``PARITY_COUNT`` and ``PARITY_FIRST`` one edge
+later, at E7, the third edge after the capture. The count adds the number
+of errors of the edge with saturation. The path from ``PARITY_INJECT`` to
+the load port's write stage is timed like any other path of ``clk_core``,
+with no exception.
+
+Every new register has a synchronous reset and is scanned. The new
+registers and their clocks are listed in the following table, which adds
+to the tables of section 2.4.
+
+================================= ======================== ======================================
+Registers                         Clock                    Reason
+================================= ======================== ======================================
+lane issue word                   issue stage gate         loads with the issue register
+lane capture word, bank, parity   capture stage gate       loads with the capture register
+lane check register               multiplier stage 1 gate  loads with the first multiplier stage
+lane error bits of E6 and E7      gates of their stages    load with the products and tree sum
+lane row error                    accumulator gate         loads with the accumulator
+lane finished error               finished-row gate        loads with the finished sum
+load port write parity            write stage gate         loads with the write stage
+result chain, requantizer mark    gates of their stages    load with the row
+result and skid mark              ungated, as the words    load with the result word
+unit error inputs                 ungated                  one-cycle pulses, loaded every cycle
+unit record of the lowest lane    gated on any error       holds the record between errors
+``PARITY_COUNT``, ``PARITY_FIRST`` gated on an error or a clear hold data
+``parity_error``                  ungated                  single bit, a gate costs more than its
+                                                           hold mux
+``PARITY_INJECT``                 gated on its write       holds data
+================================= ======================== ======================================
+
+9.5 Floorplan
+-------------
+
+The outline and arrangement are those of ``spe``: 171.18 x 85.59 um with
+309 rows and one row of eight banks, flipped (FS), each with its channel to
+the west (section 3.3). Each bank is 0.57 um wider, so every channel narrows
+by 0.57 um at the same tile pitch, to 10.04 um between the halos. The 34
+``rd_out`` pins span 17.5 um against 16.4 um, and each lane's capture slices
+follow them, 34 a lane.
+
+The slice script places the registers of section 3.4 in the order of the
+pins, and in the derivative also the capture word and bank and the check
+register, so that the check's XOR stands between the capture column and its
+register. That is 300 slice registers a lane against 274. At the fill of 75%
+a row of the narrower channel holds five, and the 64 rows beside the pins
+hold 320. The slice figure counts all of them.
+
+The crossbar band carries 272 read wires against 256. On the tracks of
+section 3.4 that is about 75% against 70%, and 80% against 75% once the
+M6 straps are taken out, which is judged at global route.
+
+Bit 24 of ``result_data`` is driven from the result register, like bits 23
+to 0, with the 400 ps output budget of the result port. Bits 31 to 25 stay
+tied as in section 3.5.
