@@ -1,0 +1,165 @@
+# ----------------------------------------------------------------------------
+# spe_parity.toml
+# Sign-off configuration of the sparse projection engine, parity-protected banks
+# ----------------------------------------------------------------------------
+
+include = "signoff/spe_parity.limits.toml"
+design  = "designs/spe_parity.json"
+
+[vars]
+build = "build/spe_parity"
+
+[files]
+synth = "$build/synth/spe.v"
+def   = "$build/final/spe.def"
+gds   = "$build/final/spe.gds"
+
+[[macro]]
+name = "fakeram7_256x34"
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/spe_parity_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/spe_parity_shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Port budgets outside the locked functional entries
+# ----------------------------------------------------------------------------
+
+[[timing.port]]
+name     = "scan_in*"
+input_ns = [0.0, 0.5]
+
+[[timing.port]]
+name      = "scan_out*"
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name      = "weight_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.65]
+output_ns = [0.0, 0.65]
+
+[[timing.port]]
+name      = "load_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.45]
+output_ns = [0.0, 0.45]
+
+[[timing.port]]
+name      = "result_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.40]
+output_ns = [0.0, 0.40]
+
+[[timing.port]]
+name      = "ahb_*"
+modes     = ["shift"]
+input_ns  = [0.0, 1.0]
+output_ns = [0.0, 1.0]
+
+# ----------------------------------------------------------------------------
+# Goals of the specification beyond the locked ones
+# ----------------------------------------------------------------------------
+
+# 512 rows of 256 vectors at 8 lanes while the next token loads
+[[goal]]
+figure = "bench_cycles_loading"
+max    = 17536
+
+# With no parity error the derivative keeps the cycle counts of spe exactly
+# (design specification, section 9.1)
+[[goal]]
+figure = "cycles_as_spe"
+value  = "bench_cycles"
+min    = 16471
+max    = 16471
+
+[[goal]]
+figure = "cycles_loading_as_spe"
+value  = "bench_cycles_loading"
+min    = 16598
+max    = 16598
+
+# Recovery of version 2.0: logic power without the banks' own, and cell area
+# without the banks
+[[goal]]
+figure = "logic_power_mw"
+value  = "power_mw - macro_power_mw"
+max    = 22.0
+
+[[goal]]
+figure = "cell_area_um2"
+max    = 5900
+
+# ----------------------------------------------------------------------------
+# Runs from a random start
+# ----------------------------------------------------------------------------
+
+# The bench holds both resets from time 0, but the design starts from all
+# ones and from random values here, as in the gate-level runs. These runs
+# count in the coverage and mutants checks, where every run must pass.
+[[extra_bench]]
+top      = "spe_tb"
+files    = ["tb/spe_tb.sv"]
+defines  = ["SPE_PARITY"]
+plusargs = ["+test=registers +verilator+rand+reset+1", "+test=registers +verilator+rand+reset+2"]
+
+# ----------------------------------------------------------------------------
+# Logic added after synthesis
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_enable = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in and the 16 chains stitched by location after the first global placement"
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "constant_output"
+names  = ["result_data[25]", "result_data[26]", "result_data[27]",
+          "result_data[28]", "result_data[29]", "result_data[30]", "result_data[31]"]
+reason = "the result word's bits 31 to 25 are zero by the specification (doc/interface.rst section 8.3)"
+
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_trans[0]"]
+reason = "a slave needs only HTRANS[1] to tell NONSEQ and SEQ from IDLE and BUSY, and treats SEQ like NONSEQ"
+
+# ----------------------------------------------------------------------------
+# Clock-domain crossings
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_core_n"]
+to     = ["u_core_reset_sync.stage1", "u_register_bridge.u_core_reset_sync.stage1"]
+reason = "the core reset pin is asynchronous; it enters clk_core and, for the bridge's view of the core reset, hclk through two-stage synchronizers"
+
+[[crossing]]
+scheme = "reset"
+from   = ["hresetn"]
+to     = ["u_fabric_reset_sync.stage1"]
+reason = "the fabric reset pin is asynchronous and enters hclk through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_register_bridge.request", "u_register_bridge.acknowledge"]
+reason = "request and acknowledge of the bridge's four-phase handshake, each through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_register_bridge.bundle_addr", "u_register_bridge.bundle_wdata", "u_register_bridge.bundle_write"]
+reason = "address, write data and direction are held from before the request rises until the acknowledge is seen, and the core samples them only after its synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_register_bridge.bundle_rdata"]
+reason = "read data is loaded before the acknowledge rises and held until the request falls, and the hclk side samples it only after its synchronized acknowledge"
