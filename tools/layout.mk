@@ -259,14 +259,18 @@ FINAL_DEF     = $(FINAL_DIR)/spe.def
 # Checks
 # ----------------------------------------------------------------------------
 
+# The slice groups may differ by grade, so the check reads the grade's own
+# settings after the common ones.
+SLICE_SETTINGS = flow/settings.mk $(wildcard flow/grade_$(GRADE).mk)
+
 # $(call slice_check_rules,folder,stage,def,log) checks the lane slices of a
 # stage's DEF and adds the figure to the stage's log.
 define slice_check_rules
-$(1)/slice_check.sha256: $(3) $(SLICE_SITES) scripts/slice_placement.py scripts/def_reader.py flow/settings.mk FORCE
+$(1)/slice_check.sha256: $(3) $(SLICE_SITES) scripts/slice_placement.py scripts/def_reader.py $(SLICE_SETTINGS) FORCE
 	$$(call refresh_stamp)
 
 $(1)/slice_check.rpt: $(1)/slice_check.sha256
-	$(PYTHON) scripts/slice_placement.py --def $(3) --sites $(SLICE_SITES) --stage $(2) --report $$@ \
+	$(PYTHON) scripts/slice_placement.py --def $(3) --sites $(SLICE_SITES) --settings $(SLICE_SETTINGS) --stage $(2) --report $$@ \
 	  | tee -a $(4)
 endef
 
@@ -276,20 +280,20 @@ $(eval $(call slice_check_rules,$(HOLD_REPAIR_DIR),hold,$(HOLD_REPAIR_DIR)/spe.d
 $(eval $(call slice_check_rules,$(FINAL_DIR),final,$(FINAL_DIR)/spe.def,$(FINAL_DIR)/final.log))
 
 $(SCAN_DIR)/slice_check.sha256: $(SCAN_DIR)/scan_stitch.def $(SLICE_SITES) scripts/slice_placement.py \
-    scripts/def_reader.py flow/settings.mk FORCE
+    scripts/def_reader.py $(SLICE_SETTINGS) FORCE
 	$(call refresh_stamp)
 
 $(SCAN_DIR)/slice_check.rpt: $(SCAN_DIR)/slice_check.sha256
 	$(PYTHON) scripts/slice_placement.py --def $(SCAN_DIR)/scan_stitch.def \
-	  --sites $(SLICE_SITES) --stage scan --report $@
+	  --sites $(SLICE_SITES) --settings $(SLICE_SETTINGS) --stage scan --report $@
 
 $(PLACE_DIR)/slice_check.sha256: $(PLACE_DIR)/spe.def $(SLICE_SITES) scripts/slice_placement.py \
-    scripts/def_reader.py flow/settings.mk FORCE
+    scripts/def_reader.py $(SLICE_SETTINGS) FORCE
 	$(call refresh_stamp)
 
 $(PLACE_DIR)/slice_check.rpt: $(PLACE_DIR)/slice_check.sha256
 	$(PYTHON) scripts/slice_placement.py --def $(PLACE_DIR)/spe.def \
-	  --sites $(SLICE_SITES) --stage place --report $@
+	  --sites $(SLICE_SITES) --settings $(SLICE_SETTINGS) --stage place --report $@
 
 # $(call spare_check_rules,folder,stage,def,log) checks the spare cell groups
 # of a stage's DEF and adds the result to the stage's log.
