@@ -10,3 +10,12 @@
 # Parity-protected banks, 34 bits a word and 0.57 um wider than those of
 # spe. Outline, rows and arrangement stay those of the standard grade.
 export BANK_MASTER = fakeram7_256x34
+
+# ----------------------------------------------------------------------------
+# Slice placement
+# ----------------------------------------------------------------------------
+
+# The check register and the word and bank that it records stand between the
+# capture column and the multipliers (design specification, section 9.5).
+export SLICE_GROUPS = capture_data check_error capture_word check_word capture_bank check_bank \
+                      capture_weights product_stage1 product_stage2 tree_sum accumulator

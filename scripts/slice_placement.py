@@ -31,12 +31,15 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--sites", required=True)
-    parser.add_argument("--settings", default="flow/settings.mk")
+    parser.add_argument("--settings", nargs="+", default=["flow/settings.mk"],
+                        help="settings files, a later one overriding an earlier")
     parser.add_argument("--stage", required=True)
     parser.add_argument("--report", required=True)
     arguments = parser.parse_args()
 
-    settings = read_settings(arguments.settings)
+    settings = {}
+    for path in arguments.settings:
+        settings.update(read_settings(path))
     limit = float(settings["SLICE_LIMIT"])
     layout = read_def(arguments.def_file)
     row_heights = sorted({row.y for row in layout.rows})
