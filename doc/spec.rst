@@ -1321,10 +1321,31 @@ enters at the centre of the north edge, and its furthest register lies
 about 180 um away along x and y, against about 170 um in ``spe``. The
 insertion delay at the registers was 223.5 ps at SS, against 216.3 ps in
 ``spe``, and the register skew 36.1 ps, above the target of 30 ps of
-section 2.1 (run record r20, section 6). Setup and hold are met with it. The south row's bank clock pins
-are at the south ends of its banks, and the north row's at the north ends,
-and each bank gets its own buffer from the ungated tree nearby with the lead
-of 25 ps.
+section 2.1 (run record r20, section 6). Setup and hold are met with it.
+Both ends of the spread lie in the south half of the die. The earliest
+registers are free (ungated) registers, spare flops first
+(``spare_tile1_dffhqnx1_0``, 204.0 ps), on paths of six buffers. The latest
+is a register of lane 2 (``gen_lane[2].u_lane_datapath.finished_scale[1]``,
+240.1 ps) behind its lane's clock gate and the two buffers of the tree behind
+it. The gated registers alone span 29.8 ps, and the free registers arrive
+6.3 ps ahead of the earliest gated one. The bank pins and the gate pins are
+not counted, and the north row's registers lie inside the range (run record
+r23).
+
+The free registers arrive ahead of the gated ones in every layout of the
+block, by about 14 ps under the same buffer of the fourth level. Most
+gated branches are one cell deeper than the free ones, and the tree builder
+does not fully balance the difference. The M7 strap offset of section 8.6 changed the
+routability-driven global placement, and with it the tree, from 707 buffers
+of 7 to 8 levels to 699 buffers of 6 to 7 levels. With the offset of half a
+pitch the earliest free register fell beside the earliest gated one and the
+skew was 29.8 ps. Routing moved all registers alike, by -7.4 ps with a
+spread of 1.8 ps. The flow has no setting that causes the skew. The tree
+builder takes ``CTS_SKEW`` as a limit that its own routing reserve fills,
+so no step holds the tree to the 30 ps, and sign-off records the skew
+without a limit. The south row's bank clock pins are at the south ends of
+its banks, and the north row's at the north ends, and each bank gets its own
+buffer from the ungated tree nearby with the lead of 25 ps.
 
 8.8 Hold repair margin
 ----------------------
