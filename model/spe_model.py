@@ -36,6 +36,17 @@ STICKY_FLAGS       = ERROR_FLAGS | SATURATED
 ID_PREFIX          = 0x5350
 REVISION           = 0x01
 
+# Parity derivative
+PARITY_ID_FLAG     = 0x80
+PARITY_ERROR       = 0x1
+PARITY_COUNT_MAX   = 0xFFFF
+INJECT_HALF0       = 0x0001
+INJECT_HALF1       = 0x0002
+INJECT_HALVES      = INJECT_HALF0 | INJECT_HALF1
+INJECT_BANKS       = 0xFF00
+INJECT_FIELDS      = INJECT_HALVES | INJECT_BANKS
+FIRST_VALID        = 1 << 31
+
 
 class StreamError(Exception):
     pass
@@ -74,8 +85,41 @@ def clips(accumulator, scale, shift):
     return not -128 <= rounded_quotient(accumulator, scale, shift) <= 127
 
 
-def identification(lanes=LANES, revision=REVISION):
+def identification(lanes=LANES, revision=REVISION, parity=False):
+    if parity:
+        revision |= PARITY_ID_FLAG
     return (ID_PREFIX << 16) | (revision << 8) | lanes
+
+
+# ----------------------------------------------------------------------------
+# Bank words of the parity derivative
+# ----------------------------------------------------------------------------
+
+def half_parity(word):
+    """Even parity of each 16-bit half of a slice word, half 0 in bit 0."""
+    low = bin(word & 0xFFFF).count("1") & 1
+    high = bin(word >> 16 & 0xFFFF).count("1") & 1
+    return low | high << 1
+
+
+def bank_word(word, bank, inject=0):
+    """The 34-bit word that the load port writes for one slice."""
+    return (half_parity(word) ^ injected_halves(inject, bank)) << 32 | word
+
+
+def injected_halves(inject, bank):
+    """Halves that a setting of PARITY_INJECT inverts in one bank."""
+    return inject & INJECT_HALVES if inject >> (8 + bank) & 1 else 0
+
+
+def failed_halves(stored):
+    """Halves of a 34-bit bank word whose check fails, half 0 in bit 0."""
+    return half_parity(stored & 0xFFFFFFFF) ^ (stored >> 32)
+
+
+def first_record(index, halves, lane):
+    """PARITY_FIRST for a read in error of one slice."""
+    return FIRST_VALID | lane << 16 | halves << 12 | (index & 7) << 8 | (index >> 3 & 0xFF)
 
 
 # ----------------------------------------------------------------------------
@@ -177,6 +221,17 @@ def token_load_beats(elements):
     return beats
 
 
+def slice_words(elements):
+    """The 1,024 slice words of a token in slice order."""
+    words = []
+    for start in range(0, TOKEN_ELEMENTS, ELEMENTS_PER_SLICE):
+        word = 0
+        for element in range(ELEMENTS_PER_SLICE):
+            word |= (elements[start + element] & 0xFF) << (8 * element)
+        words.append(word)
+    return words
+
+
 def token_from_load_beats(beats):
     if len(beats) != LOAD_BEATS:
         raise ValueError(f"a token is {LOAD_BEATS} load beats, got {len(beats)}")
@@ -204,6 +259,7 @@ class LaneState:
     token: int = None
     accumulator: int = 0
     marks: int = 0
+    marked: bool = False
 
     @property
     def parity(self):
@@ -214,9 +270,11 @@ class SpeModel:
     # Token k always uses slot k mod 2. It is loaded once token k - 2 is
     # released and released once every lane has marked it, so both are counts.
 
-    def __init__(self, lanes=LANES):
+    def __init__(self, lanes=LANES, parity=False):
         self.lanes = lanes
+        self.parity = parity
         self.store = [None] * SLOTS
+        self.bank_words = [None] * SLOTS
         self.reset()
 
     def reset(self):
@@ -233,6 +291,16 @@ class SpeModel:
         self.results = [[] for _ in range(self.lanes)]
         self.result_stream = []
         self.result_clips = []
+        self.result_marks = []
+
+        # Parity registers, and the reads in error as (beat, lane, index, halves)
+        self.token_injects = []
+        self.parity_error = False
+        self.parity_count = 0
+        self.parity_first = 0
+        self.parity_inject = 0
+        self.error_reads = []
+        self.beat_errors = []
 
     # Registers
 
@@ -270,24 +338,50 @@ class SpeModel:
         return True
 
     def identification(self):
-        return identification(self.lanes)
+        return identification(self.lanes, parity=self.parity)
 
     def clear_flags(self, mask, raised=0):
         # A flag raised at the edge of the clearing write stays set.
         self.flags = (self.flags & ~(mask & STICKY_FLAGS)) | (raised & STICKY_FLAGS)
 
+    # Parity registers
+
+    def parity_status(self):
+        return PARITY_ERROR if self.parity_error else 0
+
+    def parity_registers(self):
+        """PARITY_STATUS, PARITY_COUNT, PARITY_FIRST and PARITY_INJECT in address order."""
+        return [self.parity_status(), self.parity_count, self.parity_first, self.parity_inject]
+
+    def write_parity_inject(self, value):
+        self.parity_inject = value & INJECT_FIELDS
+
+    def clear_parity(self, raised=()):
+        # Reads in error recorded at the edge of the clearing write are kept,
+        # given as (lane, index, halves).
+        self.parity_error = False
+        self.parity_count = 0
+        self.parity_first = 0
+        self._record_parity(list(raised))
+
     # Loading
 
-    def load_token(self, elements):
+    def load_token(self, elements, inject=None):
         """Load a token that is ready before the next beat."""
         if self.slot_token[self.load_slot] is not None or self.loaded < len(self.tokens):
             raise StreamError(f"slot {self.load_slot} is not free, so load_ready stays low")
-        self.queue_token(elements)
+        self.queue_token(elements, inject)
 
-    def queue_token(self, elements):
-        """Hand a token to the loader, which fills its slot once it is empty."""
+    def queue_token(self, elements, inject=None):
+        """Hand a token to the loader, which fills its slot once it is empty.
+
+        With parity, inject is the PARITY_INJECT value written before the
+        token loads. Without it the token takes the register as it stands
+        when the token loads.
+        """
         check_token(elements)
         self.tokens.append(list(elements))
+        self.token_injects.append(inject)
         self.token_marks.append(set())
         self._advance_slots()
 
@@ -295,6 +389,8 @@ class SpeModel:
         while True:
             if self.loaded < min(len(self.tokens), self.released + SLOTS):
                 self.store[self.loaded % SLOTS] = self.tokens[self.loaded]
+                if self.parity:
+                    self._write_bank_words(self.loaded)
                 self.loaded += 1
             elif self.released < self.loaded and len(self.token_marks[self.released]) == self.lanes:
                 self.released += 1
@@ -307,6 +403,7 @@ class SpeModel:
         if len(entries) != self.lanes:
             raise ValueError(f"a beat holds {self.lanes} entries, got {len(entries)}")
         entries = [decode_entry(entry) if isinstance(entry, int) else entry for entry in entries]
+        self.beat_errors = []
 
         # Streams that the specification leaves undefined
         for lane, entry in enumerate(entries):
@@ -326,6 +423,8 @@ class SpeModel:
                     self._record_mark(lane)
                 waiting.remove(lane)
 
+        # The reads of one beat count as recorded at one edge.
+        self._record_parity(self.beat_errors)
         self.beat += 1
 
     def run(self, beats):
@@ -378,6 +477,7 @@ class SpeModel:
             state.slot = None
             state.token = None
             state.accumulator = 0
+            state.marked = False
             return mark
 
         if not state.open:
@@ -391,6 +491,8 @@ class SpeModel:
             state.token = state.marks
         if slot == state.slot:
             state.accumulator += self._dot(entry, state.token)
+            if self.parity:
+                self._check_read(lane, entry.index, state.token)
         else:
             self.flags |= ERR_SLOT
         state.count += 1
@@ -406,6 +508,7 @@ class SpeModel:
         self.results[lane].append((header.row, value))
         self.result_stream.append((lane, header.row, value))
         self.result_clips.append(clipped)
+        self.result_marks.append(state.marked)
         self.results_sent += 1
         state.open = False
         return mark
@@ -414,6 +517,33 @@ class SpeModel:
         data = self.tokens[token]
         base = ELEMENTS_PER_SLICE * (vector.index & (SLICES_PER_SLOT - 1))
         return sum(weight * data[base + element] for element, weight in enumerate(vector.weights))
+
+    def _write_bank_words(self, token):
+        slot = token % SLOTS
+        if self.token_injects[token] is not None:
+            self.write_parity_inject(self.token_injects[token])
+        words = slice_words(self.tokens[token])
+        self.bank_words[slot] = (token, [bank_word(word, index & (BANKS - 1), self.parity_inject)
+                                         for index, word in enumerate(words)])
+
+    def _check_read(self, lane, index, token):
+        held, words = self.bank_words[index >> 10]
+        if held != token:
+            raise StreamError(f"lane {lane} reads token {token}, but its slot holds token {held}")
+        halves = failed_halves(words[index & (SLICES_PER_SLOT - 1)])
+        if halves:
+            self.lane_state[lane].marked = True
+            self.beat_errors.append((lane, index, halves))
+            self.error_reads.append((self.beat, lane, index, halves))
+
+    def _record_parity(self, errors):
+        if not errors:
+            return
+        self.parity_error = True
+        self.parity_count = min(PARITY_COUNT_MAX, self.parity_count + len(errors))
+        if not self.parity_first & FIRST_VALID:
+            lane, index, halves = min(errors)
+            self.parity_first = first_record(index, halves, lane)
 
     def _record_mark(self, lane):
         # A mark for a token that is still loading, or not yet handed to the
@@ -430,13 +560,16 @@ class SpeModel:
 # Case replay
 # ----------------------------------------------------------------------------
 
-def run_stream(beats, tokens, vpr=VPR_RESET, preload=0, lanes=LANES):
-    model = SpeModel(lanes)
+def run_stream(beats, tokens, vpr=VPR_RESET, preload=0, lanes=LANES, injects=None):
+    """Replay a case. With injects, one PARITY_INJECT value a token, the
+    parity derivative is modelled."""
+    model = SpeModel(lanes, parity=injects is not None)
+    injects = injects or [None] * len(tokens)
     if vpr != VPR_RESET and not model.write_vpr(vpr):
         raise StreamError(f"VPR {vpr} is rejected")
-    for elements in tokens[:preload]:
-        model.load_token(elements)
-    for elements in tokens[preload:]:
-        model.queue_token(elements)
+    for elements, inject in zip(tokens[:preload], injects[:preload]):
+        model.load_token(elements, inject)
+    for elements, inject in zip(tokens[preload:], injects[preload:]):
+        model.queue_token(elements, inject)
     model.run(beats)
     return model
