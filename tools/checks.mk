@@ -40,7 +40,7 @@ LAYER_DEF      ?= $(BUILD_DIR)/hold/spe.def
 GATED_REGISTERS = gen_lane[*].u_lane_datapath.* gen_lane[*].u_lane_fifo.* gen_lane[*].u_lane_control.* \
                   gen_bank[*].u_bank_arbiter.* u_requantizer.*
 SLVT_LIMIT      = 35
-HOLD_LIMIT      = 1500
+HOLD_LIMIT     ?= 1500
 SIGNAL_LAYERS   = M1 M2 M3 M4 M5 M6 M7
 SUPPLY_LAYERS   = M1 M2 M3 M4 M5 M6 M7 M8 M9
 MESH_LAYERS     = M8 M9
