@@ -17,7 +17,7 @@ export FLOW_HOME
 # sources into a folder of its own: spe is the standard grade at 1.0 GHz and
 # spe_1250 the 1.25 GHz grade (design specification, section 7). Targets
 # build the grade that GRADE names, and signoff builds every grade.
-GRADES       := spe spe_1250 spe_square
+GRADES       := spe spe_1250 spe_square spe_parity
 GRADE        ?= spe
 CONFIG       := signoff/$(GRADE).toml
 DESIGN_JSON  := $(shell $(PYTHON) -c 'import tomllib; print(tomllib.load(open("$(CONFIG)", "rb"))["design"])')
@@ -110,8 +110,9 @@ early: $(PLACE_DEF)
 # The grades share the RTL and the bench. The bench runs at each speed
 # grade's period, and coverage and mutants on the standard grade's
 # configuration. The square derivative runs the standard grade's period, so
-# its configuration is checked for the lock and the design alone. Each grade
-# is then placed and checked in its own folder.
+# its configuration is checked for the lock and the design alone. The parity
+# derivative has RTL and bench code of its own, so it runs bench, coverage
+# and mutants too. Each grade is then placed and checked in its own folder.
 .PHONY: ci-grade $(addprefix ci-grade-,$(GRADES))
 
 ci: constraints-check ci-signoff model-test formal $(addprefix ci-grade-,$(GRADES))
@@ -120,6 +121,7 @@ ci-signoff:
 	$(SIGNOFF) run signoff/spe.toml --only lock,design,bench,coverage,mutants --out build/spe/ci
 	$(SIGNOFF) run signoff/spe_1250.toml --only lock,design,bench --out build/spe_1250/ci
 	$(SIGNOFF) run signoff/spe_square.toml --only lock,design --out build/spe_square/ci
+	$(SIGNOFF) run signoff/spe_parity.toml --only lock,design,bench,coverage,mutants --out build/spe_parity/ci
 
 # ----------------------------------------------------------------------------
 # Constraints
@@ -204,8 +206,8 @@ diagnosis:
 # Setup slack by endpoint class at global route, and at SS in the grade's
 # last sign-off run where there is one; clocks, box and slack of each lane's
 # accumulator loop in the final layout; span of the crossbar's read data
-# nets at global route.
-.PHONY: endpoint-classes accumulator-loop crossbar-wires
+# nets at global route; slack of the bank read path by lane at placement.
+.PHONY: endpoint-classes accumulator-loop crossbar-wires read-path
 
 endpoint-classes: $(BUILD_DIR)/route/global_route.def
 	$(PYTHON) scripts/endpoint_classes.py $(BUILD_DIR)/route/global_route_endpoints.tsv \
@@ -219,6 +221,12 @@ accumulator-loop: $(FINAL_DIR)/spe.def
 	  $(PICTURE_TOOL) -no_init -exit scripts/accumulator_loop.tcl > $(FINAL_DIR)/accumulator_loop.log 2>&1 \
 	  || { tail -n 20 $(FINAL_DIR)/accumulator_loop.log; exit 1; }
 	cat $(FINAL_DIR)/accumulator_loop.rpt
+
+read-path: $(PLACE_DEF)
+	READ_DEF=$< READ_REPORT=$(BUILD_DIR)/place/read_path.rpt \
+	  $(PICTURE_TOOL) -no_init -exit scripts/read_path.tcl > $(BUILD_DIR)/place/read_path.log 2>&1 \
+	  || { tail -n 20 $(BUILD_DIR)/place/read_path.log; exit 1; }
+	cat $(BUILD_DIR)/place/read_path.rpt
 
 crossbar-wires: $(BUILD_DIR)/route/global_route.def
 	WIRES_DEF=$< WIRES_REPORT=$(BUILD_DIR)/route/crossbar_wires.rpt \

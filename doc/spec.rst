@@ -1509,3 +1509,61 @@ M6 straps are taken out, which is judged at global route.
 Bit 24 of ``result_data`` is driven from the result register, like bits 23
 to 0, with the 400 ps output budget of the result port. Bits 31 to 25 stay
 tied as in section 3.5.
+
+9.6 Trial synthesis and goals
+-----------------------------
+
+The derivative was synthesized at SS with the script and constraints of
+``spe`` and compared with the synthesis of ``spe`` from the same sources
+without the define. The figures are given in the following table (run
+record r22).
+
+========================== ============ ============== ==============
+Figure                     ``spe``      ``spe_parity`` parity logic
+========================== ============ ============== ==============
+cells                      30,020       30,936         916 (3.05%)
+registers                  8,470        8,872          402
+clock gates                176          179            3
+cell area without banks    4,727.2 um2  4,909.7 um2    182.5 um2 (3.86%)
+========================== ============ ============== ==============
+
+The goals of ``spe`` on logic power, cell area and hold buffers were set
+for its own logic, so the derivative's goals are those goals plus the
+parity logic's own share, and no looser. Cell area grew from 4,727.2 um2 at
+synthesis to 5,835.3 um2 at sign-off in ``spe`` (run record r21), a factor
+of 1.234 for scan flops, buffers, hold buffers, ties and spare cells. The
+parity logic's share of the area is therefore 182.5 x 1.234 = 225 um2. Its
+registers load at every vector like the datapath's, so its share of logic
+power is taken as its share of cell area, 3.86% of the 21.82 mW of ``spe``,
+0.84 mW. Hold buffers are taken in proportion to cells. The goals are listed
+in the following table.
+
+================== ============ =============== ================
+Goal               ``spe``      parity share    ``spe_parity``
+================== ============ =============== ================
+``logic_power_mw`` 22.0 mW      0.84 mW         22.8 mW
+``cell_area_um2``  5,900 um2    225 um2         6,125 um2
+hold buffers       1,500        45              1,545
+================== ============ =============== ================
+
+With no parity error the derivative runs the cycles of ``spe``, and its
+configuration holds ``bench_cycles`` and ``bench_cycles_loading`` to 16,471
+and 16,598 exactly.
+
+9.7 Read path and hold margin at placement
+------------------------------------------
+
+The bank read path was judged at placement with the placement estimate at
+SS, as the worst slack into each lane's capture register through a bank's
+read pin (``make read-path``). The worst lane kept 438.8 ps against 423.9
+ps in ``spe``, and the lanes ranged from 438.8 to 508.7 ps against 423.9 to
+498.4 ps, so the two extra bits and the wider banks leave the path's class
+where it was. At global route the setup slack was +17.6 ps at SS against
++19.9 ps in ``spe``, with 2 edges over the adjusted capacity, both with free
+tracks (run record r22).
+
+The routed stage repairs hold to 8.5 ps beyond the uncertainty, as in the
+square (section 8.8). In a trial layout with the grades' 4.5 ps, sign-off
+read +2.2 ps at FF, and the largest loss from the routed stage to sign-off
+among endpoints within 15 ps of the limit was 3.6 ps, so 8.5 ps keeps about
+5 ps at FF.

@@ -19,3 +19,19 @@ export BANK_MASTER = fakeram7_256x34
 # capture column and the multipliers (design specification, section 9.5).
 export SLICE_GROUPS = capture_data check_error capture_word check_word capture_bank check_bank \
                       capture_weights product_stage1 product_stage2 tree_sum accumulator
+
+# ----------------------------------------------------------------------------
+# Repair behind the clock tree
+# ----------------------------------------------------------------------------
+
+# The routed stage keeps 8.5 ps of hold beyond the uncertainty, as in the
+# square, since the trial's largest loss from that stage to sign-off among
+# endpoints within 15 ps of the limit was 3.6 ps (section 9.7).
+export ECO_HOLD_MARGIN = 8.5
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+
+# The goal of spe plus the parity logic's share of the cells (section 9.6)
+HOLD_LIMIT = 1545

@@ -84,16 +84,17 @@ value  = "bench_cycles_loading"
 min    = 16598
 max    = 16598
 
-# Recovery of version 2.0: logic power without the banks' own, and cell area
-# without the banks
+# The goals of spe on logic power without the banks' own and on cell area
+# without the banks, plus the parity logic's share from the trial synthesis
+# (design specification, section 9.6)
 [[goal]]
 figure = "logic_power_mw"
 value  = "power_mw - macro_power_mw"
-max    = 22.0
+max    = 22.8
 
 [[goal]]
 figure = "cell_area_um2"
-max    = 5900
+max    = 6125
 
 # ----------------------------------------------------------------------------
 # Runs from a random start
