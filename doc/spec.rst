@@ -1431,8 +1431,9 @@ every vector that was captured, and a vector that reads nothing presents a
 zero word with zero parity, which passes. The word travels
 with the vector from the request stage through the issue and capture
 registers, and the bank from the crossbar select through the capture
-register, 19 registers a lane. The check register is clocked like the first multiplier stage, only when a
-vector was captured, so it holds its last value between vectors. The error
+register, 19 registers a lane. The check register is clocked only at a captured read in error, or at a
+captured read that clears an error that it holds, so error-free traffic
+leaves its clock still, and it holds its last value between vectors. The error
 that leaves the lane is therefore the check register qualified by the lane's
 E5 valid bit, a one-cycle pulse of the valid chain, so a read is counted
 once however long the lane then waits.
@@ -1470,7 +1471,8 @@ Registers                         Clock                    Reason
 ================================= ======================== ======================================
 lane issue word                   issue stage gate         loads with the issue register
 lane capture word, bank, parity   capture stage gate       loads with the capture register
-lane check register               multiplier stage 1 gate  loads with the first multiplier stage
+lane check register               own gate                 loads at a read in error, or to clear
+                                                           an error that it holds
 lane error bits of E6 and E7      gates of their stages    load with the products and tree sum
 lane row error                    accumulator gate         loads with the accumulator
 lane finished error               finished-row gate        loads with the finished sum
