@@ -111,8 +111,10 @@ early: $(PLACE_DEF)
 # grade's period, and coverage and mutants on the standard grade's
 # configuration. The square derivative runs the standard grade's period, so
 # its configuration is checked for the lock and the design alone. The parity
-# derivative has RTL and bench code of its own, so it runs bench, coverage
-# and mutants too. Each grade is then placed and checked in its own folder.
+# derivative has RTL and bench code of its own, so it runs bench and
+# coverage too. Its mutants take about 4.5 minutes, which would take CI past
+# 20 minutes, so they run in make signoff. Each grade is then placed and
+# checked in its own folder.
 .PHONY: ci-grade $(addprefix ci-grade-,$(GRADES))
 
 ci: constraints-check ci-signoff model-test formal $(addprefix ci-grade-,$(GRADES))
@@ -121,7 +123,7 @@ ci-signoff:
 	$(SIGNOFF) run signoff/spe.toml --only lock,design,bench,coverage,mutants --out build/spe/ci
 	$(SIGNOFF) run signoff/spe_1250.toml --only lock,design,bench --out build/spe_1250/ci
 	$(SIGNOFF) run signoff/spe_square.toml --only lock,design --out build/spe_square/ci
-	$(SIGNOFF) run signoff/spe_parity.toml --only lock,design,bench,coverage,mutants --out build/spe_parity/ci
+	$(SIGNOFF) run signoff/spe_parity.toml --only lock,design,bench,coverage --out build/spe_parity/ci
 
 # ----------------------------------------------------------------------------
 # Constraints

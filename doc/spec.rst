@@ -1495,7 +1495,11 @@ The outline and arrangement are those of ``spe``: 171.18 x 85.59 um with
 the west (section 3.3). Each bank is 0.57 um wider, so every channel narrows
 by 0.57 um at the same tile pitch, to 10.04 um between the halos. The 34
 ``rd_out`` pins span 17.5 um against 16.4 um, and each lane's capture slices
-follow them, 34 a lane.
+follow them, 34 a lane. The frozen rows hold the derivative's cells and
+banks at 56.9% of the core at the floorplan, against 54.1% in ``spe``,
+because the banks take 191.5 um2 more and the parity logic about 183 um2
+more at synthesis. The floorplan check holds the derivative to 57% within
+one point.
 
 The slice script places the registers of section 3.4 in the order of the
 pins, and in the derivative also the capture word and bank and the check

@@ -12,6 +12,15 @@
 export BANK_MASTER = fakeram7_256x34
 
 # ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+# The frozen rows of spe hold the wider banks and the parity logic at 56.9%
+# at the floorplan, against 54% in spe (section 9.5). The rows stay frozen,
+# so this figure sets only what the floorplan check holds the layout to.
+export CORE_UTILIZATION = 57
+
+# ----------------------------------------------------------------------------
 # Slice placement
 # ----------------------------------------------------------------------------
 
