@@ -46,7 +46,8 @@ The views of both grades describe one cell named ``spe``, in libraries of
 the same names, and the two abstracts ``spe.lef`` are identical. A chip uses
 one grade and reads the views of that grade alone. From version 4.0 the
 standard grade also comes in a square outline, ``spe_square``, whose
-outline, pins and figures are given in section 11.
+outline, pins and figures are given in section 11, and from version 5.0
+with parity-protected banks, ``spe_parity``, given in section 12.
 
 Both grades are signed off from version 3.0.1. In release 3.0 the fast
 grade's sign-off had stayed open on one sweep of the bench's register test,
@@ -825,3 +826,83 @@ those of ``spe``. Every drop figure rests on the assumed bank power and is
 an estimate. The largest VDD drop lies in banks 3 and 7, the two banks at
 the east edge, and the derivative's M7 straps start at 0.7 of their pitch
 against 0.5 in ``spe`` (run record r20, section 6).
+
+12. Parity-protected derivative
+===============================
+
+12.1 Outline and views
+----------------------
+
+From version 5.0 the standard grade also comes as ``spe_parity``, with
+parity-protected activation banks (``fakeram7_256x34``) for a die that must
+detect soft errors in its activation store. It takes the slot of ``spe``:
+the same outline of 171.18 um by 85.59 um, the same clocks, modes, port
+budgets and pin edges, and its own layout and views in
+``build/spe_parity/views`` with the files of section 2.1. The views describe
+the same cell ``spe``. The figures below are those of the derivative's
+sign-off run of run record r24.
+
+12.2 What a top sees differently
+--------------------------------
+
+The derivative differs from ``spe`` at its boundary in the items of the
+following table. Its function is given in the interface specification,
+section 8.
+
+=============================== ======================================================
+Item                            ``spe_parity``
+=============================== ======================================================
+banks                           eight ``fakeram7_256x34``, 8.93 x 42.0 um, one FS row
+``result_data[24]``             mark: set on a result whose row read a slice in error;
+                                driven from the result register with the 400 ps
+                                budget of the result port, where ``spe`` ties it low
+``result_data[31:25]``          tied low, as in ``spe``
+registers                       ``PARITY_STATUS``, ``PARITY_COUNT``, ``PARITY_FIRST``
+                                and ``PARITY_INJECT`` at 0x020 to 0x02C
+``ID``                          0x53508108 (bit 15 set), 0x53500108 in ``spe``
+injection                       ``PARITY_INJECT`` inverts the chosen parity bits of
+                                every word that the load port writes to the chosen
+                                banks, 0 after the core reset
+load pins                       0.336 um further south: ``load_data`` at y 30.060 to
+                                46.764 um, ``load_valid`` at 29.628 um, ``load_ready``
+                                at 29.436 um, in line with the wider banks' ``wd_in``
+=============================== ======================================================
+
+Every other signal pin and both supply pins have the positions of section
+3.2 and 4.1. Software that must work on both tells them apart by bit 15 of
+``ID``. A top that tests parity in the field sets ``PARITY_INJECT``
+between tokens, loads a token, reads it back through a short projection and
+checks ``PARITY_COUNT`` and the marks, then clears ``PARITY_INJECT`` and
+reloads the token.
+
+12.3 Figures that differ from ``spe``
+-------------------------------------
+
+The following table gives the figures of the derivative that a top reads
+differently from those of ``spe`` in sections 4 and 5, from the final
+layouts and their sign-off runs (run records r21 and r24). The arrivals are
+means over the sinks at each corner.
+
+========================================= ================ ================
+Figure                                    ``spe``          ``spe_parity``
+========================================= ================ ================
+worst setup slack at SS, functional       +30.7 ps         +29.4 ps
+worst hold slack at FF, functional        +2.1 ps          +6.5 ps
+block power at TT, workload               76.99 mW         77.87 mW
+logic power without the banks             21.82 mW         22.64 mW
+worst static drop on VDD                  8.0 mV           10.1 mV
+worst static drop on VSS                  10.2 mV          8.5 mV
+``clk_core`` at the registers, SS         216.3 ps         220.2 ps
+``clk_core`` at the registers, TT         158.1 ps         161.3 ps
+``clk_core`` at the registers, FF         125.6 ps         128.3 ps
+``clk_core`` at the banks, SS             185.5 ps         187.5 ps
+register skew of ``clk_core``, SS         28.5 ps          29.8 ps
+``hclk`` at the registers, SS             69.4 ps          71.0 ps
+largest clock pin slew, SS                60.0 ps          47.5 ps
+hold buffers                              1,195            1,193
+========================================= ================ ================
+
+The routed stage of the derivative repairs hold to 8.5 ps, against 4.5 ps
+in ``spe`` (design specification, section 9.7). Every drop and power figure
+rests on the assumed bank power of 4 mW and the bank's placeholder view and
+is an estimate.

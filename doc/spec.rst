@@ -1561,9 +1561,10 @@ and 16,598 exactly.
 
 The bank read path was judged at placement with the placement estimate at
 SS, as the worst slack into each lane's capture register through a bank's
-read pin (``make read-path``). The worst lane kept 438.8 ps against 423.9
-ps in ``spe``, and the lanes ranged from 438.8 to 508.7 ps against 423.9 to
-498.4 ps, so the two extra bits and the wider banks leave the path's class
+read pin (``make read-path``). In the trial layout the worst lane kept 438.8 ps
+against 423.9 ps in ``spe``, and the lanes ranged from 438.8 to 508.7 ps
+against 423.9 to 498.4 ps. The release layout's worst lane kept 430.5 ps.
+The two extra bits and the wider banks therefore leave the path's class
 where it was. At global route the setup slack was +17.6 ps at SS against
 +19.9 ps in ``spe``, with 2 edges over the adjusted capacity, both with free
 tracks (run record r22).
