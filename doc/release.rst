@@ -1,11 +1,86 @@
 .. ============================================================================
 .. release.rst
-.. Release notes of spe 4.0, 3.0.1, 3.0, 2.0, 1.1 and 1.0
+.. Release notes of spe 5.0 to 1.0
 .. ============================================================================
 
 =============================================
 Sparse projection engine: release notes
 =============================================
+
+Release 5.0
+===========
+
+5.0.1 What changed
+------------------
+
+Version 5.0 adds the parity-protected derivative ``spe_parity``: the
+standard grade at 1.0 GHz in its 2:1 slot with eight ``fakeram7_256x34``
+banks, for a die that must detect soft errors in its activation store. Each
+bank word holds the slice and an even parity bit over each 16-bit half. The
+load port writes both bits with every word, and every read that feeds a
+lane is checked one stage after the crossbar capture. A read in error marks
+the result of its row at ``result_data[24]``, with the value sent as usual,
+and is counted and recorded in the registers ``PARITY_STATUS``,
+``PARITY_COUNT`` and ``PARITY_FIRST``. ``PARITY_INJECT`` makes the load
+port write wrong parity, for tests in simulation and in the field. ``ID``
+reads 0x53508108 (interface specification, section 8, and design
+specification, section 9).
+
+The derivative is built from the same sources with the define
+``SPE_PARITY`` of its own design file (``designs/spe_parity.json``), its
+own limits, configuration, constraints and settings, and ``make signoff``
+builds and signs off all four configurations. Without the define the
+sources synthesize to the netlists of 4.0, and the layouts of ``spe``,
+``spe_1250`` and ``spe_square`` are those of 4.0 byte for byte. The bench
+adds the derivative's tests under the define inside its twelve runs, the
+reference model gains a parity option and a parity case, and the grades'
+runs print the same lines as before. The floorplan check holds the placed
+banks to the limits' macro, and synthesis, equivalence and the simulations
+take the grade's bank and defines. The square's register skew of 36.1 ps
+was traced to the ungated registers arriving ahead of the gated ones
+(run record r23), and its layout is kept.
+
+5.0.2 Figures
+-------------
+
+On a clean checkout of ``1dd96f2`` with an empty build folder, ``make
+signoff SIGNOFF_FLAGS=--record`` gave SIGNOFF PASS for all four, with every
+project check and the views check passing (run record r24,
+``runs/r24_release_5_0.rst``). Release 5.0 (tag ``v5.0``) differs from
+``1dd96f2`` only in records and documents, and ``signoff run`` with
+``--release`` runs for each configuration on the same build at the release
+commit. The derivative's figures are given below beside those of ``spe``.
+
+============================== ======================== ======================== ========================
+Figure                         Limit or goal            ``spe``                  ``spe_parity``
+============================== ======================== ======================== ========================
+Sign-off, ``make signoff``     SIGNOFF PASS             SIGNOFF PASS             SIGNOFF PASS
+Sign-off, ``--release``        SIGNOFF PASS             at the release commit    at the release commit
+Banks                          as the limits            ``fakeram7_256x32``      ``fakeram7_256x34``
+Setup slack, SS, functional    at least 0               +30.7 ps                 +29.4 ps
+Hold slack, FF                 at least 0               +2.1 ps                  +6.5 ps
+Setup slack, SS, shift         at least 0 at 10 ns      +158.2 ps                +146.4 ps
+Placed cells                   at most 70,000           34,308                   35,771
+Hold buffers                   1,500, 1,545             1,195                    1,193
+``cell_area_um2``              5,900, 6,125             5,835.3 um2              6,099.8 um2
+``logic_power_mw``             22.0, 22.8               21.82 mW                 22.64 mW
+Static IR drop                 at most 3%               10.2 mV                  10.1 mV
+``bench_cycles_loading``       at most 17,536           16,598 (16.60 us)        16,598 (16.60 us)
+Slice placement                at least 90%             100% of 2,192            100% of 2,400
+Mutants, coverage              85% / 70%, 90%           100%, 100%               100%, 100%
+Router violations, DRC, LVS    none                     none                     none
+============================== ======================== ======================== ========================
+
+5.0.3 Open and not run
+----------------------
+
+Hold at FF stays +2.1 ps and +2.9 ps in the grades, whose layouts are
+those of 3.0. The square's register skew stays 36.1 ps at SS, above the
+tree's target of 30 ps, with setup and hold met. The derivative's mutants
+run in ``make signoff``, not in CI. No view was tried in a chip top, and
+no test patterns were generated. The bank paths' slack, the power and the
+drop rest on the bank's typical-only view and placeholder power and are
+estimates.
 
 Release 4.0
 ===========

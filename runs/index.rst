@@ -48,4 +48,8 @@ r22  777e8b1, trial        glob. rt. 35,086      +17.6    0.0      +0.5   0 edge
 r22  f973280, spe_parity   sign-off  35,251      +34.1    0.0      +7.3   0 edges  0     6,055.0  r22_parity_derivative.rst
 r22  59a5124, spe_parity   sign-off  35,771      +29.4    0.0      +6.5   0 edges  0     6,099.8  r22_parity_derivative.rst
 r23  888c08a, spe_square   trace     34,584      +31.9    0.0      +6.7   n/a      n/a   5,835.5  r23_square_register_skew.rst
+r24  1dd96f2, spe          release   34,308      +30.7    0.0      +2.1   0 edges  0     5,835.3  r24_release_5_0.rst
+r24  1dd96f2, spe_1250     release   33,961      +46.9    0.0      +2.9   0 edges  0     5,819.4  r24_release_5_0.rst
+r24  1dd96f2, spe_square   release   34,584      +31.9    0.0      +6.7   0 edges  0     5,835.5  r24_release_5_0.rst
+r24  1dd96f2, spe_parity   release   35,771      +29.4    0.0      +6.5   0 edges  0     6,099.8  r24_release_5_0.rst
 ==== ===================== ========= =========== ======== ======== ====== ======== ===== ======== ===============================

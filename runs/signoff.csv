@@ -46,6 +46,25 @@ spe_eco1,setup_slack_ns,0.034365
 spe_eco1,synth_cells,30079
 spe_eco1,timed_endpoints,35008
 spe_eco1,wire_length_um,235566
+spe_parity,bench_cycles,16471
+spe_parity,bench_cycles_loading,16598
+spe_parity,cell_area_um2,6099.85
+spe_parity,core_area_um2,14101.3
+spe_parity,cycles_as_spe,16471
+spe_parity,cycles_loading_as_spe,16598
+spe_parity,die_area_um2,14651.3
+spe_parity,die_aspect,2
+spe_parity,excepted_endpoints,652
+spe_parity,exceptions,14
+spe_parity,hold_slack_ns,0.006464
+spe_parity,logic_power_mw,22.6441
+spe_parity,max_delays_ns,1
+spe_parity,period_ns,1
+spe_parity,power_mw,77.8704
+spe_parity,setup_slack_ns,0.029394
+spe_parity,synth_cells,31427
+spe_parity,timed_endpoints,36706
+spe_parity,wire_length_um,256467
 spe_square,bench_cycles,16471
 spe_square,bench_cycles_loading,16598
 spe_square,cell_area_um2,5835.47

@@ -12,25 +12,32 @@ built from the same RTL, ports, outline and function: the standard grade
 (design specification, section 7). From version 4.0 the standard grade also
 comes in a square outline of the same area, `spe_square` (120.96 x
 120.96 um, two rows of four banks), for a die with square slots (design
-specification, section 8). All three are signed off.
+specification, section 8). From version 5.0 it also comes with
+parity-protected banks, `spe_parity` (eight 256x34 banks, an even parity
+bit over each 16-bit half of every word, a mark on every result whose row
+read a slice in error, error registers and error injection), in the
+standard grade's slot (design specification, section 9, and interface
+specification, section 8). All four are signed off.
 
 ![Layout of the 1.25 GHz grade: eight FS banks in one row, lane datapath slices west of each bank](doc/images/spe_1250_layout.png)
 
 The picture shows the routed block of the fast grade from run r18 (171.18 x
 85.59 um), which runs r19 and r21 rebuilt unchanged, with the lane datapath
 registers highlighted as bit-ordered slices beside each bank's read pins.
-The layouts of the standard grade and of `spe_square`
-(`doc/images/spe_square_layout.png`), and the spare cell groups and routing
-congestion of all three, are in `doc/images`.
+The layouts of the standard grade, of `spe_square`
+(`doc/images/spe_square_layout.png`) and of `spe_parity`
+(`doc/images/spe_parity_layout.png`), and the spare cell groups and routing
+congestion of all four, are in `doc/images`.
 
 ## Targets and results
 
-Figures come from run r21 (`runs/r21_release_4_0.rst`): `make signoff
-SIGNOFF_FLAGS=--record` on a clean checkout of commit `9ee2ac6` with an
+Figures come from run r24 (`runs/r24_release_5_0.rst`): `make signoff
+SIGNOFF_FLAGS=--record` on a clean checkout of commit `1dd96f2` with an
 empty build folder, beside the locked limits, and `signoff run` with
-`--release` for each configuration on the same build at release commit
-`888c08a` (tag `v4.0`). The layouts of `spe` and `spe_1250` are byte for byte those
-of release 3.0.1 (r19), and so are their figures. Slow corner is SS 0.63 V
+`--release` for each configuration on the same build at the release commit
+(tag `v5.0`), recorded in r24 once run. The layouts of `spe` and `spe_1250` are byte for
+byte those of release 3.0.1 (r19), and that of `spe_square` that of 4.0
+(r21), and so are their figures. Slow corner is SS 0.63 V
 100 C, fast is FF, both with 5% OCV. Power and drop are taken at TT (0.70 V),
 and the sign-off check states the drop as a share of 0.70 V, so the mV
 figures are also given.
@@ -112,14 +119,52 @@ figures are also given.
 | `bench_cycles_loading` | at most 17,536 | 16,598, 16.60 us |
 | Mutants, coverage | at least 85% and 70%, 90% | 100% (30 of 30, 20 of 20), 100% lines and branches |
 
-The derivative's layout picture is `doc/images/spe_square_layout.png`. Its
+The square derivative's layout picture is `doc/images/spe_square_layout.png`. Its
 routed stage repairs hold to 8.5 ps against 4.5 ps in the grades, and its
 M7 straps start at 0.7 of their pitch so that both nets cross every bank
 (design specification, sections 8.6 and 8.8).
 
-All three run the same cycles, so the projection of 512 rows of 256
-vectors takes 16.47 us in the standard grade and in `spe_square`, and
-13.18 us in the fast grade. Paths into and out of the SRAMs are timed with a typical-only SRAM
+### Parity-protected banks `spe_parity` (1.0 GHz)
+
+The parity derivative's goals on logic power, cell area and hold buffers are those
+of `spe` plus the parity logic's share from its trial synthesis (design
+specification, section 9.6), and its cycle counts are held to those of
+`spe` exactly.
+
+| Target | Limit or goal | Result |
+|---|---|---|
+| Sign-off verdict (`make signoff`) | SIGNOFF PASS | SIGNOFF PASS, 28 checks |
+| `--release` | SIGNOFF PASS | run at the release commit (r24) |
+| `clk_core` period | 1.0 ns | 1.0 ns |
+| Setup, SS, func (30 ps uncertainty) | at least 0 | +29.4 ps |
+| Hold, FF, func and shift (8 ps uncertainty) | at least 0 | +6.5 ps |
+| Setup, SS, shift at 100 MHz | at least 0 | +146.4 ps |
+| Port budgets outside (weight, load, result, AHB) | 65%, 45%, 40% of the period, 1.0 ns | 650, 450, 400 ps, 1.0 ns |
+| Equivalence | pass | sign-off equiv and rtl pass, placed netlist proved in CI |
+| Scan | full scan | 16 chains, shift simulated |
+| Clock gates | gated lanes | 7,025 of 7,129 registers gated, 104 listed |
+| SLVT share | at most 35% | 5.0% |
+| `die_area_um2` | at most 14,652 (frozen) | 14,651 |
+| `die_aspect` (width over height) | 1.98 to 2.02 | 2.000 (171.18 x 85.59 um) |
+| Static IR drop, 4 mW a bank | at most 3% | 1.44% (10.1 mV, 1.60% of 0.63 V), 77.9 mW |
+| Placed cells | at most 70,000 | 35,771 |
+| `logic_power_mw` | goal 22.8 | 22.64 mW |
+| `cell_area_um2` | goal 6,125 | 6,099.8 um2 |
+| Hold buffers (`make checks`) | goal 1,545 | 1,193 |
+| Lane datapath flops script-placed, within one row | at least 90% | 100% of 2,400 at every stage |
+| `bench_cycles` | 16,471 as `spe` | 16,471, 16.47 us |
+| `bench_cycles_loading` | 16,598 as `spe` | 16,598, 16.60 us |
+| Mutants, coverage | at least 85% and 70%, 90% | 100% (30 of 30, 20 of 20), 100% lines and branches |
+
+Its banks are 0.57 um wider than those of `spe`, so each channel is 0.57
+um narrower, and each lane's 34 capture slices line up with the bank's 34
+read pins over 17.5 um. The bank read path kept 430.5 ps at placement in
+its worst lane against 423.9 ps in `spe` (run record r22). Its routed stage
+repairs hold to 8.5 ps, from the hold correlation of its trial layout.
+
+All four run the same cycles, so the projection of 512 rows of 256
+vectors takes 16.47 us in the standard grade, `spe_square` and
+`spe_parity`, and 13.18 us in the fast grade. Paths into and out of the SRAMs are timed with a typical-only SRAM
 view derated by 10%, so their slack and the SRAM power are estimates. The
 SRAM power counts both the placeholder tables of the SRAM's timing view and
 the specification's assumption of 4 mW a bank (5 mW in the fast grade).
@@ -128,6 +173,7 @@ the specification's assumption of 4 mW a bank (5 mW in the fast grade).
 
 | Version | Commit | Tag | Release run | Contents |
 |---|---|---|---|---|
+| 5.0 | this commit | `v5.0` | r24 | the parity-protected derivative `spe_parity` signed off beside the three released configurations, selected by a define of its own design file; the grades' netlists and all three layouts unchanged; the square's register skew traced (r23) |
 | 4.0 | `888c08a` | `v4.0` | r21 | the square-outline derivative `spe_square` signed off beside both grades, two bank rows facing the crossbar band, 8.5 ps routed hold margin in the derivative; layouts of both grades unchanged |
 | 3.0.1 | `9ab9318` | `v3.0.1` | r19 | both grades signed off: the bench's set-at-clear boundary from both clock periods, constraints of both grades from one table, hold correlation of the fast grade |
 | 3.0 | `2c54d7f` | `v3.0` | r18 | the 1.25 GHz grade beside the standard one, accumulator prefix adder, denser M8 and M9 grid, with the fast grade's sign-off left open on the bench's set-at-clear sweep |
@@ -137,54 +183,59 @@ the specification's assumption of 4 mW a bank (5 mW in the fast grade).
 
 Each release is rebuilt from a clean checkout of its commit with an empty
 build folder, by `make signoff`, which builds and signs off every
-configuration of its commit: all three from 4.0, both grades from 3.0 and
-the standard grade alone before it. 4.0 and 3.0.1 rebuild the layouts of
-`spe` and `spe_1250` of 3.0 unchanged. Main no longer builds the 1.0
-database or the 1.1 change. `doc/release.rst` holds the release notes of
-all six.
+configuration of its commit: all four from 5.0, three from 4.0, both grades
+from 3.0 and the standard grade alone before it. 5.0, 4.0 and 3.0.1
+rebuild the layouts of `spe` and `spe_1250` of 3.0 unchanged, and 5.0 that
+of `spe_square` of 4.0. Main no longer builds the 1.0 database or the 1.1
+change. `doc/release.rst` holds the release notes of all seven.
 
 ## Status
 
 The RTL of 1.0 was frozen at commit `c1d3579`. Version 3.0 changed only the
 lane accumulator's adder (commits `fc7fb4a`, `37aa691`, `2b9be56`), and
-3.0.1 and 4.0 change no RTL, bench or test (`git diff 9ab9318 -- rtl/ tb/
-tests/` is empty). The 2:1 outline of 171.18 x 85.59 um (14,651 um2) stays
-frozen in both grades. The figures of this README come from run r21 on
-commit `9ee2ac6` and the release runs from `888c08a` (tag `v4.0`), which
-changes only records and documents against it.
+3.0.1 and 4.0 change no RTL, bench or test. Version 5.0 adds the parity
+derivative's RTL and tests under the define `SPE_PARITY` alone: without it
+the sources synthesize to the netlists of 4.0, and `git diff 9ab9318 --
+tb/spe_tb.sv` adds only lines under the define. The 2:1 outline of 171.18 x
+85.59 um (14,651 um2) stays frozen in both grades and in `spe_parity`. The
+figures of this README come from run r24 on commit `1dd96f2`. The
+release commit (tag `v5.0`) changes only records and documents against it,
+and its `--release` runs follow it.
 
 Closed:
 
-- All three configurations are signed off: `make signoff` gave SIGNOFF PASS
-  for `spe`, `spe_1250` and `spe_square`, with every project check and the
-  views check passing in each, and `--release` at `888c08a` gave SIGNOFF
-  PASS for each, 29 checks apiece (r21).
-- `spe_square` is the standard grade in a square of 120.96 um (440 rows,
-  14,631 um2), with its own limits, constraints written from the grade
-  table, and a settings file that changes the outline, the bank rows, the
-  M7 strap offset and the routed hold margin alone. Its banks stand in two rows of four whose read
-  pins face one crossbar band, chosen over one row of eight at placement and
-  global route (r20, design specification, section 8). Its plan was reviewed
-  before detailed routing, and the eight findings are in the design review,
-  section 7.
-- The first layout of the derivative dropped 13.2 mV on VDD in the two
-  banks at its east edge, where no VDD strap on M7 crossed them. Its M7
-  straps now start at 0.7 of their pitch, which puts a strap of each net
-  across every bank and took that drop to 9.5 mV (r20, section 6). The
-  first record and release commit of 4.0, made before this fix, are
-  superseded (r21).
-- The floorplan and scan check holds the derivative's outline against its
-  limits, its bank rows and orientations, pins, keep-outs, chains and
-  layers, and failed four items on the 2:1 layout (r20). CI places,
-  checks, proves and early-signs-off the derivative beside the grades.
-- The final DEF and netlist of `spe` and `spe_1250` are byte for byte those
-  of release 3.0.1, from the same checkout as the derivative (r21).
-- The bench derives the set-at-clear sweep's boundary from both clock
-  periods (design specification, section 7.11), and each grade's periods
-  and port shares stand once, in `constraints/grades.json`, from which
-  `scripts/write_constraints.py` writes the constraint files of all three
-  configurations (3.0.1).
-- The limits of all three are copied unchanged into `signoff/` and the lock
+- All four configurations are signed off: `make signoff` gave SIGNOFF PASS
+  for `spe`, `spe_1250`, `spe_square` and `spe_parity`, with every project
+  check and the views check passing in each (r24).
+- `spe_parity` is the standard grade with eight `fakeram7_256x34` banks in
+  the standard grade's slot. Each word carries an even parity bit over each
+  16-bit half, written by the load port and checked at E5, one stage after
+  the crossbar capture, so the bank read path gains only its two bits. A
+  read in error marks its row's result at `result_data[24]`, is counted and
+  recorded in registers at 0x020 to 0x02C, and `PARITY_INJECT` makes the
+  load port write wrong parity (interface specification, section 8). Its
+  plan was reviewed before the RTL, and the ten findings are in the design
+  review, section 8. Its settings file changes the bank master, the slice
+  groups, the floorplan check's utilization, the routed hold margin and the
+  hold buffer goal alone.
+- The derivative's bench adds its tests inside the twelve runs under the
+  define, with the reference model's parity case, and the grades' runs
+  print the same lines as before at 1.0 and 0.8 ns (r22, section 6). Its
+  coverage and mutants are 100%.
+- The first sign-off of the derivative read 22.92 mW of logic power against
+  its goal of 22.8 mW. The check register then got a gate of its own that
+  opens only at an error, which took it to 22.64 mW (r22, section 5).
+- The square's register skew of 36.1 ps was traced (r23): the gated
+  registers span 29.8 ps and the ungated ones, spare flops first, arrive
+  6.3 ps ahead of them, on a tree that the M7 strap offset's new placement
+  changed. No setting of the flow causes it, so the square's layout is kept.
+- The floorplan check holds the placed banks to the limits' macro and
+  failed the layout of `spe` against the derivative's limits (r22). CI
+  places, checks, proves and early-signs-off all four.
+- The final DEF and netlist of `spe`, `spe_1250` and `spe_square` are byte
+  for byte those of release 4.0, from the same checkout as the derivative
+  (r24).
+- The limits of all four are copied unchanged into `signoff/` and the lock
   check passes.
 
 Open items:
@@ -192,12 +243,15 @@ Open items:
 - Hold at FF is +2.1 ps in the standard grade and +2.9 ps in the fast
   grade, met and within the repair margins, but thin: a top that times the
   block flat may read hold inside it a few ps worse than the block alone.
-  The derivative's 8.5 ps margin gave +6.7 ps with 1,419 hold buffers; the
-  grades keep the layouts of 3.0 and their 4.5 ps margin.
-- The derivative's clock tree has a register skew of 36.1 ps at SS,
-  above the tree's target of 30 ps (design specification, section 2.1),
-  after the M7 strap offset changed its layout (29.8 ps before). Setup and
-  hold are met with it, and its cause was not traced (r20, section 6).
+  The derivatives' 8.5 ps margin gave +6.7 and +6.5 ps; the grades keep the
+  layouts of 3.0 and their 4.5 ps margin.
+- The square's register skew stays 36.1 ps at SS, above the tree's target
+  of 30 ps (design specification, section 2.1), with setup and hold met.
+  Its cause is known (r23), but nothing in the flow holds a tree to the
+  target, and balancing the ungated registers against the gated ones would
+  change the tree of every configuration.
+- The derivative's mutants run in `make signoff` and not in CI, which would
+  pass 20 minutes with them.
 - No chip-top trial of any configuration's views was made, and no test
   patterns were generated.
 - Sign-off's own RTL comparison rests up to 624 of 25,823 compare points on
@@ -225,27 +279,30 @@ The test command, which CI runs through `.ci/run`, is:
 It runs the constraints check, the sign-off command's lock, design, bench,
 coverage and mutant checks (with the two random-start runs) on the standard
 grade, the lock, design and bench checks of the fast grade at 0.8 ns, the
-lock and design checks of `spe_square`, the model's unit tests, the proofs
-of the arbiters' round-robin bound and of the accumulator adder, and for
-each of the three the flow through placement with its checks, the
-equivalence of the placed netlist with the RTL, the early sign-off run, the
-floorplan and scan check and the spare cell check. It took 10.3 minutes on
-a clean clone of `9ee2ac6` with an empty `HOME`, beside the release run of
-r21.
+lock and design checks of `spe_square`, the lock, design, bench and
+coverage checks of `spe_parity`, the model's unit tests, the proofs of the
+arbiters' round-robin bound and of the accumulator adder, and for each of
+the four the flow through placement with its checks, the equivalence of the
+placed netlist with the RTL, the early sign-off run, the floorplan and scan
+check and the spare cell check. The mutants of `spe_parity` run in `make
+signoff`. CI took 1,016 s (16.9 minutes) on a clean clone of `40e6ff3` with
+an empty `HOME`, beside a sign-off run.
 
-`make signoff` builds the three configurations from the RTL to GDS in
-`build/spe`, `build/spe_1250` and `build/spe_square`, runs the project's
-own checks, writes and checks the hand-off views and runs the whole
-sign-off of each. Other targets build one configuration, the standard grade
-unless `GRADE=spe_1250` or `GRADE=spe_square` is given. `make views` writes
-the hand-off views (GDS, LEF, Liberty of the functional and shift modes at
-SS and FF, netlist, SPEF, SDC) into `build/GRADE/views`, and `make
-views-check` checks them against the layout. `make constraints` writes the
-constraint files from `constraints/grades.json` and the mode templates,
-`make endpoint-classes`, `make accumulator-loop` and `make crossbar-wires`
-write the path class, accumulator loop and crossbar wire tables of r17, r18
-and r20, and `make diagnosis`, after `make signoff`, writes the hold buffer,
-hold correlation and power tables of r14, r15 and r19.
+`make signoff` builds the four configurations from the RTL to GDS in
+`build/spe`, `build/spe_1250`, `build/spe_square` and `build/spe_parity`,
+runs the project's own checks, writes and checks the hand-off views and
+runs the whole sign-off of each. Other targets build one configuration, the
+standard grade unless `GRADE=spe_1250`, `GRADE=spe_square` or
+`GRADE=spe_parity` is given. `make views` writes the hand-off views (GDS,
+LEF, Liberty of the functional and shift modes at SS and FF, netlist, SPEF,
+SDC) into `build/GRADE/views`, and `make views-check` checks them against
+the layout. `make constraints` writes the constraint files from
+`constraints/grades.json` and the mode templates, `make endpoint-classes`,
+`make accumulator-loop`, `make crossbar-wires` and `make read-path` write
+the path class, accumulator loop, crossbar wire and bank read path tables of
+r17, r18, r20 and r22, and `make diagnosis`, after `make signoff`, writes
+the hold buffer, hold correlation and power tables of r14, r15, r19 and
+r22.
 
 ## Tools
 
@@ -264,10 +321,10 @@ and equivalence tools listed with their versions in `tools/README.rst`.
 | `model/` | Python reference model, case generator and unit tests |
 | `tests/cases/` | bench cases, generated by `model/gen_cases.py` |
 | `constraints/` | grade table, mode templates and the SDC of each grade and mode written from them |
-| `flow/` | layout scripts by stage, settings, and the settings of the fast grade and the square derivative |
-| `designs/` | the fast grade's design description |
+| `flow/` | layout scripts by stage, settings, and the settings of the fast grade and the two derivatives |
+| `designs/` | the design descriptions of the fast grade and of the parity derivative |
 | `scripts/` | the project's own checks, reports and diagnosis |
 | `tools/` | make includes and scripts of the tool steps |
-| `signoff/` | sign-off configuration and locked limits of each grade and of the derivative |
+| `signoff/` | sign-off configuration and locked limits of each grade and derivative |
 | `doc/` | specification, interface, design review, integration notes; `doc/images` is written by `make doc-pictures` |
 | `runs/` | table and records of the runs |
