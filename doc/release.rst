@@ -46,16 +46,17 @@ was traced to the ungated registers arriving ahead of the gated ones
 On a clean checkout of ``1dd96f2`` with an empty build folder, ``make
 signoff SIGNOFF_FLAGS=--record`` gave SIGNOFF PASS for all four, with every
 project check and the views check passing (run record r24,
-``runs/r24_release_5_0.rst``). Release 5.0 (tag ``v5.0``) differs from
-``1dd96f2`` only in records and documents, and ``signoff run`` with
-``--release`` runs for each configuration on the same build at the release
-commit. The derivative's figures are given below beside those of ``spe``.
+``runs/r24_release_5_0.rst``). Release 5.0 is commit ``7bd1825`` (tag
+``v5.0``), which differs from ``1dd96f2`` only in records and documents.
+``signoff run`` with ``--release`` ran for each configuration on the same
+build at the release commit and gave SIGNOFF PASS for all four, 29 checks
+each. The derivative's figures are given below beside those of ``spe``.
 
 ============================== ======================== ======================== ========================
 Figure                         Limit or goal            ``spe``                  ``spe_parity``
 ============================== ======================== ======================== ========================
 Sign-off, ``make signoff``     SIGNOFF PASS             SIGNOFF PASS             SIGNOFF PASS
-Sign-off, ``--release``        SIGNOFF PASS             at the release commit    at the release commit
+Sign-off, ``--release``        SIGNOFF PASS             SIGNOFF PASS, 29 checks  SIGNOFF PASS, 29 checks
 Banks                          as the limits            ``fakeram7_256x32``      ``fakeram7_256x34``
 Setup slack, SS, functional    at least 0               +30.7 ps                 +29.4 ps
 Hold slack, FF                 at least 0               +2.1 ps                  +6.5 ps

@@ -128,3 +128,46 @@ drop, VDD / VSS                     8.0 / 10.2   10.1 / 8.5     the same grid; t
 Every target of the standard grade holds in the derivative. Its closest
 figures are ``logic_power_mw`` at 22.64 against its goal of 22.8, and the
 cell area at 6,099.8 against 6,125 um2.
+
+5. Release runs
+===============
+
+The records and documents were committed as the release commit (tag
+``v5.0``), which changes only the README and files under ``doc/`` and
+``runs/`` against ``1dd96f2``. The folder of section 3 was moved to that
+commit with ``git pull``, after its own copy of ``runs/signoff.csv``, which
+the record had written with the same content, was set back. ``signoff run
+SIGNOFF.toml -D build=build/GRADE --out build/GRADE/release --release``
+then ran for each configuration in turn, with nothing else run in the
+folder in between. The release commit is ``7bd1825``. The verdicts were::
+
+  --release, spe            SIGNOFF PASS spe: 29 passed; not applicable: frozen,
+                            antenna, rebuilt, levels, faults
+  --release, spe_1250       SIGNOFF PASS spe_1250: 29 passed; not applicable:
+                            frozen, antenna, rebuilt, levels, faults
+  --release, spe_square     SIGNOFF PASS spe_square: 29 passed; not applicable:
+                            frozen, antenna, rebuilt, levels, faults
+  --release, spe_parity     SIGNOFF PASS spe_parity: 29 passed; not applicable:
+                            frozen, antenna, rebuilt, levels, faults
+
+They took 518 s, 440 s, 426 s and 506 s. Each passed the record check
+(18 of 18 items for the grades, 19 of 19 for ``spe_square`` and 21 of 21
+for ``spe_parity``), so every figure lay within 2% of the record.
+
+6. CI
+=====
+
+CI passed in 1,016 s (16.9 minutes) on a clean clone of ``40e6ff3``, beside
+the stopped sign-off run of section 2, and in 923 s (15.4 minutes) on the
+release commit ``7bd1825``, beside its release runs, each with an empty
+``HOME`` and an empty build folder. It ran the sign-off checks of CI for
+the four configurations and, for each, the flow through placement with its
+checks, the equivalence of the placed netlist, the early sign-off run and
+the floorplan and spare cell checks. The derivative's mutants are not in CI
+(run record r22, section 7).
+
+7. Not run
+==========
+
+No view of any configuration was tried in a chip top, and no test patterns
+were generated. The derivative was laid out at one seed and thread count.

@@ -34,8 +34,8 @@ congestion of all four, are in `doc/images`.
 Figures come from run r24 (`runs/r24_release_5_0.rst`): `make signoff
 SIGNOFF_FLAGS=--record` on a clean checkout of commit `1dd96f2` with an
 empty build folder, beside the locked limits, and `signoff run` with
-`--release` for each configuration on the same build at the release commit
-(tag `v5.0`), recorded in r24 once run. The layouts of `spe` and `spe_1250` are byte for
+`--release` for each configuration on the same build at release commit
+`7bd1825` (tag `v5.0`). The layouts of `spe` and `spe_1250` are byte for
 byte those of release 3.0.1 (r19), and that of `spe_square` that of 4.0
 (r21), and so are their figures. Slow corner is SS 0.63 V
 100 C, fast is FF, both with 5% OCV. Power and drop are taken at TT (0.70 V),
@@ -134,7 +134,7 @@ specification, section 9.6), and its cycle counts are held to those of
 | Target | Limit or goal | Result |
 |---|---|---|
 | Sign-off verdict (`make signoff`) | SIGNOFF PASS | SIGNOFF PASS, 28 checks |
-| `--release` | SIGNOFF PASS | run at the release commit (r24) |
+| `--release` | SIGNOFF PASS | SIGNOFF PASS, 29 checks |
 | `clk_core` period | 1.0 ns | 1.0 ns |
 | Setup, SS, func (30 ps uncertainty) | at least 0 | +29.4 ps |
 | Hold, FF, func and shift (8 ps uncertainty) | at least 0 | +6.5 ps |
@@ -173,7 +173,7 @@ the specification's assumption of 4 mW a bank (5 mW in the fast grade).
 
 | Version | Commit | Tag | Release run | Contents |
 |---|---|---|---|---|
-| 5.0 | this commit | `v5.0` | r24 | the parity-protected derivative `spe_parity` signed off beside the three released configurations, selected by a define of its own design file; the grades' netlists and all three layouts unchanged; the square's register skew traced (r23) |
+| 5.0 | `7bd1825` | `v5.0` | r24 | the parity-protected derivative `spe_parity` signed off beside the three released configurations, selected by a define of its own design file; the grades' netlists and all three layouts unchanged; the square's register skew traced (r23) |
 | 4.0 | `888c08a` | `v4.0` | r21 | the square-outline derivative `spe_square` signed off beside both grades, two bank rows facing the crossbar band, 8.5 ps routed hold margin in the derivative; layouts of both grades unchanged |
 | 3.0.1 | `9ab9318` | `v3.0.1` | r19 | both grades signed off: the bench's set-at-clear boundary from both clock periods, constraints of both grades from one table, hold correlation of the fast grade |
 | 3.0 | `2c54d7f` | `v3.0` | r18 | the 1.25 GHz grade beside the standard one, accumulator prefix adder, denser M8 and M9 grid, with the fast grade's sign-off left open on the bench's set-at-clear sweep |
@@ -198,15 +198,16 @@ derivative's RTL and tests under the define `SPE_PARITY` alone: without it
 the sources synthesize to the netlists of 4.0, and `git diff 9ab9318 --
 tb/spe_tb.sv` adds only lines under the define. The 2:1 outline of 171.18 x
 85.59 um (14,651 um2) stays frozen in both grades and in `spe_parity`. The
-figures of this README come from run r24 on commit `1dd96f2`. The
-release commit (tag `v5.0`) changes only records and documents against it,
-and its `--release` runs follow it.
+figures of this README come from run r24 on commit `1dd96f2` and the
+release runs from `7bd1825` (tag `v5.0`), which changes only records and
+documents against it.
 
 Closed:
 
 - All four configurations are signed off: `make signoff` gave SIGNOFF PASS
   for `spe`, `spe_1250`, `spe_square` and `spe_parity`, with every project
-  check and the views check passing in each (r24).
+  check and the views check passing in each, and `--release` at `7bd1825`
+  gave SIGNOFF PASS for each, 29 checks apiece (r24).
 - `spe_parity` is the standard grade with eight `fakeram7_256x34` banks in
   the standard grade's slot. Each word carries an even parity bit over each
   16-bit half, written by the load port and checked at E5, one stage after
@@ -285,8 +286,8 @@ arbiters' round-robin bound and of the accumulator adder, and for each of
 the four the flow through placement with its checks, the equivalence of the
 placed netlist with the RTL, the early sign-off run, the floorplan and scan
 check and the spare cell check. The mutants of `spe_parity` run in `make
-signoff`. CI took 1,016 s (16.9 minutes) on a clean clone of `40e6ff3` with
-an empty `HOME`, beside a sign-off run.
+signoff`. CI took 923 s (15.4 minutes) on a clean clone of the release
+commit `7bd1825` with an empty `HOME`, beside its release runs.
 
 `make signoff` builds the four configurations from the RTL to GDS in
 `build/spe`, `build/spe_1250`, `build/spe_square` and `build/spe_parity`,
