@@ -539,12 +539,15 @@ Bits   Field    Meaning
 A read in error sets ``parity_error``, adds one to ``PARITY_COUNT`` unless it
 is at 65,535, and is recorded in ``PARITY_FIRST`` if ``valid`` is 0. When
 several reads in error are recorded at the same edge, ``PARITY_COUNT`` adds
-all of them and ``PARITY_FIRST`` takes the one of the lowest lane. A read's error is recorded at the third ``clk_core`` edge after its data is
-captured. For a vector accepted at E0 whose beat had no lost arbitration
-that is E7 of section 5.7, and each retry cycle of the beat makes it one
-edge later. The row that made the read reaches the result register at E15
-or later, so a result that is taken with bit 24 set is always preceded by
-the recording of its read.
+all of them and ``PARITY_FIRST`` takes the one of the lowest lane. A read's
+error is recorded at the third ``clk_core`` edge after its own data is
+captured, so each read is recorded on its own. For a vector accepted at E0
+whose beat had no lost arbitration that is E7 of section 5.7. A read that
+waits for its bank is captured one edge later for each retry cycle of its
+own, and is recorded that much later, so the reads of one beat that lost
+arbitration are recorded at different edges. The row that made the read
+reaches the result register at E15 or later, so a result that is taken with
+bit 24 set is always preceded by the recording of its read.
 
 When a lane of a beat lost arbitration, the reads of that beat are made in
 the free order of section 5.5, so ``PARITY_FIRST`` may hold any read in error
