@@ -39,6 +39,7 @@ SPARE_SETTINGS     = SPARE_TILE_UNITS SPARE_TILE_BANK SPARE_UNIT_GROUPS SPARE_CE
                      SPARE_TIE_FANOUT SPARE_DEFAULT_CLOCK SPARE_FLOP_CLOCKS
 PLACE_SETTINGS     = PLACE_DENSITY SETUP_MARGIN POWER_ACTIVITY SEED
 CTS_SETTINGS       = SPARE_PATTERN CLOCK_WIRE_LAYER CTS_BUFFERS CTS_ROOT_BUFFER CTS_SINK_SLEW CTS_SKEW \
+                     CTS_BALANCE_WINDOW CTS_BALANCE_SLEW CTS_BALANCE_SETUP POWER_ACTIVITY \
                      CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_LEAF_SLEW \
                      CTS_BANK_BUFFER CTS_BANK_LEAD CTS_BANK_REACH CTS_BANK_TRIALS SETUP_MARGIN CTS_HOLD_MARGIN \
                      PORT_BUFFER SCAN_CHAINS SCAN_SYNC_FIRST_STAGE
@@ -144,7 +145,7 @@ $(PLACE_DIR)/spe.def: $(PLACE_DIR)/place.sha256
 
 cts: $(CTS_DIR)/spe.def $(CTS_DIR)/slice_check.rpt $(CTS_DIR)/spare_check.rpt
 
-$(CTS_DIR)/cts.sha256: $(PLACE_DIR)/spe.def flow/cts.tcl flow/scan_order.tcl $(FLOW_COMMON) $(FLOW_REPORT) \
+$(CTS_DIR)/cts.sha256: $(PLACE_DIR)/spe.def flow/cts.tcl flow/clock_balance.tcl flow/scan_order.tcl $(FLOW_COMMON) $(FLOW_REPORT) \
     $(SDC_FILE) FORCE
 	$(call refresh_stamp,$(CTS_SETTINGS))
 
@@ -225,20 +226,23 @@ $(eval $(call stream_rules,$(FINAL_DIR)))
 
 # Insertion, skew and clock pin slew of the final layout, one corner a
 # session. The typical corner holds the clock pins to the specification's
-# 60 ps.
+# 60 ps, and the slow corner each tree's register skew to its 30 ps. A report
+# that fails is removed, so that the next run makes it again.
 CLOCK_CORNERS    = SS FF TT
 CLOCK_SLEW_LIMIT = 60
+CLOCK_SKEW_LIMIT = 30
 
 clock-report: $(foreach corner,$(CLOCK_CORNERS),$(FINAL_DIR)/clock_$(corner).rpt)
 
 $(FINAL_DIR)/clock.sha256: $(FINAL_DIR)/spe.def scripts/clock_report.tcl $(SDC_FILE) FORCE
-	$(call refresh_stamp,CLOCK_CORNERS CLOCK_SLEW_LIMIT)
+	$(call refresh_stamp,CLOCK_CORNERS CLOCK_SLEW_LIMIT CLOCK_SKEW_LIMIT)
 
 $(FINAL_DIR)/clock_%.rpt: $(FINAL_DIR)/clock.sha256
 	@CLOCK_DEF=$(FINAL_DIR)/spe.def CLOCK_CORNER=$* CLOCK_REPORT=$@ \
 	  CLOCK_SLEW_LIMIT=$(if $(filter TT,$*),$(CLOCK_SLEW_LIMIT),0) \
+	  CLOCK_SKEW_LIMIT=$(if $(filter SS,$*),$(CLOCK_SKEW_LIMIT),0) \
 	  $(PICTURE_TOOL) -no_init -exit scripts/clock_report.tcl > $(FINAL_DIR)/clock_$*.log 2>&1 \
-	  || { tail -n 20 $(FINAL_DIR)/clock_$*.log; exit 1; }
+	  || { tail -n 20 $(FINAL_DIR)/clock_$*.log; mv -f $@ $@.failed 2>/dev/null; exit 1; }
 	@tail -n 1 $(FINAL_DIR)/clock_$*.log
 
 # ----------------------------------------------------------------------------
