@@ -134,12 +134,39 @@ Each clock has one tree, rooted at its pin on the north edge. ``clk_core``
 enters at the die centre and ``hclk`` above the AHB-Lite slave. The trees are
 built from LVT buffers, which keeps the insertion delay of ``clk_core`` about
 230 ps at SS and with it the cost of the 5% derate on the branches that two
-registers do not share. The clock gates sit inside the ``clk_core`` tree, and
-every gated branch is balanced against the free registers, so a gate's clock
-pin arrives one gate and one buffer stage ahead of its registers. The upper
-half of the tree levels is routed at double spacing and the leaf nets at the
-default rule. Until routing, clock wires are estimated with the resistance and
-capacitance of M5.
+registers do not share. The clock gates sit inside the ``clk_core`` tree, so
+a gate's clock pin arrives one gate and one buffer stage ahead of its
+registers. The upper half of the tree levels is routed at double spacing and
+the leaf nets at the default rule. Until routing, clock wires are estimated
+with the resistance and capacitance of M5.
+
+The tree builder does not balance a gate's delay fully. Up to version 5.0 it
+left the free (ungated) registers of ``clk_core`` about 14 ps ahead of the
+gated ones below the same fourth-level buffer, because most gated branches
+are one cell deeper, and it left a few gated leaves well ahead of or behind
+the rest, so the gated registers alone spread 25 to 36 ps. The bank buffers
+below add to the spread where they load a net above a gate. The registers
+are therefore balanced leaf by leaf once the bank buffers hang on the tree.
+A leaf is a buffer that drives register clock pins alone. The window of
+14 ps at SS that holds the most leaf registers on the placement estimate is
+the aim. Every leaf inside it first takes a buffer one size smaller where its
+registers stay inside and their clock pin slew stays within 45 ps, which wins
+back the power of the cells that the balance adds. Each leaf outside the
+window, worst first, then tries sizes of its own buffer and of the buffers
+above it, and an early leaf also a second buffer in front of its registers.
+A step stays only if the registers lie less far outside the window in sum.
+A configuration may also set a setup floor, below which no step may take
+the worst setup slack of the paths between the leaf's registers and other
+registers or banks on the placement estimate. Only ``spe_parity`` sets one,
+of 50 ps, because without it the balance took the skew that the builder
+had left in favour of the requantizer's product paths, whose slack the
+estimate read about 14 ps better than sign-off (section 9.8). No step moves
+a register to another gate, so the function is unchanged, and the free
+registers are balanced like every other leaf. A delay on the free
+registers alone would not have served, because the gated leaves spread
+beyond the target on their own (run record r25). Leaves right behind a slow
+gate, which no size of the cells around them makes earlier, set the late end
+of the range.
 
 The bank clock pins are kept off the tree while it is built, because the tree
 builder would balance them as a macro tree of their own. Each bank then gets a
@@ -157,11 +184,17 @@ The trees are built to the targets in the following table.
 =============================================== =================================
 Item                                            Target
 =============================================== =================================
-register clock skew within one tree, SS         30 ps
+register clock skew within one tree, SS         30 ps, gated and free registers
 bank clock ahead of the mean register clock, SS 25 ps
 register clock pin slew, SS                     60 ps
 slew at every pin of a tree, TT                 60 ps, the sign-off limit
 =============================================== =================================
+
+The clock report of the final layout measures the register skew of each
+tree at SS over all its registers, spare flip-flops included, and fails a
+layout over 30 ps (``make clock-report``, part of ``make signoff``). The
+sign-off configuration of each grade and derivative holds ``clock_skew_ns``
+to the same 30 ps as a goal.
 
 2.2 Crossings
 -------------

@@ -78,10 +78,10 @@ clock_tree_synthesis \
   -apply_ndr       half \
   {*}$clustering
 report_cts -out_file $out_dir/cts_tree.rpt
+source [file join [file dirname [info script]] clock_balance.tcl]
+estimate_parasitics -placement
+write_clock_balance $out_dir/clock_balance_tree.rpt clk_core ss
 
-foreach inst $spare_flops {
-  $inst setDoNotTouch 1
-}
 
 # ----------------------------------------------------------------------------
 # Bank clock pins on the register tree
@@ -184,6 +184,27 @@ close $bank_report
 global_connect
 
 # ----------------------------------------------------------------------------
+# Leaf balance
+# ----------------------------------------------------------------------------
+
+# The builder leaves the free registers about 14 ps ahead of the gated ones
+# below the same buffer, and some gated leaves well ahead of or behind the
+# rest. Each leaf outside the window that holds the most registers is sized,
+# or given a second buffer, until it lies inside.
+estimate_parasitics -placement
+write_clock_balance $out_dir/clock_balance_banks.rpt clk_core ss
+set window [clock_window clk_core ss $::env(CTS_BALANCE_WINDOW)]
+file delete $out_dir/clock_balance_steps.rpt
+set setup_floor [expr {$::env(CTS_BALANCE_SETUP) eq "" ? -1e6 : $::env(CTS_BALANCE_SETUP)}]
+recover_clock_power clk_core ss {*}$window $::env(CTS_BALANCE_SLEW) $setup_floor 2 $out_dir/clock_balance_steps.rpt
+balance_clock_leaves clk_core ss $window $::env(CTS_BALANCE_SLEW) $setup_floor $out_dir/clock_balance_steps.rpt
+write_clock_balance $out_dir/clock_balance_leaves.rpt clk_core ss
+
+foreach inst $spare_flops {
+  $inst setDoNotTouch 1
+}
+
+# ----------------------------------------------------------------------------
 # Scan order by leaf
 # ----------------------------------------------------------------------------
 
@@ -218,6 +239,7 @@ check_placement -verbose
 
 estimate_parasitics -placement
 write_stage_summary $out_dir/cts.rpt
+write_clock_balance $out_dir/clock_balance.rpt clk_core ss
 foreach corner $timing_corners {
   sta::redirect_file_begin $out_dir/clock_skew_$corner.rpt
   report_clock_latency -scenes $corner

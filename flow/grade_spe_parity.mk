@@ -30,6 +30,16 @@ export SLICE_GROUPS = capture_data check_error capture_word check_word capture_b
                       capture_weights product_stage1 product_stage2 tree_sum accumulator
 
 # ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# Without a setup floor the leaf balance took the skew from the requantizer's
+# product paths, which lost 7.8 ps at sign-off against 5.0, because the
+# placement estimate read them 14 ps better than sign-off. A floor of 50 ps
+# keeps it (design specification, section 2.1).
+export CTS_BALANCE_SETUP = 50
+
+# ----------------------------------------------------------------------------
 # Repair behind the clock tree
 # ----------------------------------------------------------------------------
 

@@ -129,6 +129,14 @@ export CTS_BANK_LEAD        = 25
 export CTS_BANK_REACH       = 20
 export CTS_BANK_TRIALS      = 4
 
+# Leaf balance: the width of the window that the register clocks are brought
+# into, the register clock slew that its steps may not exceed, and the setup
+# slack on the placement estimate below which a step may not take the paths
+# at a leaf's registers, empty for none (design specification, section 2.1).
+export CTS_BALANCE_WINDOW   = 14
+export CTS_BALANCE_SLEW     = 45
+export CTS_BALANCE_SETUP    =
+
 # ----------------------------------------------------------------------------
 # Repair behind the clock tree
 # ----------------------------------------------------------------------------

@@ -5,11 +5,13 @@
 
 # Run once for each corner, as: openroad -no_init -exit scripts/clock_report.tcl
 # with CLOCK_DEF, CLOCK_CORNER (SS, FF or TT), CLOCK_REPORT, CLOCK_SLEW_LIMIT
-# (ps, or 0 for none), PLATFORM_DIR, VT_LIST, BANK_MASTER and SDC_FILE set.
+# and CLOCK_SKEW_LIMIT (ps, or 0 for none), PLATFORM_DIR, VT_LIST,
+# BANK_MASTER and SDC_FILE set.
 
 set platform $::env(PLATFORM_DIR)
 set corner   $::env(CLOCK_CORNER)
 set limit    $::env(CLOCK_SLEW_LIMIT)
+set skew_limit $::env(CLOCK_SKEW_LIMIT)
 
 # ----------------------------------------------------------------------------
 # Layout, one corner and extracted wires
@@ -56,13 +58,15 @@ proc pin_of {term} {
 }
 
 # Every input pin of each tree from its port: the registers, the bank macros,
-# the clock gates, and the buffers and inverters between them
+# the clock gates, and the buffers and inverters between them. The registers
+# are also listed apart as those behind a clock gate and the free ones.
 proc tree_pins {port} {
   global block
-  set groups [dict create registers {} banks {} gates {} buffers {}]
-  set pending [list [[$block findBTerm $port] getNet]]
+  set groups [dict create registers {} banks {} gates {} buffers {} gated {} free {}]
+  set pending [list [list [[$block findBTerm $port] getNet] free]]
   while {[llength $pending] > 0} {
-    set pending [lassign $pending net]
+    set pending [lassign $pending entry]
+    lassign $entry net kind
     foreach term [$net getITerms] {
       if {![$term isInputSignal]} continue
       set inst   [$term getInst]
@@ -71,12 +75,13 @@ proc tree_pins {port} {
         dict lappend groups banks $term
       } elseif {[string match ICG* $master]} {
         dict lappend groups gates $term
-        lappend pending [[$inst findITerm GCLK] getNet]
+        lappend pending [list [[$inst findITerm GCLK] getNet] gated]
       } elseif {[regexp {^(BUF|INV|HB)} $master]} {
         dict lappend groups buffers $term
-        lappend pending [[$inst findITerm Y] getNet]
+        lappend pending [list [[$inst findITerm Y] getNet] $kind]
       } elseif {[[$term getMTerm] getName] eq "CLK"} {
         dict lappend groups registers $term
+        dict lappend groups $kind $term
       }
     }
   }
@@ -102,6 +107,7 @@ puts $report ""
 puts $report [format "%-10s %-10s %6s %9s %9s %9s %9s %10s" clock pins count min mean max spread max_slew]
 
 set over 0
+set skew_faults {}
 foreach clock [get_clocks *] {
   set name [get_name $clock]
   if {[$block findBTerm $name] eq "NULL"} continue
@@ -121,7 +127,11 @@ foreach clock [get_clocks *] {
       set mean [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}]
       puts $report [format "%-10s %-10s %6d %9.1f %9.1f %9.1f %9.1f %10.1f" $name $group [llength $pins] \
         $low $mean $high [expr {$high - $low}] $max_slew]
+      if {$group eq "registers" && $skew_limit > 0 && $high - $low > $skew_limit} {
+        lappend skew_faults [format "%s register skew %.1f ps, over %.0f ps" $name [expr {$high - $low}] $skew_limit]
+      }
     }
+    if {$group in {gated free}} continue
     if {$limit > 0} {
       foreach pin $pins value $slews {
         if {$value > $limit} {
@@ -139,8 +149,15 @@ foreach line $slowest_pins {
   puts $report "  $line"
 }
 puts $report ""
-puts $report "Register skew is the spread of one tree's register clock pins. Banks and clock gates"
-puts $report "are listed apart, because the tree places them early on purpose."
+puts $report "Register skew is the spread of one tree's register clock pins, gated and free. Banks"
+puts $report "and clock gates are listed apart, because the tree places them early on purpose."
+if {$skew_limit > 0} {
+  puts $report ""
+  puts $report [format "clocks over %.0f ps of register skew: %d" $skew_limit [llength $skew_faults]]
+  foreach fault $skew_faults {
+    puts $report "  $fault"
+  }
+}
 if {$limit > 0} {
   puts $report ""
   puts $report [format "clock pins over %.0f ps: %d" $limit $over]
@@ -153,8 +170,15 @@ if {$limit > 0} {
 close $report
 file delete $spef
 
-if {$over > 0} {
-  puts "clock report $corner: $over clock pins over $limit ps"
+if {$over > 0 || [llength $skew_faults] > 0} {
+  set faults {}
+  if {$over > 0} {
+    lappend faults "$over clock pins over $limit ps"
+  }
+  if {[llength $skew_faults] > 0} {
+    lappend faults "[llength $skew_faults] clocks over $skew_limit ps of register skew"
+  }
+  puts "clock report $corner: [join $faults {, }]"
   exit 1
 }
 puts "clock report $corner: written to $::env(CLOCK_REPORT)"
