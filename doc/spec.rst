@@ -737,6 +737,46 @@ global route, routing estimate       0 ps       missing hold only
 routed block, extracted              4.5 ps     below the margin
 ==================================== ========== ====================================
 
+From version 6.0 the routed block's margin is set by the hold reserve of
+section 4.12, which raised it to 8.5 ps in the grades and the square and to
+9.0 ps in ``spe_parity``.
+
+4.12 Hold reserve
+-----------------
+
+A top that times the block flat reads the block's hold paths with its own
+extraction and with its own clock arrivals at the block's pins, so the
+block's own slack at FF is the only reserve that it has against the
+difference. The block keeps a hold reserve of 5 ps at FF beyond the 8 ps
+uncertainty, in every mode and configuration. That covers the largest loss
+that two readings of the same routed block have shown, between the routed
+stage's extraction and sign-off's, which was 4.17 ps in the correlation of
+section 4.11, 3.38 and 2.41 ps in that of section 7.10 and 3.6 ps in that
+of section 9.7. Each sign-off configuration holds ``hold_slack_func_FF_ns``
+and ``hold_slack_shift_FF_ns`` to at least 0.005 ns as goals.
+
+Each configuration's routed stage repairs to the reserve plus the largest
+loss from that stage to sign-off that its own correlation found on the
+balanced tree of section 2.1, among the endpoints that the stage read below
+15 ps, rounded up to 0.5 ps. The correlations were read by a session of the
+layout tool on the routed block after its repair at a margin of 8.5 ps,
+against sign-off's slack check (run record r25). The following table gives
+the margins.
+
+============== ============= ========= ============ ===============
+Configuration  Largest loss  Reserve   Margin       Hold buffers
+                             plus loss               (goal)
+============== ============= ========= ============ ===============
+spe            3.49 ps       8.49 ps   8.5 ps       1,330 (1,500)
+spe_1250       3.10 ps       8.10 ps   8.5 ps       952 (1,500)
+spe_square     2.83 ps       7.83 ps   8.5 ps       1,346 (1,500)
+spe_parity     3.66 ps       8.66 ps   9.0 ps       1,177 (1,545)
+============== ============= ========= ============ ===============
+
+The square keeps the 8.5 ps that it had since version 4.0, which covers its
+own loss with 0.7 ps to spare. The goals on hold buffers, logic power and
+cell area are unchanged.
+
 5. RTL freeze
 =============
 
@@ -1119,7 +1159,9 @@ A larger margin at the routed stage would leave more room for a top that
 times the block flat. A trial at 8.5 ps on copies of both release layouts
 gave +6.3 ps with 1,300 hold buffers in the standard grade and +6.7 ps with
 1,166 in the fast grade, with setup unchanged, under sign-off's slack check
-alone (run record r19, section 5). The release keeps 4.5 ps.
+alone (run record r19, section 5). Release 3.0 kept 4.5 ps. From version
+6.0 both grades repair to 8.5 ps, the hold reserve of section 4.12 plus the
+loss that each grade's own correlation found on the balanced tree.
 
 7.11 Register test at 0.8 ns
 ----------------------------

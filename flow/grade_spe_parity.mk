@@ -43,10 +43,10 @@ export CTS_BALANCE_SETUP = 50
 # Repair behind the clock tree
 # ----------------------------------------------------------------------------
 
-# The routed stage keeps 8.5 ps of hold beyond the uncertainty, as in the
-# square, since the trial's largest loss from that stage to sign-off among
-# endpoints within 15 ps of the limit was 3.6 ps (section 9.7).
-export ECO_HOLD_MARGIN = 8.5
+# The routed stage keeps the hold reserve of 5 ps plus the largest loss from
+# that stage to sign-off among endpoints within 15 ps of the limit, 3.66 ps
+# on the balanced tree, rounded up (design specification, section 4.12).
+export ECO_HOLD_MARGIN = 9.0
 
 # ----------------------------------------------------------------------------
 # Checks

@@ -143,12 +143,13 @@ export CTS_BALANCE_SETUP    =
 
 # Hold slack in ps kept at FF beyond the 8 ps uncertainty, by stage, and the
 # buffer for ports that repair left bare. The tree and global route stages
-# repair what their own parasitics show. The routed stage keeps a margin for
-# the difference between its extraction and sign-off's (design
-# specification, section 4.11).
+# repair what their own parasitics show. The routed stage keeps the block's
+# hold reserve of 5 ps plus the largest difference between its extraction
+# and sign-off's that the grade's own correlation found (design
+# specification, sections 4.11 and 4.12).
 export CTS_HOLD_MARGIN   = 0
 export ROUTE_HOLD_MARGIN = 0
-export ECO_HOLD_MARGIN   = 4.5
+export ECO_HOLD_MARGIN   = 8.5
 export PORT_BUFFER       = BUFx2_ASAP7_75t_R
 
 # ----------------------------------------------------------------------------

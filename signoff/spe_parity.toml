@@ -96,6 +96,20 @@ max    = 22.8
 figure = "cell_area_um2"
 max    = 6125
 
+# Hold reserve at FF in every mode and register skew of every tree at SS
+# (design specification, sections 4.12 and 2.1)
+[[goal]]
+figure = "hold_slack_func_FF_ns"
+min    = 0.005
+
+[[goal]]
+figure = "hold_slack_shift_FF_ns"
+min    = 0.005
+
+[[goal]]
+figure = "clock_skew_ns"
+max    = 0.030
+
 # ----------------------------------------------------------------------------
 # Runs from a random start
 # ----------------------------------------------------------------------------
