@@ -99,31 +99,53 @@ formal:
 	@grep -q "prefix_adder_broken.*DONE (FAIL" $(BUILD_DIR)/formal/prefix_adder.log
 	@echo "formal: the accumulator adder equals + of the sign-extended tree sum for every input, and a reference without the sign extension is refuted"
 
+# SIGNOFF_JOBS, where set, fixes the cores of the early run.
+SIGNOFF_JOBS ?=
+
 early: $(PLACE_DEF)
-	$(SIGNOFF) run $(CONFIG) --early $(PLACE_DEF) --out $(BUILD_DIR)/early
+	$(SIGNOFF) run $(CONFIG) $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS)) --early $(PLACE_DEF) --out $(BUILD_DIR)/early
 
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-# CI calls 'make -k ci', so a failed step skips only the steps behind it.
-# The grades share the RTL and the bench. The bench runs at each speed
-# grade's period, and coverage and mutants on the standard grade's
-# configuration. The square derivative runs the standard grade's period, so
-# its configuration is checked for the lock and the design alone. The parity
-# derivative has RTL and bench code of its own, so it runs bench and
-# coverage too. Its mutants take about 4.5 minutes, which would take CI past
-# 20 minutes, so they run in make signoff. Each grade is then placed and
-# checked in its own folder.
-.PHONY: ci-grade $(addprefix ci-grade-,$(GRADES))
+# CI calls 'make -k -j 3 ci', which runs three lanes side by side, each on a
+# fixed number of cores so that its results repeat: the standard grade's
+# bench, coverage and mutants; the other configurations' checks with the
+# model tests and proofs; and the placement flow of each configuration in
+# its own folder, one after another at the layout's own thread count. The
+# grades share the RTL and the bench. The bench runs at each speed grade's
+# period, and coverage and mutants on the standard grade's configuration.
+# The square derivative runs the standard grade's period, so its
+# configuration is checked for the lock and the design alone. The parity
+# derivative has RTL and bench code of its own, so it runs bench, coverage
+# and mutants too.
+CI_JOBS ?= 3
 
-ci: constraints-check ci-signoff model-test formal $(addprefix ci-grade-,$(GRADES))
+.PHONY: ci-grade ci-lane-spe ci-lane-configurations ci-lane-layouts $(addprefix ci-grade-,$(GRADES))
 
-ci-signoff:
-	$(SIGNOFF) run signoff/spe.toml --only lock,design,bench,coverage,mutants --out build/spe/ci
-	$(SIGNOFF) run signoff/spe_1250.toml --only lock,design,bench --out build/spe_1250/ci
-	$(SIGNOFF) run signoff/spe_square.toml --only lock,design --out build/spe_square/ci
-	$(SIGNOFF) run signoff/spe_parity.toml --only lock,design,bench,coverage --out build/spe_parity/ci
+ci: ci-lane-spe ci-lane-configurations ci-lane-layouts
+
+ci-lane-spe:
+	$(SIGNOFF) run signoff/spe.toml -j $(CI_JOBS) --only lock,design,bench,coverage,mutants --out build/spe/ci
+
+ci-lane-configurations:
+	status=0; \
+	$(SIGNOFF) run signoff/spe_parity.toml -j $(CI_JOBS) --only lock,design,bench,coverage,mutants \
+	  --out build/spe_parity/ci || status=1; \
+	$(SIGNOFF) run signoff/spe_1250.toml -j $(CI_JOBS) --only lock,design,bench --out build/spe_1250/ci || status=1; \
+	$(SIGNOFF) run signoff/spe_square.toml -j $(CI_JOBS) --only lock,design --out build/spe_square/ci || status=1; \
+	$(MAKE) -j 1 constraints-check || status=1; \
+	$(MAKE) -j 1 model-test || status=1; \
+	$(MAKE) -j 1 formal || status=1; \
+	exit $$status
+
+ci-lane-layouts:
+	status=0; \
+	for grade in $(GRADES); do \
+	  $(MAKE) -k -j 1 GRADE=$$grade BUILD_DIR=build/$$grade SIGNOFF_JOBS=$(CI_JOBS) ci-grade || status=1; \
+	done; \
+	exit $$status
 
 # ----------------------------------------------------------------------------
 # Constraints
