@@ -22,7 +22,7 @@ Version 3.0 comes in two speed grades, built from the same RTL, ports, pins
 and outline. The standard grade ``spe`` runs ``clk_core`` at 1.0 GHz, and the
 fast grade ``spe_1250`` runs it at 1.25 GHz. Each grade has its own
 constraints, layout and views, as listed in the following table with the
-sign-off figures of each from run r19.
+sign-off figures of each from run r26.
 
 =================================== ================================ ================================
 Item                                Standard grade                   Fast grade
@@ -36,10 +36,10 @@ bound on crossings and reset pins   1.0 ns                           0.8 ns
 bank power assumed at sign-off      4 mW a bank                      5 mW a bank
 sign-off verdict                    SIGNOFF PASS, 28 checks passed   SIGNOFF PASS, 28 checks passed
 release verdict (``--release``)     SIGNOFF PASS, 29 checks passed   SIGNOFF PASS, 29 checks passed
-worst setup slack at SS, functional +30.7 ps                         +46.9 ps
-worst setup slack at SS, shift      +158.2 ps                        +61.7 ps
-worst hold slack at FF, functional  +2.1 ps                          +2.9 ps
-worst hold slack at FF, shift       +2.1 ps                          +2.9 ps
+worst setup slack at SS, functional +50.9 ps                         +46.7 ps
+worst setup slack at SS, shift      +158.2 ps                        +60.3 ps
+worst hold slack at FF, functional  +7.4 ps                          +7.2 ps
+worst hold slack at FF, shift       +7.4 ps                          +7.2 ps
 =================================== ================================ ================================
 
 The views of both grades describe one cell named ``spe``, in libraries of
@@ -53,17 +53,16 @@ Both grades are signed off from version 3.0.1. In release 3.0 the fast
 grade's sign-off had stayed open on one sweep of the bench's register test,
 which assumed two ``clk_core`` cycles to each ``hclk`` cycle, where the fast
 grade has 2.5. From 3.0.1 the bench derives that boundary from both periods
-(design specification, section 7.11). The block, its layouts and its views
-are those of 3.0.
+(design specification, section 7.11). In 3.0.1 the block, its layouts and
+its views were those of 3.0.
 
 Ports, data formats and reset behaviour are given in the interface
 specification. Floorplan, clocking and the derivation of the port budgets
 are given in the design specification, with the fast grade's differences in
 its section 7. The figures of the layouts and views in these notes come
-from run r19 (``runs/r19_release_3_0_1.rst``), in which ``make signoff`` on
-a clean checkout of commit ``3d36c91`` built both grades and ran the
-sign-off of each, and from the views and reports written from its two
-layouts, which are those of run r18 (release 3.0).
+from run r26 (release 6.0), in which ``make signoff`` on a clean checkout
+built all four configurations and ran the sign-off of each, and from the
+views and reports written from their layouts.
 
 Version 3.0 keeps the function, ports, pins and outline of 2.0. It replaces
 the lane accumulator's adder by a prefix adder that is proved equal to it
@@ -72,6 +71,13 @@ supply straps in both grades. The abstract therefore has the outline and
 signal pins of 2.0 but new supply pins (section 4.1). Both grades were laid
 out afresh, so their cells, clock trees, clock latencies and port timing are
 new.
+
+Version 6.0 keeps the RTL, pins, outlines and abstracts of 5.0. The clock
+tree of every configuration is balanced leaf by leaf behind the tree builder
+(design specification, section 2.1), and the routed stage repairs hold to a
+larger margin (design specification, section 4.12). All four layouts were
+therefore made afresh, and their clock latencies, port timing and timing
+models are new.
 
 2. Hand-off views
 =================
@@ -253,7 +259,7 @@ bank is assumed to draw 4 mW in the standard grade and 5 mW in the fast
 grade, because the macro abstract gives no power. That figure is an
 estimate.
 
-The sign-off of run r18 measured the power and static drop in the following
+The sign-off of run r26 measured the power and static drop in the following
 table, at TT with the activity of the throughput workload at the grade's
 clock and with parasitics extracted from the final layout. The bank power
 counts the assumed figure together with the power of the bank's Liberty
@@ -262,14 +268,14 @@ view, most of which comes from its internal power tables.
 ======================================= ================ ================
 Figure                                  Standard grade   Fast grade
 ======================================= ================ ================
-block power                             76.99 mW         96.08 mW
-logic power without the banks           21.82 mW         27.39 mW
-bank power                              55.17 mW         68.69 mW
+block power                             77.02 mW         96.05 mW
+logic power without the banks           21.85 mW         27.34 mW
+bank power                              55.17 mW         68.70 mW
 bank power assumed (eight banks)        32.00 mW         40.00 mW
-bank power of the Liberty view          23.17 mW         28.69 mW
+bank power of the Liberty view          23.17 mW         28.70 mW
 of which internal power tables          21.52 mW         26.90 mW
-worst static drop on VDD                8.0 mV (1.15%)   14.4 mV (2.06%)
-worst static drop on VSS                10.2 mV (1.45%)  12.5 mV (1.79%)
+worst static drop on VDD                10.3 mV (1.47%)  14.5 mV (2.06%)
+worst static drop on VSS                9.8 mV (1.40%)   11.6 mV (1.66%)
 worst drop as a share of 0.63 V         1.6%             2.3%
 ======================================= ================ ================
 
@@ -290,9 +296,9 @@ root buffer. The following table gives the pin capacitance from the models.
 Pin          Corner Standard (fF)  Fast (fF)
 ============ ====== ============== ==============
 ``clk_core`` SS     1.28           1.35
-``clk_core`` FF     1.50           1.58
-``hclk``     SS     3.16           3.23
-``hclk``     FF     3.39           3.46
+``clk_core`` FF     1.51           1.58
+``hclk``     SS     3.14           3.22
+``hclk``     FF     3.37           3.45
 ============ ====== ============== ==============
 
 The clock pins are pins of the top's clock tree, so the sign-off limit of
@@ -303,13 +309,13 @@ in the following table, in ps, from the clock reports of the final layouts.
 ====== ============== ==============
 Corner Standard grade Fast grade
 ====== ============== ==============
-SS     60.0           54.1
-TT     50.1           36.5
-FF     47.0           33.1
+SS     60.7           50.2
+TT     50.8           36.9
+FF     47.8           33.6
 ====== ============== ==============
 
-At TT the largest slew at a register clock pin was 28.2 ps in the standard
-grade and 28.1 ps in the fast grade, and no pin of either tree was above
+At TT the largest slew at a register clock pin was 31.8 ps in the standard
+grade and 31.9 ps in the fast grade, and no pin of either tree was above
 60 ps.
 
 5.2 Latency
@@ -322,31 +328,44 @@ drives the pin, with the range over the sinks in parentheses. The registers
 include the spare flip-flops of section 7.3, 42 on ``clk_core`` and 2 on
 ``hclk``.
 
-==================== ===== ====== ====================== ======================
-Sinks                Count Corner Standard grade         Fast grade
-==================== ===== ====== ====================== ======================
-clk_core registers   8,415 SS     216.3 (200.3 to 228.8) 222.9 (205.9 to 240.8)
-clk_core registers   8,415 TT     158.1 (147.1 to 167.9) 164.0 (153.3 to 174.7)
-clk_core registers   8,415 FF     125.6 (113.7 to 134.0) 131.0 (121.7 to 138.4)
-clk_core banks       8     SS     185.5 (180.1 to 192.5) 192.8 (187.6 to 194.9)
-clk_core banks       8     TT     136.6 (132.1 to 141.4) 142.4 (139.1 to 144.7)
-clk_core banks       8     FF     109.4 (104.8 to 113.6) 114.3 (112.0 to 116.7)
-clk_core clock gates 176   SS     142.0 (95.8 to 177.3)  147.6 (107.2 to 182.7)
-clk_core clock gates 176   TT     105.8 (70.0 to 132.1)  110.9 (80.4 to 137.3)
-clk_core clock gates 176   FF     85.7 (55.6 to 107.2)   90.6 (65.7 to 112.0)
-hclk registers       99    SS     69.4 (68.8 to 70.0)    69.5 (68.9 to 70.1)
-hclk registers       99    TT     49.0 (48.5 to 49.4)    49.5 (48.8 to 50.0)
-hclk registers       99    FF     37.3 (36.6 to 37.8)    38.1 (37.2 to 38.6)
-==================== ===== ====== ====================== ======================
+======================== ===== ====== ====================== ======================
+Sinks                    Count Corner Standard grade         Fast grade
+======================== ===== ====== ====================== ======================
+clk_core registers       8,415 SS     218.4 (206.5 to 229.6) 223.8 (213.1 to 234.2)
+clk_core registers       8,415 TT     159.5 (150.2 to 168.7) 164.6 (155.9 to 172.3)
+clk_core registers       8,415 FF     126.7 (118.4 to 136.6) 131.5 (122.5 to 138.8)
+clk_core gated registers 8,029 SS     218.3 (206.5 to 229.6) 223.9 (213.7 to 234.2)
+clk_core gated registers 8,029 TT     159.4 (150.2 to 168.7) 164.7 (155.9 to 172.3)
+clk_core gated registers 8,029 FF     126.4 (118.4 to 134.7) 131.5 (122.5 to 138.0)
+clk_core free registers  386   SS     220.2 (212.5 to 223.9) 220.0 (213.1 to 230.1)
+clk_core free registers  386   TT     163.3 (157.8 to 167.4) 163.9 (158.2 to 171.7)
+clk_core free registers  386   FF     131.4 (126.6 to 136.6) 132.4 (127.4 to 138.8)
+clk_core banks           8     SS     185.4 (180.0 to 193.1) 189.0 (178.5 to 194.8)
+clk_core banks           8     TT     136.5 (132.1 to 142.1) 139.8 (130.9 to 144.7)
+clk_core banks           8     FF     109.3 (104.8 to 113.9) 112.4 (104.1 to 116.8)
+clk_core clock gates     176   SS     141.9 (95.6 to 178.1)  147.5 (106.9 to 180.3)
+clk_core clock gates     176   TT     105.7 (69.9 to 132.8)  111.0 (80.2 to 134.9)
+clk_core clock gates     176   FF     85.7 (55.5 to 107.9)   90.7 (65.4 to 109.9)
+hclk registers           99    SS     69.4 (68.8 to 70.0)    69.7 (69.1 to 70.3)
+hclk registers           99    TT     49.0 (48.5 to 49.4)    49.6 (48.9 to 50.2)
+hclk registers           99    FF     37.3 (36.6 to 37.8)    38.2 (37.3 to 38.7)
+======================== ===== ====== ====================== ======================
 
-The skew of the ``clk_core`` registers, the width of their range, is 28.5,
-20.8 and 20.4 ps at SS, TT and FF in the standard grade, and 34.9, 21.4 and
-16.8 ps in the fast grade. The ``hclk`` registers lie within 1.4 ps of each
-other in both grades.
+The gated registers are those behind a clock gate, and the free registers
+those without one. The skew of the ``clk_core`` registers, the width of their
+range, is 23.1, 18.4 and 18.3 ps at SS, TT and FF in the standard grade, and
+21.1, 16.4 and 16.2 ps in the fast grade. That is within the target of 30 ps
+of the design specification (section 2.1), which the clock report checks at
+SS. The ``hclk`` registers lie within 1.4 ps of each other in both grades.
+
+From version 6.0 the free registers are balanced against the gated ones
+(design specification, section 2.1), so the ranges of the two groups
+overlap. At SS the mean of the free registers lies 1.9 ps after that of the
+gated ones in the standard grade and 3.9 ps before it in the fast grade.
 
 The banks are clocked ahead of the registers on purpose (design
-specification, sections 2.1 and 7.7), by 30.8 ps at SS in the standard grade
-and 30.1 ps in the fast grade. The models count the latency from the pin
+specification, sections 2.1 and 7.7), by 33.0 ps at SS in the standard grade
+and 34.8 ps in the fast grade. The models count the latency from the pin
 itself, without derates (section 2.2). At a pin transition of 20 ps their
 clock-tree arcs give the range in the following table, in ps, for a rising
 edge.
@@ -354,10 +373,10 @@ edge.
 ============ ====== ============== ==============
 Pin          Corner Standard grade Fast grade
 ============ ====== ============== ==============
-``clk_core`` SS     170.0 to 235.2 178.9 to 246.4
-``clk_core`` FF     101.2 to 138.2 108.8 to 142.6
-``hclk``     SS     54.1 to 59.8   54.1 to 60.2
-``hclk``     FF     31.9 to 34.9   32.5 to 36.0
+``clk_core`` SS     169.7 to 235.7 171.4 to 240.6
+``clk_core`` FF     101.1 to 140.1 101.5 to 142.2
+``hclk``     SS     54.2 to 60.0   54.4 to 60.5
+``hclk``     FF     31.9 to 35.0   32.6 to 36.1
 ============ ====== ============== ==============
 
 5.3 Balance at the top
@@ -366,9 +385,9 @@ Pin          Corner Standard grade Fast grade
 The port budgets count from the mean clock arrival at the block's registers.
 The top must therefore bring each clock edge to the block's pin ahead of the
 registers outside that talk to the block's ports, by about the register
-latency of section 5.2. For ``clk_core`` that is 216.3 ps at SS and 125.6 ps
-at FF in the standard grade, and 222.9 ps and 131.0 ps in the fast grade. For
-``hclk`` it is 69.4 ps and 37.3 ps, and 69.5 ps and 38.1 ps. A timer that
+latency of section 5.2. For ``clk_core`` that is 218.4 ps at SS and 126.7 ps
+at FF in the standard grade, and 223.8 ps and 131.5 ps in the fast grade. For
+``hclk`` it is 69.4 ps and 37.3 ps, and 69.7 ps and 38.2 ps. A timer that
 reads the models sees this latency in their clock-tree arcs. A tree that
 balances the block's clock pin like the clock pin of a register leaves the
 block's registers late by the whole insertion delay.
@@ -407,11 +426,11 @@ worst of them.
 ------------------------------------ -------- -------------- -------------- -------------- --------------
 Inputs                               Clock    Standard Fast  Standard Fast  Standard Fast  Standard Fast
 ==================================== ======== ======== ===== ======== ===== ======== ===== ======== =====
-``weight_data``                      clk_core 39       53    36       43    147      169   97       106
-``weight_valid``                     clk_core 48       58    37       44    143      144   88       94
-``load_data``, ``load_valid``        clk_core -134     -90   -69      -39   162      177   101      107
-``result_ready``                     clk_core -137     -88   -54      -40   153      148   101      98
-AHB-Lite inputs                      hclk     -298     -263  -140     -122  23       19    15       14
+``weight_data``                      clk_core 32       37    34       38    165      158   98       102
+``weight_valid``                     clk_core 51       57    40       46    145      148   89       97
+``load_data``, ``load_valid``        clk_core -135     -97   -67      -43   162      172   101      104
+``result_ready``                     clk_core -187     -67   -76      -36   135      147   92       100
+AHB-Lite inputs                      hclk     -308     -292  -143     -136  1        9     7        10
 ==================================== ======== ======== ===== ======== ===== ======== ===== ======== =====
 
 In the table of outputs below, clock to output is the late arrival at SS and
@@ -422,25 +441,25 @@ the early arrival at FF.
 ------------------------------------ -------- -------------- --------------
 Outputs                              Clock    Standard Fast  Standard Fast
 ==================================== ======== ======== ===== ======== =====
-``weight_ready``                     clk_core 345      335   174      179
-``load_ready``                       clk_core 478      440   234      232
-``result_valid``, ``result_data``    clk_core 377      406   187      195
-AHB-Lite outputs                     hclk     224      239   87       101
+``weight_ready``                     clk_core 374      335   187      180
+``load_ready``                       clk_core 489      458   242      231
+``result_valid``, ``result_data``    clk_core 387      407   193      196
+AHB-Lite outputs                     hclk     224      240   87       100
 ==================================== ======== ======== ===== ======== =====
 
 A top whose registers at these ports are clocked at the block's mean register
 arrival (section 5.2), and whose paths outside take at most the budget and at
 least 0 ps, meets every row in both grades at both corners with 30 ps of
 setup and 8 ps of hold uncertainty. For example, a weight input of the
-standard grade launched at 216 ps and arriving 650 ps later at SS comes
-134 ps before the capturing edge, while the model and the setup uncertainty
-let it come as late as 9 ps after that edge. In the fast grade the same
-input, launched at 223 ps and arriving 520 ps later, comes 57 ps before the
-edge at 800 ps and may come as late as 23 ps after it. The least margin is
-in the hold of the AHB-Lite inputs at FF. In the standard grade they must
-hold for 15 ps plus 8 ps of uncertainty, and the ``hclk`` registers outside
-are clocked at 37.3 ps, which leaves 15 ps. In the fast grade the figures
-are 14 ps, 38.1 ps and 16 ps.
+standard grade launched at 218 ps and arriving 650 ps later at SS comes
+132 ps before the capturing edge, while the model and the setup uncertainty
+let it come as late as 2 ps after that edge. In the fast grade the same
+input, launched at 224 ps and arriving 520 ps later, comes 56 ps before the
+edge at 800 ps and may come as late as 7 ps after it. The least margin is
+in the hold of the load port's inputs at FF. In the standard grade they must
+hold for 101 ps plus 8 ps of uncertainty, and the ``clk_core`` registers
+outside are clocked at 126.7 ps, which leaves 18 ps. In the fast grade the
+figures are 104 ps, 131.5 ps and 19 ps.
 
 6.2 Scan ports
 --------------
@@ -458,10 +477,10 @@ and the ranges are taken over the bits of each group.
 ------------------------- -------- ----------------------- --------------------- ----------------------- -----------------------
 Inputs                    Clock    Standard    Fast        Standard   Fast       Standard    Fast        Standard    Fast
 ========================= ======== =========== =========== ========== ========== =========== =========== =========== ===========
-``scan_in``, 15 bits      clk_core -17 to 125  41 to 110   18 to 70   43 to 69   95 to 203   136 to 182  69 to 112   90 to 113
-``scan_in[5]``            hclk     -39         -36         -17        -15        6           5           10          9
-``scan_enable``           clk_core -898        -1,282      -434       -613       218         229         124         135
-``scan_enable``           hclk     -969        -691        -488       -331       -387        -308        -211        -152
+``scan_in``, 15 bits      clk_core 0 to 125    37 to 103   27 to 69   40 to 68   111 to 201  134 to 179  77 to 111   87 to 113
+``scan_in[5]``            hclk     -39         -36         -17        -15        7           5           10          9
+``scan_enable``           clk_core -976        -1,220      -459       -586       218         214         124         127
+``scan_enable``           hclk     -972        -640        -467       -311       -478        -254        -240        -128
 ========================= ======== =========== =========== ========== ========== =========== =========== =========== ===========
 
 The clock to output of ``scan_out`` is given in the following table.
@@ -471,15 +490,15 @@ The clock to output of ``scan_out`` is given in the following table.
 ------------------------- -------- ----------------------- -----------------------
 Outputs                   Clock    Standard    Fast        Standard    Fast
 ========================= ======== =========== =========== =========== ===========
-``scan_out``, 15 bits     clk_core 361 to 449  374 to 432  183 to 225  204 to 224
-``scan_out[5]``           hclk     215         205         101         98
+``scan_out``, 15 bits     clk_core 370 to 447  391 to 432  185 to 224  205 to 223
+``scan_out[5]``           hclk     215         206         102         98
 ========================= ======== =========== =========== =========== ===========
 
 ``scan_enable`` reaches every scan flop and clock gate through its buffer
-tree, so it must settle 898 ps before a ``clk_core`` edge at SS in the
-standard grade and 1,282 ps before it in the fast grade. A 10 ns shift clock
+tree, so it must settle 976 ps before a ``clk_core`` edge at SS in the
+standard grade and 1,220 ps before it in the fast grade. A 10 ns shift clock
 leaves room for that. One cycle of the functional clock does not, because a
-register of the top that drives the pin is clocked about 216 ps (223 ps)
+register of the top that drives the pin is clocked about 218 ps (224 ps)
 after the edge at the block's pin (section 5.3).
 
 7. Reset, scan and spare cells
@@ -543,14 +562,14 @@ left corner).
 ============= ==================================== ============= =========== ============= ===========
 Group         Beside                               Standard x    Standard y  Fast x        Fast y
 ============= ==================================== ============= =========== ============= ===========
-``tile0``     lane 0 control, bank 0 arbiter       10.48-17.23   20.79-22.68 9.67-17.17    19.71-21.06
-``tile1``     lane 1 control, bank 1 arbiter       28.62-35.37   19.44-21.60 27.59-33.21   24.03-26.46
-``tile2``     lane 2 control, bank 2 arbiter       51.68-60.48   20.25-22.95 50.65-58.16   17.55-19.17
-``tile3``     lane 3 control, bank 3 arbiter       69.50-77.06   21.06-22.95 74.41-84.73   20.52-22.41
-``tile4``     lane 4 control, bank 4 arbiter       95.74-105.30  20.52-21.87 92.72-100.98  20.79-22.95
-``tile5``     lane 5 control, bank 5 arbiter       115.51-124.74 20.79-22.14 115.45-123.39 20.79-22.41
-``tile6``     lane 6 control, bank 6 arbiter       136.03-143.15 20.25-22.14 134.57-141.91 21.33-24.03
-``tile7``     lane 7 control, bank 7 arbiter       157.19-165.13 20.25-21.60 153.68-159.35 22.14-23.76
+``tile0``     lane 0 control, bank 0 arbiter       10.42-17.23   20.79-22.68 9.67-17.17    19.71-21.06
+``tile1``     lane 1 control, bank 1 arbiter       28.51-35.37   19.44-21.60 27.59-33.21   24.03-26.46
+``tile2``     lane 2 control, bank 2 arbiter       51.57-60.48   20.25-22.95 50.65-58.32   17.55-19.17
+``tile3``     lane 3 control, bank 3 arbiter       69.50-77.22   21.06-22.95 74.09-84.73   20.52-22.41
+``tile4``     lane 4 control, bank 4 arbiter       95.42-105.14  20.52-22.14 92.72-100.98  20.79-22.95
+``tile5``     lane 5 control, bank 5 arbiter       115.51-124.74 20.79-22.14 115.78-123.39 20.79-22.41
+``tile6``     lane 6 control, bank 6 arbiter       136.03-143.26 20.25-22.14 134.57-141.91 21.33-24.03
+``tile7``     lane 7 control, bank 7 arbiter       156.87-165.13 20.25-21.60 153.68-159.35 22.14-23.76
 ``capture``   weight port capture                  81.81-88.83   4.32-5.67   79.16-86.13   2.43-3.24
 ``result``    requantizer and result port          141.70-148.82 76.68-78.03 144.67-150.88 75.33-76.41
 ``registers`` AHB-Lite slave, bridge and registers 50.33-57.78   79.92-81.81 51.08-58.16   81.00-82.08
@@ -607,10 +626,11 @@ and are estimates:
 * the bank clock arrivals in section 5.2
 * the bank power of section 4.3 (4 mW a bank in the standard grade and 5 mW
   in the fast grade), and the static drop that follows from it
-* the minimum period of ``clk_core`` in the models, 978.5 ps at SS in the
-  standard grade and 761.0 ps in the fast grade, which a path from the result
-  collector into the requantizer sets in both layouts and a bank path could
-  set in another
+* the minimum period of ``clk_core`` in the models, 959.5 ps at SS in the
+  standard grade and 759.9 ps in the fast grade, which a path into the first
+  multiplier stage of lane 6 sets in the standard grade and a path between
+  the first two requantizer stages in the fast grade, and a bank path could
+  set in another layout
 
 No data arc of the models passes through a bank, because every port meets a
 register first. The port figures of section 6 therefore do not rest on the
@@ -654,12 +674,11 @@ summary within 5 ps as well. That summary is ``hold/hold.rpt`` of the hold
 repair stage, whose database the final stage reads and only adds fill to.
 The model sessions are not compared with it, since their inputs have no
 driving cell. An ideal input edge reaches the capture registers at the ports
-early at FF, by 12.4 ps in the standard grade and 9.3 ps in the fast grade,
+early at FF, by 16.2 ps in the standard grade and 13.2 ps in the fast grade,
 so the model sessions read hold at FF that much below flat timing with
 driving cells, and a top with real drivers does not see that loss.
 
-All 27 checks passed on the layouts of both grades in run r18, and again
-in run r19. The checks
+All 27 checks passed on the layouts of both grades in run r26. The checks
 and their results are listed in the following table.
 
 =============================================== ============================================= =============================================
@@ -671,7 +690,7 @@ Check                                           Standard grade                  
                                                 directions, layers and shapes
 ``spe.gds`` against the final GDS               byte for byte equal, top cell ``spe`` of      byte for byte equal, top cell ``spe`` of
                                                 171.18 um by 85.59 um                         171.18 um by 85.59 um
-``spe.v`` linked with the SS cells and the bank 34,316 instances (34,308 cells and 8 banks)   33,969 instances (33,961 cells and 8 banks)
+``spe.v`` linked with the SS cells and the bank 34,457 instances (34,449 cells and 8 banks)   34,100 instances (34,092 cells and 8 banks)
                                                 and 641 ports, no missing cell, instances,    and 641 ports, no missing cell, instances,
                                                 cells and ports equal to the final DEF        cells and ports equal to the final DEF
                                                 without tap, fill and decap cells             without tap, fill and decap cells
@@ -688,28 +707,28 @@ Scan arcs in the shift models                   setup and hold on all 16 bits of
                                                 and on ``scan_enable`` from both clocks,
                                                 clock to output on all 16 bits of
                                                 ``scan_out``
-Minimum period in the functional models         ``clk_core`` 978.5 ps at SS and 541.7 ps at   ``clk_core`` 761.0 ps at SS and 450.2 ps at
-                                                FF against 1,000 ps, ``hclk`` 517.7 ps and    FF against 800 ps, ``hclk`` 563.6 ps and
-                                                260.2 ps against 2,000 ps                     287.6 ps against 2,000 ps
+Minimum period in the functional models         ``clk_core`` 959.5 ps at SS and 549.5 ps at   ``clk_core`` 759.9 ps at SS and 458.6 ps at
+                                                FF against 1,000 ps, ``hclk`` 525.9 ps and    FF against 800 ps, ``hclk`` 562.7 ps and
+                                                262.4 ps against 2,000 ps                     286.9 ps against 2,000 ps
 Minimum period in the shift models              the same figures against 10,000 ps on both    the same figures against 10,000 ps on both
                                                 clocks                                        clocks
-Clock to output of ``weight_ready`` against     largest difference 0.4 ps at SS and 0.2 ps    largest difference 0.1 ps at SS and 0.2 ps
+Clock to output of ``weight_ready`` against     largest difference 0.2 ps at SS and 0.0 ps    largest difference 0.2 ps at SS and 0.1 ps
 flat timing                                     at FF                                         at FF
 Clock to output of ``scan_out`` against flat    largest difference 0.6 ps at SS               largest difference 0.5 ps at SS
-timing                                          (``scan_out[12]`` early) and 0.3 ps at FF     (``scan_out[2]`` late) and 0.2 ps at FF
-                                                (``scan_out[12]`` late)                       (``scan_out[7]`` late)
+timing                                          (``scan_out[0]`` late) and 0.3 ps at FF       (``scan_out[1]`` late) and 0.3 ps at FF
+                                                (``scan_out[15]`` late)                       (``scan_out[8]`` late)
 Clock to output, FF against SS                  FF below SS at ``weight_ready``, late         FF below SS at ``weight_ready``, late
-                                                194.2 ps against 361.9 ps, early 165.5 ps     199.2 ps against 352.0 ps, early 170.5 ps
-                                                against 300.5 ps, and on all 16 bits of       against 296.3 ps, and on all 16 bits of
-                                                ``scan_out``, late SS at least 1.79 times FF  ``scan_out``, late SS at least 1.72 times FF
+                                                207.7 ps against 392.4 ps, early 177.8 ps     199.5 ps against 351.4 ps, early 171.0 ps
+                                                against 328.3 ps, and on all 16 bits of       against 296.2 ps, and on all 16 bits of
+                                                ``scan_out``, late SS at least 1.83 times FF  ``scan_out``, late SS at least 1.78 times FF
                                                 (20 ps, 5 fF, with the derates of the         (20 ps, 5 fF, with the derates of the
                                                 constraints)                                  constraints)
-Slack of the functional model sessions against  setup at SS 21.5 ps (flat 21.6 ps), hold at   setup at SS 39.0 ps (flat 41.6 ps), hold at
-flat timing                                     FF -7.8 ps (flat -8.1 ps)                     FF -5.3 ps (flat -5.2 ps)
-Slack of the shift model sessions against flat  setup at SS 189.4 ps (flat 189.5 ps), hold at setup at SS 85.4 ps (flat 86.1 ps), hold at
-timing                                          FF -7.8 ps (flat -8.1 ps)                     FF -5.3 ps (flat -5.2 ps)
-Flat timing under the sign-off constraints      setup at SS 21.6 ps (routing 21.7 ps), hold   setup at SS 41.6 ps (routing 39.1 ps), hold
-against routing                                 at FF 4.3 ps (routing 4.6 ps)                 at FF 4.1 ps (routing 4.5 ps)
+Slack of the functional model sessions against  setup at SS 40.5 ps (flat 40.6 ps), hold at   setup at SS 40.1 ps (flat 43.6 ps), hold at
+flat timing                                     FF -7.6 ps (flat -8.1 ps)                     FF -3.9 ps (flat -4.7 ps)
+Slack of the shift model sessions against flat  setup at SS 189.3 ps (flat 187.6 ps), hold at setup at SS 83.7 ps (flat 83.5 ps), hold at
+timing                                          FF -7.6 ps (flat -8.1 ps)                     FF -3.9 ps (flat -4.7 ps)
+Flat timing under the sign-off constraints      setup at SS 40.6 ps (routing 40.7 ps), hold   setup at SS 43.6 ps (routing 40.2 ps), hold
+against routing                                 at FF 8.1 ps (routing 8.6 ps)                 at FF 8.5 ps (routing 8.5 ps)
 =============================================== ============================================= =============================================
 
 10.2 Checks on faulty models
@@ -749,7 +768,7 @@ section 2.1. The views describe the same cell ``spe`` with the same pins,
 arcs and modes, so a top changes only the views it reads and the block's
 slot. The core rows start 1.08 um inside the die, as in ``spe``. The banks
 stand in two rows of four, and the figures below are those of the
-derivative's sign-off run of run record r21.
+derivative's sign-off run of run record r26.
 
 11.2 Pins
 ---------
@@ -797,35 +816,39 @@ VSS    11     1.6         x = 3.796 + 10.88 k, k = 0 to 10
 
 The following table gives the figures of the derivative that a top reads
 differently from those of ``spe`` in sections 4 and 5, from the final
-layouts and their sign-off runs (run record r21). The arrivals are means
+layouts and their sign-off runs (run record r26). The arrivals are means
 over the sinks at each corner.
 
 ========================================= ================ ================
 Figure                                    ``spe``          ``spe_square``
 ========================================= ================ ================
-worst setup slack at SS, functional       +30.7 ps         +31.9 ps
-worst hold slack at FF, functional        +2.1 ps          +6.7 ps
-block power at TT, workload               76.99 mW         76.91 mW
-logic power without the banks             21.82 mW         21.77 mW
-worst static drop on VDD                  8.0 mV           9.5 mV
-worst static drop on VSS                  10.2 mV          7.2 mV
-``clk_core`` at the registers, SS         216.3 ps         223.5 ps
-``clk_core`` at the registers, TT         158.1 ps         163.6 ps
-``clk_core`` at the registers, FF         125.6 ps         130.0 ps
-``clk_core`` at the banks, SS             185.5 ps         192.1 ps
-register skew of ``clk_core``, SS         28.5 ps          36.1 ps
+worst setup slack at SS, functional       +50.9 ps         +31.0 ps
+worst hold slack at FF, functional        +7.4 ps          +6.7 ps
+block power at TT, workload               77.02 mW         76.91 mW
+logic power without the banks             21.85 mW         21.78 mW
+worst static drop on VDD                  10.3 mV          9.5 mV
+worst static drop on VSS                  9.8 mV           6.3 mV
+``clk_core`` at the registers, SS         218.4 ps         224.2 ps
+``clk_core`` at the registers, TT         159.5 ps         164.0 ps
+``clk_core`` at the registers, FF         126.7 ps         130.2 ps
+``clk_core`` at the gated registers, SS   218.3 ps         224.3 ps
+``clk_core`` at the free registers, SS    220.2 ps         222.6 ps
+``clk_core`` at the banks, SS             185.4 ps         191.9 ps
+register skew of ``clk_core``, SS         23.1 ps          23.1 ps
 ``hclk`` at the registers, SS             69.4 ps          63.1 ps
-largest clock pin slew, SS                60.0 ps          51.8 ps
-hold buffers                              1,195            1,419
+largest clock pin slew, SS                60.7 ps          50.3 ps
+hold buffers                              1,330            1,346
 ========================================= ================ ================
 
 The ``clk_core`` tree reaches about 180 um from its pin against 170 um in
-``spe``, and it is 7 ps later at SS. A top that balances its own registers
-against the block must take the derivative's arrivals from its views, not
-those of ``spe``. Every drop figure rests on the assumed bank power and is
-an estimate. The largest VDD drop lies in banks 3 and 7, the two banks at
-the east edge, and the derivative's M7 straps start at 0.7 of their pitch
-against 0.5 in ``spe`` (run record r20, section 6).
+``spe``, and it is 6 ps later at SS. The routed stage of the derivative
+repairs hold to 8.5 ps, as in ``spe`` (design specification, section 4.12).
+A top that balances its own registers against the block must take the
+derivative's arrivals from its views, not those of ``spe``. Every drop
+figure rests on the assumed bank power and is an estimate. The largest VDD
+drop lies in banks 3 and 7, the two banks at the east edge, and the
+derivative's M7 straps start at 0.7 of their pitch against 0.5 in ``spe``
+(run record r20, section 6).
 
 12. Parity-protected derivative
 ===============================
@@ -840,7 +863,7 @@ the same outline of 171.18 um by 85.59 um, the same clocks, modes, port
 budgets and pin edges, and its own layout and views in
 ``build/spe_parity/views`` with the files of section 2.1. The views describe
 the same cell ``spe``. The figures below are those of the derivative's
-sign-off run of run record r24.
+sign-off run of run record r26.
 
 12.2 What a top sees differently
 --------------------------------
@@ -880,29 +903,31 @@ reloads the token.
 
 The following table gives the figures of the derivative that a top reads
 differently from those of ``spe`` in sections 4 and 5, from the final
-layouts and their sign-off runs (run records r21 and r24). The arrivals are
-means over the sinks at each corner.
+layouts and their sign-off runs (run record r26). The arrivals are means
+over the sinks at each corner.
 
 ========================================= ================ ================
 Figure                                    ``spe``          ``spe_parity``
 ========================================= ================ ================
-worst setup slack at SS, functional       +30.7 ps         +29.4 ps
-worst hold slack at FF, functional        +2.1 ps          +6.5 ps
-block power at TT, workload               76.99 mW         77.87 mW
-logic power without the banks             21.82 mW         22.64 mW
-worst static drop on VDD                  8.0 mV           10.1 mV
-worst static drop on VSS                  10.2 mV          8.5 mV
-``clk_core`` at the registers, SS         216.3 ps         220.2 ps
-``clk_core`` at the registers, TT         158.1 ps         161.3 ps
-``clk_core`` at the registers, FF         125.6 ps         128.3 ps
-``clk_core`` at the banks, SS             185.5 ps         187.5 ps
-register skew of ``clk_core``, SS         28.5 ps          29.8 ps
-``hclk`` at the registers, SS             69.4 ps          71.0 ps
-largest clock pin slew, SS                60.0 ps          47.5 ps
-hold buffers                              1,195            1,193
+worst setup slack at SS, functional       +50.9 ps         +56.0 ps
+worst hold slack at FF, functional        +7.4 ps          +8.3 ps
+block power at TT, workload               77.02 mW         77.92 mW
+logic power without the banks             21.85 mW         22.70 mW
+worst static drop on VDD                  10.3 mV          10.1 mV
+worst static drop on VSS                  9.8 mV           8.6 mV
+``clk_core`` at the registers, SS         218.4 ps         221.3 ps
+``clk_core`` at the registers, TT         159.5 ps         162.1 ps
+``clk_core`` at the registers, FF         126.7 ps         128.9 ps
+``clk_core`` at the gated registers, SS   218.3 ps         221.2 ps
+``clk_core`` at the free registers, SS    220.2 ps         223.8 ps
+``clk_core`` at the banks, SS             185.4 ps         187.2 ps
+register skew of ``clk_core``, SS         23.1 ps          25.0 ps
+``hclk`` at the registers, SS             69.4 ps          70.5 ps
+largest clock pin slew, SS                60.7 ps          47.3 ps
+hold buffers                              1,330            1,177
 ========================================= ================ ================
 
-The routed stage of the derivative repairs hold to 8.5 ps, against 4.5 ps
-in ``spe`` (design specification, section 9.7). Every drop and power figure
+The routed stage of the derivative repairs hold to 9.0 ps, against 8.5 ps
+in ``spe`` (design specification, section 4.12). Every drop and power figure
 rests on the assumed bank power of 4 mW and the bank's placeholder view and
 is an estimate.

@@ -1,11 +1,88 @@
 .. ============================================================================
 .. release.rst
-.. Release notes of spe 5.0 to 1.0
+.. Release notes of spe 6.0 to 1.0
 .. ============================================================================
 
 =============================================
 Sparse projection engine: release notes
 =============================================
+
+Release 6.0
+===========
+
+6.0.1 What changed
+------------------
+
+Version 6.0 changes the clock tree and the routed hold margin of all four
+configurations, and no RTL. The tree builder left the free registers of
+``clk_core`` about 14 ps ahead of the gated ones below the same buffer, and
+some gated leaves well ahead of or behind the rest, so the register skew at
+SS was 28.5, 34.9, 36.1 and 29.8 ps in ``spe``, ``spe_1250``,
+``spe_square`` and ``spe_parity``, two of them above the target of 30 ps.
+A leaf balance behind the builder now sizes each leaf of the tree, or gives
+an early leaf a second buffer in front of its registers, until the register
+clocks lie in the window of 14 ps that holds most of them at the tree stage.
+A first pass gives the leaves inside smaller buffers, which keeps the clock
+power where it was. The clock report fails a skew over 30 ps at SS, and each
+sign-off configuration holds ``clock_skew_ns`` to 30 ps as a goal (design
+specification, section 2.1). ``spe_parity`` also keeps a setup floor in the
+balance, which holds the skew that its requantizer paths need (section 9.8).
+
+The block keeps a hold reserve of 5 ps at FF in every mode for a top that
+times it flat, as a goal of each configuration (section 4.12). Each routed
+stage repairs to the reserve plus the largest loss that its own hold
+correlation found on the new tree: 8.5 ps in the grades and the square and
+9.0 ps in the derivative, against 4.5 ps in the grades before.
+
+The derivative's bench adds two tests under its define: a ``PARITY_INJECT``
+write inside a token's load, checked beat by beat, and a clear swept across
+the recording edges of reads that lost arbitration. Interface specification
+section 8.4 now says that each read in error is recorded on its own. CI runs
+in three lanes side by side and includes the derivative's mutants.
+
+6.0.2 Figures
+-------------
+
+On a clean checkout of ``e96de40`` with an empty build folder, ``make
+signoff SIGNOFF_FLAGS=--record`` gave SIGNOFF PASS for all four, with every
+project check, the clock report's skew check and the views check passing
+(run record r26, ``runs/r26_release_6_0.rst``). Release 6.0 is the commit
+that follows it with the records and documents (tag ``v6.0``), and
+``signoff run`` with ``--release`` ran for each configuration on the same
+build at the release commit. The figures of 6.0 are given below, with those
+of 5.0 in parentheses.
+
+=========================== ================ ================ ================ ================
+Figure                      ``spe``          ``spe_1250``     ``spe_square``   ``spe_parity``
+=========================== ================ ================ ================ ================
+Register skew, SS           23.1 (28.5) ps   21.1 (34.9) ps   23.1 (36.1) ps   25.0 (29.8) ps
+Insertion delay, SS         218.4 (216.3) ps 223.8 (222.9) ps 224.2 (223.5) ps 221.3 (220.2) ps
+Setup slack, SS, functional +50.9 (+30.7) ps +46.7 (+46.9) ps +31.0 (+31.9) ps +56.0 (+29.4) ps
+Hold slack, FF, both modes  +7.4 (+2.1) ps   +7.2 (+2.9) ps   +6.7 (+6.7) ps   +8.3 (+6.5) ps
+Routed hold margin          8.5 (4.5) ps     8.5 (4.5) ps     8.5 (8.5) ps     9.0 (8.5) ps
+Hold buffers                1,330 (1,195)    952 (837)        1,346 (1,419)    1,177 (1,193)
+Clock power                 4.16 (4.13) mW   5.16 (5.17) mW   4.18 (4.22) mW   4.26 (4.26) mW
+``logic_power_mw``          21.85 (21.82) mW 27.34 (27.39) mW 21.78 (21.77) mW 22.70 (22.64) mW
+``cell_area_um2``           5,835.0 um2      5,834.5 um2      5,837.8 um2      6,099.8 um2
+Placed cells                34,449           34,092           34,536           35,818
+Static IR drop              10.3 mV          14.5 mV          9.5 mV           10.1 mV
+=========================== ================ ================ ================ ================
+
+Every other figure of the README's tables holds as in 5.0: the cycle counts,
+the mutants and coverage, the outline, the SLVT share within its limit, and
+no router, DRC or LVS violation.
+
+6.0.3 Open and not run
+----------------------
+
+Leaves right behind a slow clock gate set the late end of every tree, and
+no size of the cells around them makes them earlier. The bank clocks lead
+the mean register clock by 32.3 to 34.8 ps at SS against the aim of 25 ps,
+2 to 5 ps more than in 5.0, because the balance lifts the early registers
+after the bank buffers are hung. No view was tried in a
+chip top, and no test patterns were generated. The bank paths' slack, the
+power and the drop rest on the bank's typical-only view and placeholder
+power and are estimates.
 
 Release 5.0
 ===========

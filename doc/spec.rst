@@ -1393,34 +1393,22 @@ and the worst VSS drop to 7.2 mV (run record r20, section 6).
 
 The trees are built by the script and settings of section 2.1. ``clk_core``
 enters at the centre of the north edge, and its furthest register lies
-about 180 um away along x and y, against about 170 um in ``spe``. The
-insertion delay at the registers was 223.5 ps at SS, against 216.3 ps in
-``spe``, and the register skew 36.1 ps, above the target of 30 ps of
-section 2.1 (run record r20, section 6). Setup and hold are met with it.
-Both ends of the spread lie in the south half of the die. The earliest
-registers are free (ungated) registers, spare flops first
-(``spare_tile1_dffhqnx1_0``, 204.0 ps), on paths of six buffers. The latest
-is a register of lane 2 (``gen_lane[2].u_lane_datapath.finished_scale[1]``,
-240.1 ps) behind its lane's clock gate and the two buffers of the tree behind
-it. The gated registers alone span 29.8 ps, and the free registers arrive
-6.3 ps ahead of the earliest gated one. The bank pins and the gate pins are
-not counted, and the north row's registers lie inside the range (run record
-r23).
+about 180 um away along x and y, against about 170 um in ``spe``. Up to
+version 5.0 the register skew was 36.1 ps at SS, above the target of 30 ps
+of section 2.1 (run record r20, section 6). The earliest registers were
+free registers, spare flops first, and the latest a register of lane 2
+behind its lane's clock gate. The gated registers alone spanned 29.8 ps,
+and the free registers arrived 6.3 ps ahead of the earliest gated one
+(run record r23). The M7 strap offset of section 8.6 had changed the
+routability-driven global placement, and with it the tree.
 
-The free registers arrive ahead of the gated ones in every layout of the
-block, by about 14 ps under the same buffer of the fourth level. Most
-gated branches are one cell deeper than the free ones, and the tree builder
-does not fully balance the difference. The M7 strap offset of section 8.6 changed the
-routability-driven global placement, and with it the tree, from 707 buffers
-of 7 to 8 levels to 699 buffers of 6 to 7 levels. With the offset of half a
-pitch the earliest free register fell beside the earliest gated one and the
-skew was 29.8 ps. Routing moved all registers alike, by -7.4 ps with a
-spread of 1.8 ps. The flow has no setting that causes the skew. The tree
-builder takes ``CTS_SKEW`` as a limit that its own routing reserve fills,
-so no step holds the tree to the 30 ps, and sign-off records the skew
-without a limit. The south row's bank clock pins are at the south ends of
-its banks, and the north row's at the north ends, and each bank gets its own
-buffer from the ungated tree nearby with the lead of 25 ps.
+From version 6.0 the leaf balance of section 2.1 brings the register skew
+to 23.1 ps at SS, with the free registers inside the range of the gated
+ones. The insertion delay at the registers is 224.2 ps at SS, against
+223.5 ps in 5.0 (run record r25). The south row's bank clock pins are at
+the south ends of its banks, and the north row's at the north ends, and each
+bank gets its own buffer from the ungated tree nearby with the lead of
+25 ps.
 
 8.8 Hold repair margin
 ----------------------
@@ -1541,26 +1529,26 @@ Every new register has a synchronous reset and is scanned. The new
 registers and their clocks are listed in the following table, which adds
 to the tables of section 2.4.
 
-================================= ======================== ======================================
-Registers                         Clock                    Reason
-================================= ======================== ======================================
-lane issue word                   issue stage gate         loads with the issue register
-lane capture word, bank, parity   capture stage gate       loads with the capture register
-lane check register               own gate                 loads at a read in error, or to clear
-                                                           an error that it holds
-lane error bits of E6 and E7      gates of their stages    load with the products and tree sum
-lane row error                    accumulator gate         loads with the accumulator
-lane finished error               finished-row gate        loads with the finished sum
-load port write parity            write stage gate         loads with the write stage
-result chain, requantizer mark    gates of their stages    load with the row
-result and skid mark              ungated, as the words    load with the result word
-unit error inputs                 ungated                  one-cycle pulses, loaded every cycle
-unit record of the lowest lane    gated on any error       holds the record between errors
-``PARITY_COUNT``, ``PARITY_FIRST`` gated on an error or a clear hold data
-``parity_error``                  ungated                  single bit, a gate costs more than its
-                                                           hold mux
-``PARITY_INJECT``                 gated on its write       holds data
-================================= ======================== ======================================
+=================================== ============================= ======================================
+Registers                           Clock                         Reason
+=================================== ============================= ======================================
+lane issue word                     issue stage gate              loads with the issue register
+lane capture word, bank, parity     capture stage gate            loads with the capture register
+lane check register                 own gate                      loads at a read in error, or to clear
+                                                                  an error that it holds
+lane error bits of E6 and E7        gates of their stages         load with the products and tree sum
+lane row error                      accumulator gate              loads with the accumulator
+lane finished error                 finished-row gate             loads with the finished sum
+load port write parity              write stage gate              loads with the write stage
+result chain, requantizer mark      gates of their stages         load with the row
+result and skid mark                ungated, as the words         load with the result word
+unit error inputs                   ungated                       one-cycle pulses, loaded every cycle
+unit record of the lowest lane      gated on any error            holds the record between errors
+``PARITY_COUNT``, ``PARITY_FIRST``  gated on an error or a clear  hold data
+``parity_error``                    ungated                       single bit, a gate costs more than its
+                                                                  hold mux
+``PARITY_INJECT``                   gated on its write            holds data
+=================================== ============================= ======================================
 
 9.5 Floorplan
 -------------
@@ -1649,3 +1637,22 @@ square (section 8.8). In a trial layout with the grades' 4.5 ps, sign-off
 read +2.2 ps at FF, and the largest loss from the routed stage to sign-off
 among endpoints within 15 ps of the limit was 3.6 ps, so 8.5 ps keeps about
 5 ps at FF.
+
+9.8 Clock tree and hold reserve
+-------------------------------
+
+The derivative's tree is balanced as in section 2.1, with a setup floor of
+50 ps on the placement estimate. Without the floor the balance moved the
+leaf of the requantizer's first-stage registers about 10 ps later at the
+tree stage, which took from the product paths into the second stage the
+skew that the builder had left in their favour. The repair after the tree
+no longer saw those paths near its margin and left their launch register
+and inverters in RVT and LVT, where the 5.0 layout had them in LVT and
+SLVT. Sign-off then read +21.6 ps at SS on the path from
+``stage1_partial_high[0]`` to ``stage2_product[23]``, which had +124.3 ps in
+5.0, against +29.4 ps for the whole derivative in 5.0. With the floor,
+setup at SS is +56.0 ps and the register skew 25.0 ps (run record r25).
+
+The routed stage repairs hold to 9.0 ps, the reserve of section 4.12 plus the
+largest loss of the derivative's own correlation on the balanced tree,
+3.66 ps, rounded up. That gave +8.3 ps at FF with 1,177 hold buffers.

@@ -52,4 +52,10 @@ r24  1dd96f2, spe          release   34,308      +30.7    0.0      +2.1   0 edge
 r24  1dd96f2, spe_1250     release   33,961      +46.9    0.0      +2.9   0 edges  0     5,819.4  r24_release_5_0.rst
 r24  1dd96f2, spe_square   release   34,584      +31.9    0.0      +6.7   0 edges  0     5,835.5  r24_release_5_0.rst
 r24  1dd96f2, spe_parity   release   35,771      +29.4    0.0      +6.5   0 edges  0     6,099.8  r24_release_5_0.rst
+r25  7ed897e, trial        sign-off  34,449      +50.9    0.0      +7.4   n/a      n/a   5,835.0  r25_clock_balance.rst
+r25  7ed897e, parity trial sign-off  35,818      +21.6    0.0      +6.0   n/a      n/a   6,099.8  r25_clock_balance.rst
+r26  e96de40, spe          release   34,449      +50.9    0.0      +7.4   0 edges  0     5,835.0  r26_release_6_0.rst
+r26  e96de40, spe_1250     release   34,092      +46.7    0.0      +7.2   0 edges  0     5,834.5  r26_release_6_0.rst
+r26  e96de40, spe_square   release   34,536      +31.0    0.0      +6.7   0 edges  0     5,837.8  r26_release_6_0.rst
+r26  e96de40, spe_parity   release   35,818      +56.0    0.0      +8.3   0 edges  0     6,099.8  r26_release_6_0.rst
 ==== ===================== ========= =========== ======== ======== ====== ======== ===== ======== ===============================

@@ -1,36 +1,36 @@
 name,figure,value
 spe,bench_cycles,16471
 spe,bench_cycles_loading,16598
-spe,cell_area_um2,5835.25
+spe,cell_area_um2,5835
 spe,core_area_um2,14101.3
 spe,die_area_um2,14651.3
 spe,excepted_endpoints,468
 spe,exceptions,14
-spe,hold_slack_ns,0.002082
-spe,logic_power_mw,21.8246
+spe,hold_slack_ns,0.007442
+spe,logic_power_mw,21.8522
 spe,max_delays_ns,1
 spe,period_ns,1
-spe,power_mw,76.9921
-spe,setup_slack_ns,0.030701
+spe,power_mw,77.0242
+spe,setup_slack_ns,0.050887
 spe,synth_cells,30012
 spe,timed_endpoints,35042
-spe,wire_length_um,235079
+spe,wire_length_um,238051
 spe_1250,bench_cycles,16471
 spe_1250,bench_cycles_loading,16598
-spe_1250,cell_area_um2,5819.45
+spe_1250,cell_area_um2,5834.46
 spe_1250,core_area_um2,14101.3
 spe_1250,die_area_um2,14651.3
 spe_1250,excepted_endpoints,468
 spe_1250,exceptions,14
-spe_1250,hold_slack_ns,0.002908
-spe_1250,logic_power_mw,27.3903
+spe_1250,hold_slack_ns,0.007213
+spe_1250,logic_power_mw,27.3444
 spe_1250,max_delays_ns,0.8
 spe_1250,period_ns,0.8
-spe_1250,power_mw,96.0842
-spe_1250,setup_slack_ns,0.046891
+spe_1250,power_mw,96.0477
+spe_1250,setup_slack_ns,0.046672
 spe_1250,synth_cells,30019
 spe_1250,timed_endpoints,35042
-spe_1250,wire_length_um,239401
+spe_1250,wire_length_um,239610
 spe_eco1,bench_cycles,16471
 spe_eco1,bench_cycles_loading,16598
 spe_eco1,cell_area_um2,6079.5
@@ -48,7 +48,7 @@ spe_eco1,timed_endpoints,35008
 spe_eco1,wire_length_um,235566
 spe_parity,bench_cycles,16471
 spe_parity,bench_cycles_loading,16598
-spe_parity,cell_area_um2,6099.85
+spe_parity,cell_area_um2,6099.78
 spe_parity,core_area_um2,14101.3
 spe_parity,cycles_as_spe,16471
 spe_parity,cycles_loading_as_spe,16598
@@ -56,29 +56,29 @@ spe_parity,die_area_um2,14651.3
 spe_parity,die_aspect,2
 spe_parity,excepted_endpoints,652
 spe_parity,exceptions,14
-spe_parity,hold_slack_ns,0.006464
-spe_parity,logic_power_mw,22.6441
+spe_parity,hold_slack_ns,0.008267
+spe_parity,logic_power_mw,22.695
 spe_parity,max_delays_ns,1
 spe_parity,period_ns,1
-spe_parity,power_mw,77.8704
-spe_parity,setup_slack_ns,0.029394
+spe_parity,power_mw,77.9239
+spe_parity,setup_slack_ns,0.056003
 spe_parity,synth_cells,31427
 spe_parity,timed_endpoints,36706
-spe_parity,wire_length_um,256467
+spe_parity,wire_length_um,256504
 spe_square,bench_cycles,16471
 spe_square,bench_cycles_loading,16598
-spe_square,cell_area_um2,5835.47
+spe_square,cell_area_um2,5837.83
 spe_square,core_area_um2,14113.4
 spe_square,die_area_um2,14631.3
 spe_square,die_aspect,1
 spe_square,excepted_endpoints,468
 spe_square,exceptions,14
-spe_square,hold_slack_ns,0.006684
-spe_square,logic_power_mw,21.7742
+spe_square,hold_slack_ns,0.006666
+spe_square,logic_power_mw,21.7802
 spe_square,max_delays_ns,1
 spe_square,period_ns,1
-spe_square,power_mw,76.9058
-spe_square,setup_slack_ns,0.031933
+spe_square,power_mw,76.9132
+spe_square,setup_slack_ns,0.031042
 spe_square,synth_cells,30012
 spe_square,timed_endpoints,35042
-spe_square,wire_length_um,232480
+spe_square,wire_length_um,237835

@@ -17,12 +17,16 @@ parity-protected banks, `spe_parity` (eight 256x34 banks, an even parity
 bit over each 16-bit half of every word, a mark on every result whose row
 read a slice in error, error registers and error injection), in the
 standard grade's slot (design specification, section 9, and interface
-specification, section 8). All four are signed off.
+specification, section 8). From version 6.0 the clock tree of every
+configuration balances its free registers against the gated ones, within
+the 30 ps of register skew of design specification section 2.1, and the
+block keeps a hold reserve of 5 ps at FF for a top that times it flat
+(section 4.12). All four are signed off.
 
 ![Layout of the 1.25 GHz grade: eight FS banks in one row, lane datapath slices west of each bank](doc/images/spe_1250_layout.png)
 
-The picture shows the routed block of the fast grade from run r18 (171.18 x
-85.59 um), which runs r19 and r21 rebuilt unchanged, with the lane datapath
+The picture shows the routed block of the fast grade from run r26 (171.18 x
+85.59 um), with the lane datapath
 registers highlighted as bit-ordered slices beside each bank's read pins.
 The layouts of the standard grade, of `spe_square`
 (`doc/images/spe_square_layout.png`) and of `spe_parity`
@@ -31,13 +35,12 @@ congestion of all four, are in `doc/images`.
 
 ## Targets and results
 
-Figures come from run r24 (`runs/r24_release_5_0.rst`): `make signoff
-SIGNOFF_FLAGS=--record` on a clean checkout of commit `1dd96f2` with an
+Figures come from run r26 (`runs/r26_release_6_0.rst`): `make signoff
+SIGNOFF_FLAGS=--record` on a clean checkout of commit `e96de40` with an
 empty build folder, beside the locked limits, and `signoff run` with
-`--release` for each configuration on the same build at release commit
-`7bd1825` (tag `v5.0`). The layouts of `spe` and `spe_1250` are byte for
-byte those of release 3.0.1 (r19), and that of `spe_square` that of 4.0
-(r21), and so are their figures. Slow corner is SS 0.63 V
+`--release` for each configuration on the same build at the release commit
+(tag `v6.0`). The layouts of all four changed from 5.0 with the clock tree
+and the hold margin (run record r25). Slow corner is SS 0.63 V
 100 C, fast is FF, both with 5% OCV. Power and drop are taken at TT (0.70 V),
 and the sign-off check states the drop as a share of 0.70 V, so the mV
 figures are also given.
@@ -49,20 +52,21 @@ figures are also given.
 | Sign-off verdict (`make signoff`) | SIGNOFF PASS | SIGNOFF PASS, 28 checks |
 | `--release` | SIGNOFF PASS | SIGNOFF PASS, 29 checks |
 | `clk_core` period | 1.0 ns | 1.0 ns |
-| Setup, SS, func (30 ps uncertainty) | at least 0 | +30.7 ps |
-| Hold, FF, func and shift (8 ps uncertainty) | at least 0 | +2.1 ps |
+| Setup, SS, func (30 ps uncertainty) | at least 0 | +50.9 ps |
+| Hold, FF, func and shift (8 ps uncertainty) | at least 0, goal +5 ps | +7.4 ps |
 | Setup, SS, shift at 100 MHz | at least 0 | +158.2 ps |
 | Port budgets outside (weight, load, result, AHB) | 65%, 45%, 40% of the period, 1.0 ns | 650, 450, 400 ps, 1.0 ns |
 | Equivalence | pass | sign-off equiv and rtl pass, netlists proved in CI |
 | Scan | full scan | 16 chains, shift simulated |
 | Clock gates | gated lanes | 6,717 of 6,821 registers gated, 104 listed |
-| SLVT share | at most 35% | 5.3% |
+| Register skew of `clk_core`, SS | goal 30 ps | 23.1 ps |
+| SLVT share | at most 35% | 5.5% |
 | `die_area_um2` | at most 14,652 (frozen) | 14,651 |
-| Static IR drop | at most 3% | 1.45% (10.2 mV, 1.62% of 0.63 V), 77.0 mW |
-| Placed cells | at most 70,000 | 34,308 |
-| `logic_power_mw` | goal 22.0 | 21.82 mW |
-| `cell_area_um2` | goal 5,900 | 5,835.3 um2 |
-| Hold buffers (`make checks`) | goal 1,500 | 1,195 |
+| Static IR drop | at most 3% | 1.47% (10.3 mV, 1.64% of 0.63 V), 77.0 mW |
+| Placed cells | at most 70,000 | 34,449 |
+| `logic_power_mw` | goal 22.0 | 21.85 mW |
+| `cell_area_um2` | goal 5,900 | 5,835.0 um2 |
+| Hold buffers (`make checks`) | goal 1,500 | 1,330 |
 | `bench_cycles` | at most 16,512 | 16,471, 16.47 us |
 | `bench_cycles_loading` | at most 17,536 | 16,598, 16.60 us |
 | Mutants, coverage | at least 85% and 70%, 90% | 100% (30 of 30, 20 of 20), 100% lines and branches |
@@ -74,20 +78,21 @@ figures are also given.
 | Sign-off verdict (`make signoff`) | SIGNOFF PASS | SIGNOFF PASS, 28 checks |
 | `--release` | SIGNOFF PASS | SIGNOFF PASS, 29 checks |
 | `clk_core` period | 0.8 ns | 0.8 ns |
-| Setup, SS, func (30 ps uncertainty) | at least 0 | +46.9 ps |
-| Hold, FF, func and shift (8 ps uncertainty) | at least 0 | +2.9 ps |
-| Setup, SS, shift at 100 MHz | at least 0 | +61.7 ps |
+| Setup, SS, func (30 ps uncertainty) | at least 0 | +46.7 ps |
+| Hold, FF, func and shift (8 ps uncertainty) | at least 0, goal +5 ps | +7.2 ps |
+| Setup, SS, shift at 100 MHz | at least 0 | +60.3 ps |
 | Port budgets outside (weight, load, result, AHB) | 65%, 45%, 40% of the period, 1.0 ns | 520, 360, 320 ps, 1.0 ns |
 | Equivalence | pass | sign-off equiv and rtl pass, netlists proved in CI |
 | Scan | full scan | 16 chains, shift simulated |
 | Clock gates | gated lanes | 6,717 of 6,821 registers gated, 104 listed |
-| SLVT share | at most 35% | 10.9% |
+| Register skew of `clk_core`, SS | goal 30 ps | 21.1 ps |
+| SLVT share | at most 35% | 7.8% |
 | `die_area_um2` | at most 14,652 (frozen) | 14,651 |
-| Static IR drop | at most 3% | 2.06% (14.4 mV, 2.29% of 0.63 V), 96.1 mW |
-| Placed cells | at most 70,000 | 33,961 |
-| `logic_power_mw` | goal 29.0 | 27.39 mW |
-| `cell_area_um2` | goal 6,400 | 5,819.4 um2 |
-| Hold buffers (`make checks`) | goal 1,500 | 837 |
+| Static IR drop | at most 3% | 2.06% (14.5 mV, 2.30% of 0.63 V), 96.0 mW |
+| Placed cells | at most 70,000 | 34,092 |
+| `logic_power_mw` | goal 29.0 | 27.34 mW |
+| `cell_area_um2` | goal 6,400 | 5,834.5 um2 |
+| Hold buffers (`make checks`) | goal 1,500 | 952 |
 | `bench_cycles` | at most 16,512 | 16,471, 13.18 us |
 | `bench_cycles_loading` | at most 17,536 | 16,598, 13.28 us |
 | Mutants, coverage (at 0.8 ns) | at least 85% and 70%, 90% | 100% (30 of 30, 20 of 20), 100% lines and branches |
@@ -99,30 +104,31 @@ figures are also given.
 | Sign-off verdict (`make signoff`) | SIGNOFF PASS | SIGNOFF PASS, 28 checks |
 | `--release` | SIGNOFF PASS | SIGNOFF PASS, 29 checks |
 | `clk_core` period | 1.0 ns | 1.0 ns |
-| Setup, SS, func (30 ps uncertainty) | at least 0 | +31.9 ps |
-| Hold, FF, func and shift (8 ps uncertainty) | at least 0 | +6.7 ps |
-| Setup, SS, shift at 100 MHz | at least 0 | +160.6 ps |
+| Setup, SS, func (30 ps uncertainty) | at least 0 | +31.0 ps |
+| Hold, FF, func and shift (8 ps uncertainty) | at least 0, goal +5 ps | +6.7 ps |
+| Setup, SS, shift at 100 MHz | at least 0 | +163.9 ps |
 | Port budgets outside (weight, load, result, AHB) | 65%, 45%, 40% of the period, 1.0 ns | 650, 450, 400 ps, 1.0 ns |
 | Equivalence | pass | sign-off equiv and rtl pass, placed netlist proved in CI |
 | Scan | full scan | 16 chains, shift simulated |
 | Clock gates | gated lanes | 6,717 of 6,821 registers gated, 104 listed |
-| SLVT share | at most 35% | 4.8% |
+| Register skew of `clk_core`, SS | goal 30 ps | 23.1 ps |
+| SLVT share | at most 35% | 5.6% |
 | `die_area_um2` | at most 14,652 | 14,631 |
 | `die_aspect` (width over height) | 0.99 to 1.01 | 1.000 (120.96 x 120.96 um) |
 | Static IR drop | at most 3% | 1.36% (9.5 mV, 1.51% of 0.63 V), 76.9 mW |
-| Placed cells | at most 70,000 | 34,584 |
-| `logic_power_mw` | goal 22.0 | 21.77 mW |
-| `cell_area_um2` | goal 5,900 | 5,835.5 um2 |
-| Hold buffers (`make checks`) | goal 1,500 | 1,419 |
+| Placed cells | at most 70,000 | 34,536 |
+| `logic_power_mw` | goal 22.0 | 21.78 mW |
+| `cell_area_um2` | goal 5,900 | 5,837.8 um2 |
+| Hold buffers (`make checks`) | goal 1,500 | 1,346 |
 | Lane datapath flops script-placed, within one row | at least 90% | 100% of 2,192 at every stage |
 | `bench_cycles` | at most 16,512 | 16,471, 16.47 us |
 | `bench_cycles_loading` | at most 17,536 | 16,598, 16.60 us |
 | Mutants, coverage | at least 85% and 70%, 90% | 100% (30 of 30, 20 of 20), 100% lines and branches |
 
 The square derivative's layout picture is `doc/images/spe_square_layout.png`. Its
-routed stage repairs hold to 8.5 ps against 4.5 ps in the grades, and its
-M7 straps start at 0.7 of their pitch so that both nets cross every bank
-(design specification, sections 8.6 and 8.8).
+routed stage repairs hold to 8.5 ps as the grades now do, and its M7 straps
+start at 0.7 of their pitch so that both nets cross every bank (design
+specification, sections 4.12 and 8.6).
 
 ### Parity-protected banks `spe_parity` (1.0 GHz)
 
@@ -136,21 +142,22 @@ specification, section 9.6), and its cycle counts are held to those of
 | Sign-off verdict (`make signoff`) | SIGNOFF PASS | SIGNOFF PASS, 28 checks |
 | `--release` | SIGNOFF PASS | SIGNOFF PASS, 29 checks |
 | `clk_core` period | 1.0 ns | 1.0 ns |
-| Setup, SS, func (30 ps uncertainty) | at least 0 | +29.4 ps |
-| Hold, FF, func and shift (8 ps uncertainty) | at least 0 | +6.5 ps |
-| Setup, SS, shift at 100 MHz | at least 0 | +146.4 ps |
+| Setup, SS, func (30 ps uncertainty) | at least 0 | +56.0 ps |
+| Hold, FF, func and shift (8 ps uncertainty) | at least 0, goal +5 ps | +8.3 ps |
+| Setup, SS, shift at 100 MHz | at least 0 | +142.6 ps |
 | Port budgets outside (weight, load, result, AHB) | 65%, 45%, 40% of the period, 1.0 ns | 650, 450, 400 ps, 1.0 ns |
 | Equivalence | pass | sign-off equiv and rtl pass, placed netlist proved in CI |
 | Scan | full scan | 16 chains, shift simulated |
 | Clock gates | gated lanes | 7,025 of 7,129 registers gated, 104 listed |
-| SLVT share | at most 35% | 5.0% |
+| Register skew of `clk_core`, SS | goal 30 ps | 25.0 ps |
+| SLVT share | at most 35% | 5.4% |
 | `die_area_um2` | at most 14,652 (frozen) | 14,651 |
 | `die_aspect` (width over height) | 1.98 to 2.02 | 2.000 (171.18 x 85.59 um) |
-| Static IR drop, 4 mW a bank | at most 3% | 1.44% (10.1 mV, 1.60% of 0.63 V), 77.9 mW |
-| Placed cells | at most 70,000 | 35,771 |
-| `logic_power_mw` | goal 22.8 | 22.64 mW |
+| Static IR drop, 4 mW a bank | at most 3% | 1.45% (10.1 mV, 1.61% of 0.63 V), 77.9 mW |
+| Placed cells | at most 70,000 | 35,818 |
+| `logic_power_mw` | goal 22.8 | 22.70 mW |
 | `cell_area_um2` | goal 6,125 | 6,099.8 um2 |
-| Hold buffers (`make checks`) | goal 1,545 | 1,193 |
+| Hold buffers (`make checks`) | goal 1,545 | 1,177 |
 | Lane datapath flops script-placed, within one row | at least 90% | 100% of 2,400 at every stage |
 | `bench_cycles` | 16,471 as `spe` | 16,471, 16.47 us |
 | `bench_cycles_loading` | 16,598 as `spe` | 16,598, 16.60 us |
@@ -160,7 +167,8 @@ Its banks are 0.57 um wider than those of `spe`, so each channel is 0.57
 um narrower, and each lane's 34 capture slices line up with the bank's 34
 read pins over 17.5 um. The bank read path kept 430.5 ps at placement in
 its worst lane against 423.9 ps in `spe` (run record r22). Its routed stage
-repairs hold to 8.5 ps, from the hold correlation of its trial layout.
+repairs hold to 9.0 ps, from its own hold correlation on the balanced tree,
+and its leaf balance keeps a setup floor of 50 ps (r25).
 
 All four run the same cycles, so the projection of 512 rows of 256
 vectors takes 16.47 us in the standard grade, `spe_square` and
@@ -173,6 +181,7 @@ the specification's assumption of 4 mW a bank (5 mW in the fast grade).
 
 | Version | Commit | Tag | Release run | Contents |
 |---|---|---|---|---|
+| 6.0 | REL_COMMIT | `v6.0` | r26 | clock trees of all four balanced leaf by leaf within 30 ps of register skew, a hold reserve of 5 ps at FF, the derivative's injection and recording tests, CI with the derivative's mutants; no RTL changed |
 | 5.0 | `7bd1825` | `v5.0` | r24 | the parity-protected derivative `spe_parity` signed off beside the three released configurations, selected by a define of its own design file; the grades' netlists and all three layouts unchanged; the square's register skew traced (r23) |
 | 4.0 | `888c08a` | `v4.0` | r21 | the square-outline derivative `spe_square` signed off beside both grades, two bank rows facing the crossbar band, 8.5 ps routed hold margin in the derivative; layouts of both grades unchanged |
 | 3.0.1 | `9ab9318` | `v3.0.1` | r19 | both grades signed off: the bench's set-at-clear boundary from both clock periods, constraints of both grades from one table, hold correlation of the fast grade |
@@ -184,78 +193,78 @@ the specification's assumption of 4 mW a bank (5 mW in the fast grade).
 Each release is rebuilt from a clean checkout of its commit with an empty
 build folder, by `make signoff`, which builds and signs off every
 configuration of its commit: all four from 5.0, three from 4.0, both grades
-from 3.0 and the standard grade alone before it. 5.0, 4.0 and 3.0.1
-rebuild the layouts of `spe` and `spe_1250` of 3.0 unchanged, and 5.0 that
-of `spe_square` of 4.0. Main no longer builds the 1.0 database or the 1.1
-change. `doc/release.rst` holds the release notes of all seven.
+from 3.0 and the standard grade alone before it. 5.0 is rebuilt from its tag
+`v5.0` in the same way, and 5.0, 4.0 and 3.0.1 rebuild the layouts of `spe`
+and `spe_1250` of 3.0 unchanged, and 5.0 that of `spe_square` of 4.0. 6.0
+changes the layouts of all four. Main no longer builds the 1.0 database or
+the 1.1 change. `doc/release.rst` holds the release notes of all eight.
 
 ## Status
 
 The RTL of 1.0 was frozen at commit `c1d3579`. Version 3.0 changed only the
 lane accumulator's adder (commits `fc7fb4a`, `37aa691`, `2b9be56`), and
 3.0.1 and 4.0 change no RTL, bench or test. Version 5.0 adds the parity
-derivative's RTL and tests under the define `SPE_PARITY` alone: without it
-the sources synthesize to the netlists of 4.0, and `git diff 9ab9318 --
-tb/spe_tb.sv` adds only lines under the define. The 2:1 outline of 171.18 x
-85.59 um (14,651 um2) stays frozen in both grades and in `spe_parity`. The
-figures of this README come from run r24 on commit `1dd96f2` and the
-release runs from `7bd1825` (tag `v5.0`), which changes only records and
-documents against it.
+derivative's RTL and tests under the define `SPE_PARITY` alone. Version 6.0
+changes no RTL: it changes the clock tree and the routed hold margin of all
+four configurations, and adds two tests to the derivative's bench under the
+define (`git diff 7bd1825 -- tb/spe_tb.sv` adds only lines under it). The
+2:1 outline of 171.18 x 85.59 um (14,651 um2) stays frozen in both grades
+and in `spe_parity`. The figures of this README come from run r26 on commit
+`e96de40` and the release runs from `REL_COMMIT` (tag `v6.0`), which
+changes only records and documents against it.
 
 Closed:
 
 - All four configurations are signed off: `make signoff` gave SIGNOFF PASS
   for `spe`, `spe_1250`, `spe_square` and `spe_parity`, with every project
-  check and the views check passing in each, and `--release` at `7bd1825`
-  gave SIGNOFF PASS for each, 29 checks apiece (r24).
-- `spe_parity` is the standard grade with eight `fakeram7_256x34` banks in
-  the standard grade's slot. Each word carries an even parity bit over each
-  16-bit half, written by the load port and checked at E5, one stage after
-  the crossbar capture, so the bank read path gains only its two bits. A
-  read in error marks its row's result at `result_data[24]`, is counted and
-  recorded in registers at 0x020 to 0x02C, and `PARITY_INJECT` makes the
-  load port write wrong parity (interface specification, section 8). Its
-  plan was reviewed before the RTL, and the ten findings are in the design
-  review, section 8. Its settings file changes the bank master, the slice
-  groups, the floorplan check's utilization, the routed hold margin and the
-  hold buffer goal alone.
-- The derivative's bench adds its tests inside the twelve runs under the
-  define, with the reference model's parity case, and the grades' runs
-  print the same lines as before at 1.0 and 0.8 ns (r22, section 6). Its
-  coverage and mutants are 100%.
-- The first sign-off of the derivative read 22.92 mW of logic power against
-  its goal of 22.8 mW. The check register then got a gate of its own that
-  opens only at an error, which took it to 22.64 mW (r22, section 5).
-- The square's register skew of 36.1 ps was traced (r23): the gated
-  registers span 29.8 ps and the ungated ones, spare flops first, arrive
-  6.3 ps ahead of them, on a tree that the M7 strap offset's new placement
-  changed. No setting of the flow causes it, so the square's layout is kept.
-- The floorplan check holds the placed banks to the limits' macro and
-  failed the layout of `spe` against the derivative's limits (r22). CI
-  places, checks, proves and early-signs-off all four.
-- The final DEF and netlist of `spe`, `spe_1250` and `spe_square` are byte
-  for byte those of release 4.0, from the same checkout as the derivative
-  (r24).
+  check (the clock report's skew check included) and the views check
+  passing in each, and `--release` gave SIGNOFF PASS for each (r26).
+- The clock tree of every configuration balances the free registers of
+  `clk_core` against the gated ones. A leaf balance behind the tree builder
+  sizes each leaf, or gives an early one a second buffer, until the register
+  clocks lie in a window of 14 ps at the tree stage, after a pass that gives
+  the leaves inside smaller buffers to keep the clock power (design
+  specification, section 2.1, run record r25). The register skew at SS is
+  23.1, 21.1, 23.1 and 25.0 ps against 28.5, 34.9, 36.1 and 29.8 ps in 5.0,
+  within the target of 30 ps, which the clock report now enforces and each
+  sign-off configuration holds as a goal. The fast grade's 34.9 ps of 3.0
+  to 5.0 and the square's 36.1 ps are closed with it.
+- The block keeps a hold reserve of 5 ps at FF in every mode for a top that
+  times it flat, as a goal of each configuration (design specification,
+  section 4.12). Each routed stage repairs to the reserve plus the largest
+  loss of its own hold correlation on the new tree: 8.5 ps in the grades
+  and the square and 9.0 ps in the derivative. Hold at FF is +7.4, +7.2,
+  +6.7 and +8.3 ps, within the goals on hold buffers, logic power and cell
+  area.
+- Setup at SS is +50.9, +46.7, +31.0 and +56.0 ps against +30.7, +46.9,
+  +31.9 and +29.4 ps in 5.0. The derivative keeps a setup floor in the leaf
+  balance, without which its requantizer paths lost 7.8 ps (r25, section
+  3.5).
+- The derivative's bench checks a `PARITY_INJECT` write inside a token's
+  load beat by beat against interface section 8.5, and the recording edge
+  of reads that lost arbitration against section 8.4, which now says that
+  each read is recorded on its own. Each new check failed on wrong copies
+  of the RTL (r25, section 7), and the derivative's coverage and mutants
+  stay at 100%.
+- CI runs the derivative's mutants and took 743 s in three lanes side by
+  side (r26).
 - The limits of all four are copied unchanged into `signoff/` and the lock
   check passes.
 
 Open items:
 
-- Hold at FF is +2.1 ps in the standard grade and +2.9 ps in the fast
-  grade, met and within the repair margins, but thin: a top that times the
-  block flat may read hold inside it a few ps worse than the block alone.
-  The derivatives' 8.5 ps margin gave +6.7 and +6.5 ps; the grades keep the
-  layouts of 3.0 and their 4.5 ps margin.
-- The square's register skew stays 36.1 ps at SS, above the tree's target
-  of 30 ps (design specification, section 2.1), with setup and hold met.
-  Its cause is known (r23), but nothing in the flow holds a tree to the
-  target, and balancing the ungated registers against the gated ones would
-  change the tree of every configuration.
-- The derivative's mutants run in `make signoff` and not in CI, which would
-  pass 20 minutes with them.
+- The bank clocks lead the mean register clock at SS by 33.0, 34.8, 32.3 and
+  34.1 ps, against the aim of 25 ps of design specification section 2.1 and
+  30.8, 30.1, 31.4 and 32.7 ps in 5.0. The bank buffers are hung before the
+  leaf balance, which then lifts the early registers and with them the mean.
+  The read path and the banks' input hold gain the difference, and the
+  address and write-data paths, which meet setup, lose it.
+- Leaves right behind a slow clock gate set the late end of every tree. No
+  size of the cells around them makes them earlier, because a larger buffer
+  loads the gate more (r25, section 3.3).
 - No chip-top trial of any configuration's views was made, and no test
   patterns were generated.
-- Sign-off's own RTL comparison rests up to 624 of 25,823 compare points on
+- Sign-off's own RTL comparison rests up to 494 of 27,045 compare points on
   20,000 random cycles, a set that changes between runs of the same
   netlist. The project's equivalence check proves each synthesized netlist
   equal to the RTL at every output and bank pin (a checked certificate), and
@@ -275,19 +284,20 @@ Open items:
 
 The test command, which CI runs through `.ci/run`, is:
 
-    make ci
+    make -k -j 3 ci
 
-It runs the constraints check, the sign-off command's lock, design, bench,
-coverage and mutant checks (with the two random-start runs) on the standard
-grade, the lock, design and bench checks of the fast grade at 0.8 ns, the
-lock and design checks of `spe_square`, the lock, design, bench and
-coverage checks of `spe_parity`, the model's unit tests, the proofs of the
-arbiters' round-robin bound and of the accumulator adder, and for each of
-the four the flow through placement with its checks, the equivalence of the
-placed netlist with the RTL, the early sign-off run, the floorplan and scan
-check and the spare cell check. The mutants of `spe_parity` run in `make
-signoff`. CI took 923 s (15.4 minutes) on a clean clone of the release
-commit `7bd1825` with an empty `HOME`, beside its release runs.
+It runs three lanes side by side, each on a fixed number of cores so that
+its results repeat. The first runs the sign-off command's lock, design,
+bench, coverage and mutant checks (with the two random-start runs) on the
+standard grade. The second runs the lock, design, bench, coverage and
+mutant checks of `spe_parity`, the lock, design and bench checks of the
+fast grade at 0.8 ns, the lock and design checks of `spe_square`, the
+constraints check, the model's unit tests and the proofs of the arbiters'
+round-robin bound and of the accumulator adder. The third runs, for each of
+the four in turn, the flow through placement with its checks, the
+equivalence of the placed netlist with the RTL, the early sign-off run, the
+floorplan and scan check and the spare cell check. CI took 743 s (12.4 minutes) on a clean clone of
+commit `e96de40` with an empty `HOME`, beside the sign-off run of r26.
 
 `make signoff` builds the four configurations from the RTL to GDS in
 `build/spe`, `build/spe_1250`, `build/spe_square` and `build/spe_parity`,
