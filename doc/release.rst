@@ -46,10 +46,11 @@ in three lanes side by side and includes the derivative's mutants.
 On a clean checkout of ``e96de40`` with an empty build folder, ``make
 signoff SIGNOFF_FLAGS=--record`` gave SIGNOFF PASS for all four, with every
 project check, the clock report's skew check and the views check passing
-(run record r26, ``runs/r26_release_6_0.rst``). Release 6.0 is the commit
-that follows it with the records and documents (tag ``v6.0``), and
-``signoff run`` with ``--release`` ran for each configuration on the same
-build at the release commit. The figures of 6.0 are given below, with those
+(run record r26, ``runs/r26_release_6_0.rst``). Release 6.0 is commit
+``b9a3d76`` (tag ``v6.0``), which differs from ``e96de40`` only in records
+and documents. ``signoff run`` with ``--release`` ran for each configuration
+on the same build at the release commit and gave SIGNOFF PASS for all four,
+29 checks each. The figures of 6.0 are given below, with those
 of 5.0 in parentheses.
 
 =========================== ================ ================ ================ ================

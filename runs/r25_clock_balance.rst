@@ -186,6 +186,18 @@ Setup at SS stays within 3 ps of 5.0 or better in every configuration. The
 square and the fast grade lose 0.9 and 0.2 ps. Logic power, cell area and
 hold buffers stay within their goals.
 
+The clock report's new skew check was run at SS on the final DEF of
+``spe_square`` of 5.0 (sha256 ``cc7b6fd6``), through the rule of ``make
+clock-report``. It failed, and moved its report aside::
+
+  clock report SS: 1 clocks over 30 ps of register skew
+  make: *** [tools/layout.mk:241: .../final/clock_SS.rpt] Error 1
+
+  clocks over 30 ps of register skew: 1
+    clk_core register skew 36.1 ps, over 30 ps
+
+It passed on every layout of 6.0.
+
 6. Hold reserve
 ===============
 

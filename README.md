@@ -39,7 +39,7 @@ Figures come from run r26 (`runs/r26_release_6_0.rst`): `make signoff
 SIGNOFF_FLAGS=--record` on a clean checkout of commit `e96de40` with an
 empty build folder, beside the locked limits, and `signoff run` with
 `--release` for each configuration on the same build at the release commit
-(tag `v6.0`). The layouts of all four changed from 5.0 with the clock tree
+`b9a3d76` (tag `v6.0`). The layouts of all four changed from 5.0 with the clock tree
 and the hold margin (run record r25). Slow corner is SS 0.63 V
 100 C, fast is FF, both with 5% OCV. Power and drop are taken at TT (0.70 V),
 and the sign-off check states the drop as a share of 0.70 V, so the mV
@@ -181,7 +181,7 @@ the specification's assumption of 4 mW a bank (5 mW in the fast grade).
 
 | Version | Commit | Tag | Release run | Contents |
 |---|---|---|---|---|
-| 6.0 | REL_COMMIT | `v6.0` | r26 | clock trees of all four balanced leaf by leaf within 30 ps of register skew, a hold reserve of 5 ps at FF, the derivative's injection and recording tests, CI with the derivative's mutants; no RTL changed |
+| 6.0 | `b9a3d76` | `v6.0` | r26 | clock trees of all four balanced leaf by leaf within 30 ps of register skew, a hold reserve of 5 ps at FF, the derivative's injection and recording tests, CI with the derivative's mutants; no RTL changed |
 | 5.0 | `7bd1825` | `v5.0` | r24 | the parity-protected derivative `spe_parity` signed off beside the three released configurations, selected by a define of its own design file; the grades' netlists and all three layouts unchanged; the square's register skew traced (r23) |
 | 4.0 | `888c08a` | `v4.0` | r21 | the square-outline derivative `spe_square` signed off beside both grades, two bank rows facing the crossbar band, 8.5 ps routed hold margin in the derivative; layouts of both grades unchanged |
 | 3.0.1 | `9ab9318` | `v3.0.1` | r19 | both grades signed off: the bench's set-at-clear boundary from both clock periods, constraints of both grades from one table, hold correlation of the fast grade |
@@ -210,7 +210,7 @@ four configurations, and adds two tests to the derivative's bench under the
 define (`git diff 7bd1825 -- tb/spe_tb.sv` adds only lines under it). The
 2:1 outline of 171.18 x 85.59 um (14,651 um2) stays frozen in both grades
 and in `spe_parity`. The figures of this README come from run r26 on commit
-`e96de40` and the release runs from `REL_COMMIT` (tag `v6.0`), which
+`e96de40` and the release runs from `b9a3d76` (tag `v6.0`), which
 changes only records and documents against it.
 
 Closed:
@@ -246,8 +246,8 @@ Closed:
   each read is recorded on its own. Each new check failed on wrong copies
   of the RTL (r25, section 7), and the derivative's coverage and mutants
   stay at 100%.
-- CI runs the derivative's mutants and took 743 s in three lanes side by
-  side (r26).
+- CI runs the derivative's mutants and took 758 s in three lanes side by
+  side on the release commit (r26).
 - The limits of all four are copied unchanged into `signoff/` and the lock
   check passes.
 
@@ -296,8 +296,9 @@ constraints check, the model's unit tests and the proofs of the arbiters'
 round-robin bound and of the accumulator adder. The third runs, for each of
 the four in turn, the flow through placement with its checks, the
 equivalence of the placed netlist with the RTL, the early sign-off run, the
-floorplan and scan check and the spare cell check. CI took 743 s (12.4 minutes) on a clean clone of
-commit `e96de40` with an empty `HOME`, beside the sign-off run of r26.
+floorplan and scan check and the spare cell check. CI took 758 s (12.6 minutes) on a clean clone of
+the release commit `b9a3d76` with an empty `HOME`, beside its release runs,
+and 743 s on `e96de40` beside its sign-off run (r26).
 
 `make signoff` builds the four configurations from the RTL to GDS in
 `build/spe`, `build/spe_1250`, `build/spe_square` and `build/spe_parity`,
