@@ -41,10 +41,12 @@ PLACE_SETTINGS     = PLACE_DENSITY SETUP_MARGIN POWER_ACTIVITY SEED
 CTS_SETTINGS       = SPARE_PATTERN CLOCK_WIRE_LAYER CTS_BUFFERS CTS_ROOT_BUFFER CTS_SINK_SLEW CTS_SKEW \
                      CTS_BALANCE_WINDOW CTS_BALANCE_SLEW CTS_BALANCE_SETUP POWER_ACTIVITY \
                      CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_LEAF_SLEW \
-                     CTS_BANK_BUFFER CTS_BANK_LEAD CTS_BANK_REACH CTS_BANK_TRIALS SETUP_MARGIN CTS_HOLD_MARGIN \
+                     CTS_BANK_BUFFER CTS_BANK_LEAD CTS_BANK_REACH CTS_BANK_TRIALS CTS_BANK_RETAP_TRIALS CTS_BANK_TOLERANCE CTS_BANK_RETAP_REACH \
+                     CTS_BANK_SIZES CTS_BANK_DELAYS CTS_BANK_SPREAD CTS_GATE_MASTERS CTS_GATE_SETUP_RESERVE CTS_GATE_POWER CTS_SETUP_MARGIN CTS_HOLD_MARGIN \
                      PORT_BUFFER SCAN_CHAINS SCAN_SYNC_FIRST_STAGE
 ROUTE_SETTINGS     = SETUP_MARGIN ROUTE_HOLD_MARGIN PORT_BUFFER
-HOLD_SETTINGS      = ECO_HOLD_MARGIN SEED
+HOLD_SETTINGS      = ECO_HOLD_MARGIN SEED CTS_BANK_LEAD CTS_BANK_TOLERANCE CTS_BANK_SIZES CTS_BANK_DELAYS \
+                     CTS_BALANCE_SLEW CTS_BANK_SPREAD
 
 .PHONY: floorplan scan place cts route hold final clock-report layout layout-check layout-pictures layout-clean FORCE
 FORCE:
@@ -178,7 +180,7 @@ $(ROUTE_DIR)/spe.def: $(ROUTE_DIR)/detailed_route.sha256
 
 hold: $(HOLD_REPAIR_DIR)/spe.def $(HOLD_REPAIR_DIR)/slice_check.rpt $(HOLD_REPAIR_DIR)/spare_check.rpt
 
-$(HOLD_REPAIR_DIR)/hold.sha256: $(ROUTE_DIR)/spe.def flow/hold_repair.tcl $(FLOW_COMMON) $(FLOW_REPORT) $(SDC_FILE) FORCE
+$(HOLD_REPAIR_DIR)/hold.sha256: $(ROUTE_DIR)/spe.def flow/hold_repair.tcl flow/clock_balance.tcl $(FLOW_COMMON) $(FLOW_REPORT) $(SDC_FILE) FORCE
 	$(call refresh_stamp,$(HOLD_SETTINGS))
 
 $(HOLD_REPAIR_DIR)/spe.def: $(HOLD_REPAIR_DIR)/hold.sha256
@@ -226,8 +228,9 @@ $(eval $(call stream_rules,$(FINAL_DIR)))
 
 # Insertion, skew and clock pin slew of the final layout, one corner a
 # session. The typical corner holds the clock pins to the specification's
-# 60 ps, and the slow corner each tree's register skew to its 30 ps. A report
-# that fails is removed, so that the next run makes it again.
+# 60 ps, and the slow corner each tree's register skew to its 30 ps and each
+# bank clock's lead to the range of CTS_BANK_LEAD_RANGE. A report that fails
+# is moved aside, so that the next run makes it again.
 CLOCK_CORNERS    = SS FF TT
 CLOCK_SLEW_LIMIT = 60
 CLOCK_SKEW_LIMIT = 30
@@ -235,12 +238,13 @@ CLOCK_SKEW_LIMIT = 30
 clock-report: $(foreach corner,$(CLOCK_CORNERS),$(FINAL_DIR)/clock_$(corner).rpt)
 
 $(FINAL_DIR)/clock.sha256: $(FINAL_DIR)/spe.def scripts/clock_report.tcl $(SDC_FILE) FORCE
-	$(call refresh_stamp,CLOCK_CORNERS CLOCK_SLEW_LIMIT CLOCK_SKEW_LIMIT)
+	$(call refresh_stamp,CLOCK_CORNERS CLOCK_SLEW_LIMIT CLOCK_SKEW_LIMIT CTS_BANK_LEAD_RANGE)
 
 $(FINAL_DIR)/clock_%.rpt: $(FINAL_DIR)/clock.sha256
 	@CLOCK_DEF=$(FINAL_DIR)/spe.def CLOCK_CORNER=$* CLOCK_REPORT=$@ \
 	  CLOCK_SLEW_LIMIT=$(if $(filter TT,$*),$(CLOCK_SLEW_LIMIT),0) \
 	  CLOCK_SKEW_LIMIT=$(if $(filter SS,$*),$(CLOCK_SKEW_LIMIT),0) \
+	  CLOCK_LEAD_RANGE="$(if $(filter SS,$*),$(CTS_BANK_LEAD_RANGE))" \
 	  $(PICTURE_TOOL) -no_init -exit scripts/clock_report.tcl > $(FINAL_DIR)/clock_$*.log 2>&1 \
 	  || { tail -n 20 $(FINAL_DIR)/clock_$*.log; mv -f $@ $@.failed 2>/dev/null; exit 1; }
 	@tail -n 1 $(FINAL_DIR)/clock_$*.log
