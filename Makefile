@@ -224,6 +224,33 @@ diagnosis:
 	  --def $(BUILD_DIR)/final/spe.def --limits signoff/$(GRADE).limits.toml --report $(DIAGNOSIS_DIR)/power_breakdown.txt
 
 # ----------------------------------------------------------------------------
+# Bank paths
+# ----------------------------------------------------------------------------
+
+# Each bank's clock lead beside the worst setup and hold slack of its read,
+# address and write-data paths, on the final layout with sign-off's
+# parasitics, one corner a session (design specification, section 2.1).
+# Parasitics that do not match the layout, as after a new layout without a
+# new sign-off run, fail the target.
+.PHONY: bank-paths
+
+bank-paths:
+	@test -f $(SIGNOFF_DIR)/report.json || { echo "bank-paths: no sign-off run in $(SIGNOFF_DIR)"; exit 1; }
+	@mkdir -p $(DIAGNOSIS_DIR)
+	for corner in SS FF; do \
+	  BANK_DEF=$(FINAL_DIR)/spe.def BANK_SPEF=$(SIGNOFF_DIR)/parasitics/$$corner.spef BANK_CORNER=$$corner \
+	  BANK_MODE=func BANK_TABLE=$(DIAGNOSIS_DIR)/bank_paths_$$corner.tsv \
+	  $(PICTURE_TOOL) -no_init -exit scripts/bank_paths.tcl > $(DIAGNOSIS_DIR)/bank_paths_$$corner.log 2>&1 \
+	  || { tail -n 20 $(DIAGNOSIS_DIR)/bank_paths_$$corner.log; exit 1; }; \
+	  if grep -q 'STA-16[45][0-9]' $(DIAGNOSIS_DIR)/bank_paths_$$corner.log; then \
+	    echo "bank-paths: the $$corner parasitics name cells or nets that the layout lacks"; exit 1; fi; \
+	done
+	$(PYTHON) scripts/bank_paths.py --ss $(DIAGNOSIS_DIR)/bank_paths_SS.tsv --ff $(DIAGNOSIS_DIR)/bank_paths_FF.tsv \
+	  --shift-sta $(SIGNOFF_DIR)/timing/shift/FF/sta.tsv --clock-report $(FINAL_DIR)/clock_SS.rpt \
+	  --hold-buffers $(CHECKS_DIR)/hold/hold_buffers.tsv --out $(DIAGNOSIS_DIR)/bank_paths.tsv
+	column -t -s "$$(printf '\t')" $(DIAGNOSIS_DIR)/bank_paths.tsv
+
+# ----------------------------------------------------------------------------
 # Path classes and the accumulator loop
 # ----------------------------------------------------------------------------
 

@@ -92,8 +92,9 @@ write_clock_balance $out_dir/clock_balance_tree.rpt clk_core ss
 # clk_core tree net near the bank that brings the bank clock closest to
 # CTS_BANK_LEAD ahead of the mean register clock at SS. The nets likely to
 # come closest are tried in turn, each timed with its wire. An early bank
-# clock gives the read path that much more time and adds it to the margin for
-# the banks' 50 ps input hold.
+# clock gives the read path and the banks' 50 ps input hold that much more
+# and takes it from the address and write-data setup (design
+# specification, section 2.1).
 estimate_parasitics -placement
 
 set loads {}
@@ -110,11 +111,17 @@ while {[llength $pending] > 0} {
   }
 }
 
+# The leaf balance below brings the register clocks into the window that
+# holds most of them, so the mean that the banks aim at is foreseen as the
+# mean of the register clocks each held to that window. The balance then
+# sees the bank buffers' loads where they will stay, and the taps after it
+# need to change little.
 set register_arrivals {}
 foreach term [dict get [clock_sinks] clk_core registers] {
   lappend register_arrivals [clock_arrival [term_pin $term] clk_core ss]
 }
-set register_mean [expr {[tcl::mathop::+ {*}$register_arrivals] / double([llength $register_arrivals])}]
+lassign [clock_window clk_core ss $::env(CTS_BALANCE_WINDOW)] low high
+set register_mean [mean [lmap time $register_arrivals {expr {min(max($time, $low), $high)}}]]
 set bank_target [expr {$register_mean - $::env(CTS_BANK_LEAD)}]
 set reach [database_units $::env(CTS_BANK_REACH)]
 
@@ -179,7 +186,8 @@ foreach entry $banks {
   puts $bank_report [format "%-28s %-28s %7.1f um %7.1f ps" [plain_name $inst] [$net getName] \
     [microns $distance] $arrival]
 }
-puts $bank_report [format "register mean clock at SS %.1f ps, bank target %.1f ps" $register_mean $bank_target]
+puts $bank_report [format "register mean clock at SS foreseen behind the balance %.1f ps (window %.1f to %.1f ps), bank target %.1f ps" \
+  $register_mean $low $high $bank_target]
 close $bank_report
 global_connect
 
@@ -199,6 +207,31 @@ set setup_floor [expr {$::env(CTS_BALANCE_SETUP) eq "" ? -1e6 : $::env(CTS_BALAN
 recover_clock_power clk_core ss {*}$window $::env(CTS_BALANCE_SLEW) $setup_floor 2 $out_dir/clock_balance_steps.rpt
 balance_clock_leaves clk_core ss $window $::env(CTS_BALANCE_SLEW) $setup_floor $out_dir/clock_balance_steps.rpt
 write_clock_balance $out_dir/clock_balance_leaves.rpt clk_core ss
+
+# ----------------------------------------------------------------------------
+# Gates at the late end
+# ----------------------------------------------------------------------------
+
+# The balance sizes no clock gate, and leaves right behind a slow gate set
+# the late end of the tree. Those gates try other sizes and threshold
+# voltages, kept only as a whole and only where the register spread
+# narrows within the setup reserve and the clock power limit.
+if {$::env(CTS_GATE_MASTERS) ne ""} {
+  size_late_gates clk_core ss $window $::env(CTS_GATE_MASTERS) $::env(CTS_GATE_SETUP_RESERVE) \
+    $::env(CTS_GATE_POWER) $out_dir/clock_balance_steps.rpt
+  write_clock_balance $out_dir/clock_balance_gates.rpt clk_core ss
+}
+
+# ----------------------------------------------------------------------------
+# Bank clock taps against the balanced tree
+# ----------------------------------------------------------------------------
+
+# The balance moves the mean register clock after the bank buffers were
+# hung, so each bank's buffer is tapped again against the balanced tree.
+retap_bank_clocks clk_core ss $::env(CTS_BANK_LEAD) $::env(CTS_BANK_TOLERANCE) $::env(CTS_BANK_RETAP_REACH) $::env(CTS_BANK_RETAP_TRIALS) \
+  $::env(CTS_BANK_SIZES) $::env(CTS_BANK_DELAYS) $::env(CTS_BALANCE_SLEW) $::env(CTS_BANK_SPREAD) \
+  $::env(BANK_MASTER) $out_dir/bank_taps.rpt
+write_clock_balance $out_dir/clock_balance_banks_final.rpt clk_core ss
 
 foreach inst $spare_flops {
   $inst setDoNotTouch 1
@@ -227,7 +260,7 @@ estimate_parasitics -placement
 # Setup is repaired against SS and hold against FF. The banks' 50 ps input
 # hold comes from their Liberty, read at both corners.
 repair_design
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN) -hold_missed_only
 buffer_bare_ports $::env(PORT_BUFFER)
 detailed_placement

@@ -18,3 +18,8 @@
 # moves the cells of the paths within that margin to LVT and, where that is
 # not enough, to SLVT (section 7.5).
 export SETUP_MARGIN = 25
+
+# Behind the tree the repair aims at 40 ps, 5% of the period: at 25 ps the
+# requantizer's input paths ended 5.1 ps below the grade's setup of 6.0 at
+# sign-off, and at 40 ps 5.1 ps above it (run record r27).
+export CTS_SETUP_MARGIN = 40

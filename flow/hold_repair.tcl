@@ -8,6 +8,7 @@ set timing_corners {ss ff}
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] report.tcl]
+source [file join [file dirname [info script]] clock_balance.tcl]
 set out_dir $build/hold
 file mkdir $out_dir
 
@@ -16,6 +17,28 @@ write_spef $out_dir/before.spef
 read_spef  $out_dir/before.spef
 read_constraints_again
 write_stage_summary $out_dir/before.rpt
+
+# ----------------------------------------------------------------------------
+# Bank clock leads
+# ----------------------------------------------------------------------------
+
+# Routing moves each bank clock against the registers by a few ps, and by
+# more where its buffer is large. Each bank outside the tolerance of the
+# lead takes the buffer size that brings it closest on the extracted wires,
+# ahead of the hold repair, which then sees the bank clocks as they stay.
+# The cells that change are placed again and their nets routed anew below.
+set bank_cells [trim_bank_leads clk_core ss $::env(CTS_BANK_LEAD) $::env(CTS_BANK_TOLERANCE) \
+  $::env(CTS_BANK_SIZES) $::env(CTS_BANK_DELAYS) $::env(CTS_BALANCE_SLEW) $::env(CTS_BANK_SPREAD) \
+  $::env(BANK_MASTER) $out_dir/bank_leads.rpt]
+set bank_nets {}
+foreach inst $bank_cells {
+  foreach term [$inst getITerms] {
+    if {[$term getNet] ne "NULL" && [[$term getNet] getSigType] in {SIGNAL CLOCK}} {
+      lappend bank_nets [$term getNet]
+    }
+  }
+}
+puts "hold_repair: [llength $bank_cells] bank clock cells resized"
 
 # ----------------------------------------------------------------------------
 # Repair
@@ -30,7 +53,7 @@ foreach net [$block getNets] {
 }
 set locked {}
 foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
+  if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $bank_cells} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -59,6 +82,14 @@ foreach net [$block getNets] {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
+    incr rerouted
+  }
+}
+# The nets of resized bank clock cells keep their pins but not their pin
+# shapes, and are routed again too.
+foreach net [lsort -unique $bank_nets] {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
     incr rerouted
   }
 }

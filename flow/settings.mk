@@ -104,6 +104,12 @@ export PLACE_DENSITY   = 0.65
 export SETUP_MARGIN    = 0
 export POWER_ACTIVITY  = 0.2
 
+# Setup slack in ps that the repair behind the clock tree aims at (design
+# specification, section 7.5). At 0 ps the standard grade's routed setup
+# rested on whether the repair's last sizing pass was kept, and one trial
+# tree lost 27.8 ps at the routed stage for it (run record r27).
+export CTS_SETUP_MARGIN = 25
+
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
@@ -125,9 +131,34 @@ export CTS_SKEW             = 30
 export CTS_CLUSTER_SIZE     =
 export CTS_CLUSTER_DIAMETER =
 export CTS_LEAF_SLEW        =
-export CTS_BANK_LEAD        = 25
 export CTS_BANK_REACH       = 20
 export CTS_BANK_TRIALS      = 4
+
+# Bank clock lead ahead of the mean register clock at SS, and the range that
+# the clock report of the final layout holds each bank to (design
+# specification, section 2.1). Once the leaves are balanced, each bank
+# further than the tolerance from the lead tries the sizes of the list, an
+# early one a delay buffer of the second list in front, and then the ungated
+# tree nets within the second reach that come closest. A trial may widen the
+# tree's register spread by the given ps at most.
+export CTS_BANK_LEAD        = 35
+export CTS_BANK_LEAD_RANGE  = 30 40
+export CTS_BANK_TOLERANCE   = 2
+export CTS_BANK_RETAP_REACH = 40
+export CTS_BANK_RETAP_TRIALS = 8
+export CTS_BANK_SIZES       = BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L \
+                              BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+export CTS_BANK_DELAYS      = BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L
+export CTS_BANK_SPREAD      = 1.0
+
+# Clock gates above the leaves after the window try these masters, kept
+# where the tree's register spread narrows, the setup slack at the gate's
+# enable and registers stays above the block's worst register path plus the
+# reserve (ps), and the clock cell power rises by at most the limit (mW).
+# Empty for none.
+export CTS_GATE_MASTERS      = ICGx2_ASAP7_75t_R ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L
+export CTS_GATE_SETUP_RESERVE = 10
+export CTS_GATE_POWER         = 0.05
 
 # Leaf balance: the width of the window that the register clocks are brought
 # into, the register clock slew that its steps may not exceed, and the setup

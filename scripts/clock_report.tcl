@@ -5,13 +5,18 @@
 
 # Run once for each corner, as: openroad -no_init -exit scripts/clock_report.tcl
 # with CLOCK_DEF, CLOCK_CORNER (SS, FF or TT), CLOCK_REPORT, CLOCK_SLEW_LIMIT
-# and CLOCK_SKEW_LIMIT (ps, or 0 for none), PLATFORM_DIR, VT_LIST,
+# and CLOCK_SKEW_LIMIT (ps, or 0 for none), CLOCK_LEAD_RANGE (the lowest and
+# highest bank clock lead in ps, or empty for none), PLATFORM_DIR, VT_LIST,
 # BANK_MASTER and SDC_FILE set.
 
 set platform $::env(PLATFORM_DIR)
 set corner   $::env(CLOCK_CORNER)
 set limit    $::env(CLOCK_SLEW_LIMIT)
 set skew_limit $::env(CLOCK_SKEW_LIMIT)
+set lead_range [expr {[info exists ::env(CLOCK_LEAD_RANGE)] ? $::env(CLOCK_LEAD_RANGE) : ""}]
+if {[llength $lead_range] ni {0 2}} {
+  error "CLOCK_LEAD_RANGE must hold two figures in ps or none: '$lead_range'"
+}
 
 # ----------------------------------------------------------------------------
 # Layout, one corner and extracted wires
@@ -108,6 +113,8 @@ puts $report [format "%-10s %-10s %6s %9s %9s %9s %9s %10s" clock pins count min
 
 set over 0
 set skew_faults {}
+set lead_faults {}
+set bank_rows {}
 foreach clock [get_clocks *] {
   set name [get_name $clock]
   if {[$block findBTerm $name] eq "NULL"} continue
@@ -130,6 +137,22 @@ foreach clock [get_clocks *] {
       if {$group eq "registers" && $skew_limit > 0 && $high - $low > $skew_limit} {
         lappend skew_faults [format "%s register skew %.1f ps, over %.0f ps" $name [expr {$high - $low}] $skew_limit]
       }
+      if {$group eq "registers"} {
+        set register_mean $mean
+      }
+      # Each bank's lead over the mean register clock of its tree; the
+      # registers come first in the groups.
+      if {$group eq "banks"} {
+        foreach pin $pins value $arrivals pin_slew $slews {
+          set lead [expr {$register_mean - $value}]
+          set row [format "%-10s %-34s %9.1f %9.1f %10.1f" $name [get_full_name $pin] $value $lead $pin_slew]
+          if {[llength $lead_range] == 2 && ($lead < [lindex $lead_range 0] || $lead > [lindex $lead_range 1])} {
+            lappend lead_faults [format "%s lead %.1f ps, outside %s to %s ps" [get_full_name $pin] $lead {*}$lead_range]
+            append row "  outside"
+          }
+          lappend bank_rows $row
+        }
+      }
     }
     if {$group in {gated free}} continue
     if {$limit > 0} {
@@ -148,6 +171,16 @@ puts $report "Pin of the largest slew in each group:"
 foreach line $slowest_pins {
   puts $report "  $line"
 }
+if {[llength $bank_rows] > 0} {
+  puts $report ""
+  puts $report "Bank clocks: arrival, lead over the mean register clock of the tree, and slew:"
+  puts $report ""
+  puts $report [format "%-10s %-34s %9s %9s %10s" clock pin arrival lead slew]
+  foreach row $bank_rows {
+    puts $report $row
+  }
+}
+
 puts $report ""
 puts $report "Register skew is the spread of one tree's register clock pins, gated and free. Banks"
 puts $report "and clock gates are listed apart, because the tree places them early on purpose."
@@ -155,6 +188,13 @@ if {$skew_limit > 0} {
   puts $report ""
   puts $report [format "clocks over %.0f ps of register skew: %d" $skew_limit [llength $skew_faults]]
   foreach fault $skew_faults {
+    puts $report "  $fault"
+  }
+}
+if {[llength $lead_range] == 2} {
+  puts $report ""
+  puts $report [format "bank clocks with a lead outside %s to %s ps: %d" {*}$lead_range [llength $lead_faults]]
+  foreach fault $lead_faults {
     puts $report "  $fault"
   }
 }
@@ -170,13 +210,16 @@ if {$limit > 0} {
 close $report
 file delete $spef
 
-if {$over > 0 || [llength $skew_faults] > 0} {
+if {$over > 0 || [llength $skew_faults] > 0 || [llength $lead_faults] > 0} {
   set faults {}
   if {$over > 0} {
     lappend faults "$over clock pins over $limit ps"
   }
   if {[llength $skew_faults] > 0} {
     lappend faults "[llength $skew_faults] clocks over $skew_limit ps of register skew"
+  }
+  if {[llength $lead_faults] > 0} {
+    lappend faults "[llength $lead_faults] bank clocks with a lead outside [join $lead_range { to }] ps"
   }
   puts "clock report $corner: [join $faults {, }]"
   exit 1
