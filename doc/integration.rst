@@ -22,7 +22,7 @@ Version 3.0 comes in two speed grades, built from the same RTL, ports, pins
 and outline. The standard grade ``spe`` runs ``clk_core`` at 1.0 GHz, and the
 fast grade ``spe_1250`` runs it at 1.25 GHz. Each grade has its own
 constraints, layout and views, as listed in the following table with the
-sign-off figures of each from run r26.
+sign-off figures of each from run r28.
 
 =================================== ================================ ================================
 Item                                Standard grade                   Fast grade
@@ -36,10 +36,10 @@ bound on crossings and reset pins   1.0 ns                           0.8 ns
 bank power assumed at sign-off      4 mW a bank                      5 mW a bank
 sign-off verdict                    SIGNOFF PASS, 28 checks passed   SIGNOFF PASS, 28 checks passed
 release verdict (``--release``)     SIGNOFF PASS, 29 checks passed   SIGNOFF PASS, 29 checks passed
-worst setup slack at SS, functional +50.9 ps                         +46.7 ps
-worst setup slack at SS, shift      +158.2 ps                        +60.3 ps
-worst hold slack at FF, functional  +7.4 ps                          +7.2 ps
-worst hold slack at FF, shift       +7.4 ps                          +7.2 ps
+worst setup slack at SS, functional +64.1 ps                         +51.8 ps
+worst setup slack at SS, shift      +160.1 ps                        +61.3 ps
+worst hold slack at FF, functional  +7.0 ps                          +6.6 ps
+worst hold slack at FF, shift       +7.0 ps                          +6.6 ps
 =================================== ================================ ================================
 
 The views of both grades describe one cell named ``spe``, in libraries of
@@ -60,7 +60,7 @@ Ports, data formats and reset behaviour are given in the interface
 specification. Floorplan, clocking and the derivation of the port budgets
 are given in the design specification, with the fast grade's differences in
 its section 7. The figures of the layouts and views in these notes come
-from run r26 (release 6.0), in which ``make signoff`` on a clean checkout
+from run r28 (release 6.1), in which ``make signoff`` on a clean checkout
 built all four configurations and ran the sign-off of each, and from the
 views and reports written from their layouts.
 
@@ -78,6 +78,15 @@ tree of every configuration is balanced leaf by leaf behind the tree builder
 larger margin (design specification, section 4.12). All four layouts were
 therefore made afresh, and their clock latencies, port timing and timing
 models are new.
+
+Version 6.1 keeps the RTL, pins, outlines and abstracts of 6.0. The bank
+clock taps are adjusted after the leaf balance and the bank buffers sized
+again at the routed stage, so that each bank leads the registers by 35 ps
+at SS, and the clock gates above late leaves are sized (design
+specification, section 2.1). The repair behind the clock tree has a setup
+margin of its own (design specification, section 7.5). All four layouts
+were made afresh, so their clock latencies, bank paths, port timing and
+timing models are new (section 5.4).
 
 2. Hand-off views
 =================
@@ -259,7 +268,7 @@ bank is assumed to draw 4 mW in the standard grade and 5 mW in the fast
 grade, because the macro abstract gives no power. That figure is an
 estimate.
 
-The sign-off of run r26 measured the power and static drop in the following
+The sign-off of run r28 measured the power and static drop in the following
 table, at TT with the activity of the throughput workload at the grade's
 clock and with parasitics extracted from the final layout. The bank power
 counts the assumed figure together with the power of the bank's Liberty
@@ -268,14 +277,14 @@ view, most of which comes from its internal power tables.
 ======================================= ================ ================
 Figure                                  Standard grade   Fast grade
 ======================================= ================ ================
-block power                             77.02 mW         96.05 mW
-logic power without the banks           21.85 mW         27.34 mW
+block power                             77.03 mW         96.09 mW
+logic power without the banks           21.85 mW         27.39 mW
 bank power                              55.17 mW         68.70 mW
 bank power assumed (eight banks)        32.00 mW         40.00 mW
 bank power of the Liberty view          23.17 mW         28.70 mW
 of which internal power tables          21.52 mW         26.90 mW
-worst static drop on VDD                10.3 mV (1.47%)  14.5 mV (2.06%)
-worst static drop on VSS                9.8 mV (1.40%)   11.6 mV (1.66%)
+worst static drop on VDD                8.7 mV (1.24%)   14.5 mV (2.06%)
+worst static drop on VSS                9.9 mV (1.41%)   11.8 mV (1.68%)
 worst drop as a share of 0.63 V         1.6%             2.3%
 ======================================= ================ ================
 
@@ -295,10 +304,10 @@ root buffer. The following table gives the pin capacitance from the models.
 ============ ====== ============== ==============
 Pin          Corner Standard (fF)  Fast (fF)
 ============ ====== ============== ==============
-``clk_core`` SS     1.28           1.35
-``clk_core`` FF     1.51           1.58
-``hclk``     SS     3.14           3.22
-``hclk``     FF     3.37           3.45
+``clk_core`` SS     1.28           1.34
+``clk_core`` FF     1.51           1.57
+``hclk``     SS     3.16           3.22
+``hclk``     FF     3.39           3.45
 ============ ====== ============== ==============
 
 The clock pins are pins of the top's clock tree, so the sign-off limit of
@@ -309,13 +318,13 @@ in the following table, in ps, from the clock reports of the final layouts.
 ====== ============== ==============
 Corner Standard grade Fast grade
 ====== ============== ==============
-SS     60.7           50.2
-TT     50.8           36.9
-FF     47.8           33.6
+SS     60.1           50.8
+TT     50.1           34.1
+FF     47.0           32.7
 ====== ============== ==============
 
-At TT the largest slew at a register clock pin was 31.8 ps in the standard
-grade and 31.9 ps in the fast grade, and no pin of either tree was above
+At TT the largest slew at a register clock pin was 31.4 ps in the standard
+grade and 32.6 ps in the fast grade, and no pin of either tree was above
 60 ps.
 
 5.2 Latency
@@ -331,41 +340,44 @@ include the spare flip-flops of section 7.3, 42 on ``clk_core`` and 2 on
 ======================== ===== ====== ====================== ======================
 Sinks                    Count Corner Standard grade         Fast grade
 ======================== ===== ====== ====================== ======================
-clk_core registers       8,415 SS     218.4 (206.5 to 229.6) 223.8 (213.1 to 234.2)
-clk_core registers       8,415 TT     159.5 (150.2 to 168.7) 164.6 (155.9 to 172.3)
-clk_core registers       8,415 FF     126.7 (118.4 to 136.6) 131.5 (122.5 to 138.8)
-clk_core gated registers 8,029 SS     218.3 (206.5 to 229.6) 223.9 (213.7 to 234.2)
-clk_core gated registers 8,029 TT     159.4 (150.2 to 168.7) 164.7 (155.9 to 172.3)
-clk_core gated registers 8,029 FF     126.4 (118.4 to 134.7) 131.5 (122.5 to 138.0)
-clk_core free registers  386   SS     220.2 (212.5 to 223.9) 220.0 (213.1 to 230.1)
-clk_core free registers  386   TT     163.3 (157.8 to 167.4) 163.9 (158.2 to 171.7)
-clk_core free registers  386   FF     131.4 (126.6 to 136.6) 132.4 (127.4 to 138.8)
-clk_core banks           8     SS     185.4 (180.0 to 193.1) 189.0 (178.5 to 194.8)
-clk_core banks           8     TT     136.5 (132.1 to 142.1) 139.8 (130.9 to 144.7)
-clk_core banks           8     FF     109.3 (104.8 to 113.9) 112.4 (104.1 to 116.8)
-clk_core clock gates     176   SS     141.9 (95.6 to 178.1)  147.5 (106.9 to 180.3)
-clk_core clock gates     176   TT     105.7 (69.9 to 132.8)  111.0 (80.2 to 134.9)
-clk_core clock gates     176   FF     85.7 (55.5 to 107.9)   90.7 (65.4 to 109.9)
-hclk registers           99    SS     69.4 (68.8 to 70.0)    69.7 (69.1 to 70.3)
-hclk registers           99    TT     49.0 (48.5 to 49.4)    49.6 (48.9 to 50.2)
-hclk registers           99    FF     37.3 (36.6 to 37.8)    38.2 (37.3 to 38.7)
+clk_core registers       8,415 SS     218.4 (207.9 to 227.8) 222.7 (209.9 to 230.6)
+clk_core registers       8,415 TT     159.7 (150.9 to 168.3) 163.9 (153.6 to 170.6)
+clk_core registers       8,415 FF     126.9 (118.4 to 136.4) 130.9 (121.9 to 138.2)
+clk_core gated registers 8,029 SS     218.3 (207.9 to 227.8) 222.8 (209.9 to 230.6)
+clk_core gated registers 8,029 TT     159.5 (150.9 to 167.4) 163.9 (153.6 to 169.9)
+clk_core gated registers 8,029 FF     126.7 (118.4 to 134.3) 130.8 (121.9 to 136.5)
+clk_core free registers  386   SS     219.9 (212.9 to 226.3) 220.4 (211.7 to 229.3)
+clk_core free registers  386   TT     163.2 (154.6 to 168.3) 164.2 (157.2 to 170.6)
+clk_core free registers  386   FF     131.5 (121.9 to 136.4) 132.6 (126.6 to 138.2)
+clk_core banks           8     SS     185.3 (183.3 to 186.1) 188.8 (187.0 to 190.8)
+clk_core banks           8     TT     136.6 (134.7 to 137.8) 140.0 (137.5 to 142.0)
+clk_core banks           8     FF     109.4 (106.1 to 111.0) 112.6 (109.8 to 114.5)
+clk_core clock gates     176   SS     142.6 (95.3 to 178.2)  146.4 (106.3 to 177.5)
+clk_core clock gates     176   TT     106.3 (69.4 to 132.3)  110.1 (79.8 to 133.1)
+clk_core clock gates     176   FF     86.3 (55.1 to 107.8)   90.0 (65.1 to 108.4)
+hclk registers           99    SS     69.4 (68.8 to 70.0)    69.6 (69.0 to 70.2)
+hclk registers           99    TT     49.0 (48.5 to 49.4)    49.6 (48.8 to 50.1)
+hclk registers           99    FF     37.3 (36.6 to 37.8)    38.2 (37.2 to 38.6)
 ======================== ===== ====== ====================== ======================
 
 The gated registers are those behind a clock gate, and the free registers
 those without one. The skew of the ``clk_core`` registers, the width of their
-range, is 23.1, 18.4 and 18.3 ps at SS, TT and FF in the standard grade, and
-21.1, 16.4 and 16.2 ps in the fast grade. That is within the target of 30 ps
+range, is 19.9, 17.3 and 18.0 ps at SS, TT and FF in the standard grade, and
+20.7, 17.0 and 16.3 ps in the fast grade. That is within the target of 30 ps
 of the design specification (section 2.1), which the clock report checks at
 SS. The ``hclk`` registers lie within 1.4 ps of each other in both grades.
 
 From version 6.0 the free registers are balanced against the gated ones
 (design specification, section 2.1), so the ranges of the two groups
-overlap. At SS the mean of the free registers lies 1.9 ps after that of the
-gated ones in the standard grade and 3.9 ps before it in the fast grade.
+overlap. At SS the mean of the free registers lies 1.6 ps after that of the
+gated ones in the standard grade and 2.4 ps before it in the fast grade.
 
 The banks are clocked ahead of the registers on purpose (design
-specification, sections 2.1 and 7.7), by 33.0 ps at SS in the standard grade
-and 34.8 ps in the fast grade. The models count the latency from the pin
+specification, sections 2.1 and 7.7). From version 6.1 each bank clock aims
+at 35 ps ahead of the mean register clock at SS and must lie within 30 to
+40 ps of it, which the clock report of the final layout checks. The banks
+lead by 32.3 to 35.1 ps at SS in the standard grade and by 31.9 to 35.6 ps
+in the fast grade (section 5.4). The models count the latency from the pin
 itself, without derates (section 2.2). At a pin transition of 20 ps their
 clock-tree arcs give the range in the following table, in ps, for a rising
 edge.
@@ -373,10 +385,10 @@ edge.
 ============ ====== ============== ==============
 Pin          Corner Standard grade Fast grade
 ============ ====== ============== ==============
-``clk_core`` SS     169.7 to 235.7 171.4 to 240.6
-``clk_core`` FF     101.1 to 140.1 101.5 to 142.2
-``hclk``     SS     54.2 to 60.0   54.4 to 60.5
-``hclk``     FF     31.9 to 35.0   32.6 to 36.1
+``clk_core`` SS     172.8 to 234.5 179.4 to 237.5
+``clk_core`` FF     102.8 to 140.1 107.5 to 141.8
+``hclk``     SS     54.2 to 59.9   54.1 to 60.3
+``hclk``     FF     31.9 to 35.0   32.5 to 36.0
 ============ ====== ============== ==============
 
 5.3 Balance at the top
@@ -385,12 +397,74 @@ Pin          Corner Standard grade Fast grade
 The port budgets count from the mean clock arrival at the block's registers.
 The top must therefore bring each clock edge to the block's pin ahead of the
 registers outside that talk to the block's ports, by about the register
-latency of section 5.2. For ``clk_core`` that is 218.4 ps at SS and 126.7 ps
-at FF in the standard grade, and 223.8 ps and 131.5 ps in the fast grade. For
-``hclk`` it is 69.4 ps and 37.3 ps, and 69.7 ps and 38.2 ps. A timer that
+latency of section 5.2. For ``clk_core`` that is 218.4 ps at SS and 126.9 ps
+at FF in the standard grade, and 222.7 ps and 130.9 ps in the fast grade. For
+``hclk`` it is 69.4 ps and 37.3 ps, and 69.6 ps and 38.2 ps. A timer that
 reads the models sees this latency in their clock-tree arcs. A tree that
 balances the block's clock pin like the clock pin of a register leaves the
 block's registers late by the whole insertion delay.
+
+5.4 Bank clocks and bank paths
+------------------------------
+
+Each bank takes its clock through a separate buffer from the ungated part
+of the ``clk_core`` tree, so that it arrives ahead of the mean register
+clock. The lead aims at 35 ps at SS, and every bank must lie within 30 to
+40 ps (design specification, section 2.1). The clock report of the final
+layout lists the arrival and lead of each bank and fails a layout with a
+bank outside that range. The following table gives the bank clock arrivals
+of each configuration in ps, as the mean over the eight banks with their
+range in parentheses, and the range of the lead at SS (run record r28).
+
+============== ====================== ====================== ====================== ============
+Configuration  SS                     TT                     FF                     Lead, SS
+============== ====================== ====================== ====================== ============
+``spe``        185.3 (183.3 to 186.1) 136.6 (134.7 to 137.8) 109.4 (106.1 to 111.0) 32.3 to 35.1
+``spe_1250``   188.8 (187.0 to 190.8) 140.0 (137.5 to 142.0) 112.6 (109.8 to 114.5) 31.9 to 35.6
+``spe_square`` 189.4 (186.6 to 192.8) 140.9 (139.0 to 143.8) 113.6 (112.2 to 116.3) 30.8 to 37.0
+``spe_parity`` 189.4 (186.9 to 190.6) 140.2 (137.6 to 141.3) 112.8 (110.1 to 113.8) 32.1 to 35.8
+============== ====================== ====================== ====================== ============
+
+The lead shrinks with the tree's insertion delay, to 19.9 to 26.4 ps at TT
+and 13.8 to 21.1 ps at FF over the four configurations. It is checked at SS
+only.
+
+The bank paths fall into three classes. The read path runs from the bank
+clock through ``rd_out`` into the lane capture registers, the address class
+ends at ``addr_in``, ``ce_in`` and ``we_in``, and the write-data class at
+``wd_in``. The following table gives the worst slack of each class over the
+eight banks in ps, and the hold buffers that end at the bank inputs, from
+the bank path tables of the final layouts (``make bank-paths``, run record
+r28). The hold slack at a bank input includes the bank's own hold
+requirement of 50 ps.
+
+=========================== ========= ============ ============== ==============
+Class                       ``spe``   ``spe_1250`` ``spe_square`` ``spe_parity``
+=========================== ========= ============ ============== ==============
+read, setup SS              +418.7    +250.6       +512.1         +472.7
+read, hold FF               +196.7    +189.5       +185.3         +193.2
+address, setup SS           +120.6    +72.6        +125.6         +145.6
+address, hold FF            +43.9     +38.8        +38.9          +42.6
+write data, setup SS        +556.5    +380.5       +492.9         +565.1
+write data, hold FF         +7.0      +6.6         +7.5           +6.5
+hold buffers on bank inputs 204       72           357            151
+=========================== ========= ============ ============== ==============
+
+In the shift mode the address and write-data hold at FF lie within 0.1 ps
+of the functional figures.
+
+The bank clocks are early on purpose and must stay so. A top that times the
+block flat sees these paths inside the block, with its own extraction and
+clock arrival at the block's pin. Each ps by which the top's timing moves a
+bank clock later against the block's registers takes one ps from the read
+setup and from the hold of the bank inputs, and gives one ps to the setup of
+the bank inputs and to the read hold (design specification, section 2.1). An
+earlier bank clock does the reverse. The least slack that a later bank clock
+takes from is the write-data hold at FF, +6.5 to +7.5 ps. The least that an
+earlier one takes from is the address setup at SS, +72.6 ps in the fast
+grade and at least +120.6 ps in the other configurations. Every bank path
+figure rests on the bank's typical-only timing view and is an estimate
+(section 9).
 
 6. Port timing
 ==============
@@ -426,10 +500,10 @@ worst of them.
 ------------------------------------ -------- -------------- -------------- -------------- --------------
 Inputs                               Clock    Standard Fast  Standard Fast  Standard Fast  Standard Fast
 ==================================== ======== ======== ===== ======== ===== ======== ===== ======== =====
-``weight_data``                      clk_core 32       37    34       38    165      158   98       102
-``weight_valid``                     clk_core 51       57    40       46    145      148   89       97
-``load_data``, ``load_valid``        clk_core -135     -97   -67      -43   162      172   101      104
-``result_ready``                     clk_core -187     -67   -76      -36   135      147   92       100
+``weight_data``                      clk_core 32       43    35       39    152      157   98       101
+``weight_valid``                     clk_core 41       55    35       46    137      145   87       95
+``load_data``, ``load_valid``        clk_core -121     -90   -66      -36   159      167   100      104
+``result_ready``                     clk_core -130     -59   -49      -31   141      147   94       100
 AHB-Lite inputs                      hclk     -308     -292  -143     -136  1        9     7        10
 ==================================== ======== ======== ===== ======== ===== ======== ===== ======== =====
 
@@ -441,10 +515,10 @@ the early arrival at FF.
 ------------------------------------ -------- -------------- --------------
 Outputs                              Clock    Standard Fast  Standard Fast
 ==================================== ======== ======== ===== ======== =====
-``weight_ready``                     clk_core 374      335   187      180
-``load_ready``                       clk_core 489      458   242      231
-``result_valid``, ``result_data``    clk_core 387      407   193      196
-AHB-Lite outputs                     hclk     224      240   87       100
+``weight_ready``                     clk_core 363      339   183      184
+``load_ready``                       clk_core 465      442   231      236
+``result_valid``, ``result_data``    clk_core 386      406   193      195
+AHB-Lite outputs                     hclk     224      239   87       101
 ==================================== ======== ======== ===== ======== =====
 
 A top whose registers at these ports are clocked at the block's mean register
@@ -454,12 +528,12 @@ setup and 8 ps of hold uncertainty. For example, a weight input of the
 standard grade launched at 218 ps and arriving 650 ps later at SS comes
 132 ps before the capturing edge, while the model and the setup uncertainty
 let it come as late as 2 ps after that edge. In the fast grade the same
-input, launched at 224 ps and arriving 520 ps later, comes 56 ps before the
-edge at 800 ps and may come as late as 7 ps after it. The least margin is
+input, launched at 223 ps and arriving 520 ps later, comes 57 ps before the
+edge at 800 ps and may come as late as 13 ps after it. The least margin is
 in the hold of the load port's inputs at FF. In the standard grade they must
-hold for 101 ps plus 8 ps of uncertainty, and the ``clk_core`` registers
-outside are clocked at 126.7 ps, which leaves 18 ps. In the fast grade the
-figures are 104 ps, 131.5 ps and 19 ps.
+hold for 100 ps plus 8 ps of uncertainty, and the ``clk_core`` registers
+outside are clocked at 126.9 ps, which leaves 19 ps. In the fast grade the
+figures are 104 ps, 130.9 ps and 19 ps.
 
 6.2 Scan ports
 --------------
@@ -477,10 +551,10 @@ and the ranges are taken over the bits of each group.
 ------------------------- -------- ----------------------- --------------------- ----------------------- -----------------------
 Inputs                    Clock    Standard    Fast        Standard   Fast       Standard    Fast        Standard    Fast
 ========================= ======== =========== =========== ========== ========== =========== =========== =========== ===========
-``scan_in``, 15 bits      clk_core 0 to 125    37 to 103   27 to 69   40 to 68   111 to 201  134 to 179  77 to 111   87 to 113
-``scan_in[5]``            hclk     -39         -36         -17        -15        7           5           10          9
-``scan_enable``           clk_core -976        -1,220      -459       -586       218         214         124         127
-``scan_enable``           hclk     -972        -640        -467       -311       -478        -254        -240        -128
+``scan_in``, 15 bits      clk_core -8 to 113   36 to 105   23 to 69   40 to 65   100 to 189  133 to 179  74 to 112   89 to 110
+``scan_in[5]``            hclk     -39         -37         -17        -16        7           7           10          9
+``scan_enable``           clk_core -981        -1,288      -462       -614       221         214         126         126
+``scan_enable``           hclk     -964        -685        -464       -325       -472        -301        -234        -149
 ========================= ======== =========== =========== ========== ========== =========== =========== =========== ===========
 
 The clock to output of ``scan_out`` is given in the following table.
@@ -490,15 +564,15 @@ The clock to output of ``scan_out`` is given in the following table.
 ------------------------- -------- ----------------------- -----------------------
 Outputs                   Clock    Standard    Fast        Standard    Fast
 ========================= ======== =========== =========== =========== ===========
-``scan_out``, 15 bits     clk_core 370 to 447  391 to 432  185 to 224  205 to 223
-``scan_out[5]``           hclk     215         206         102         98
+``scan_out``, 15 bits     clk_core 370 to 483  369 to 438  185 to 238  201 to 224
+``scan_out[5]``           hclk     216         205         102         98
 ========================= ======== =========== =========== =========== ===========
 
 ``scan_enable`` reaches every scan flop and clock gate through its buffer
-tree, so it must settle 976 ps before a ``clk_core`` edge at SS in the
-standard grade and 1,220 ps before it in the fast grade. A 10 ns shift clock
+tree, so it must settle 981 ps before a ``clk_core`` edge at SS in the
+standard grade and 1,288 ps before it in the fast grade. A 10 ns shift clock
 leaves room for that. One cycle of the functional clock does not, because a
-register of the top that drives the pin is clocked about 218 ps (224 ps)
+register of the top that drives the pin is clocked about 218 ps (223 ps)
 after the edge at the block's pin (section 5.3).
 
 7. Reset, scan and spare cells
@@ -563,13 +637,13 @@ left corner).
 Group         Beside                               Standard x    Standard y  Fast x        Fast y
 ============= ==================================== ============= =========== ============= ===========
 ``tile0``     lane 0 control, bank 0 arbiter       10.42-17.23   20.79-22.68 9.67-17.17    19.71-21.06
-``tile1``     lane 1 control, bank 1 arbiter       28.51-35.37   19.44-21.60 27.59-33.21   24.03-26.46
-``tile2``     lane 2 control, bank 2 arbiter       51.57-60.48   20.25-22.95 50.65-58.32   17.55-19.17
-``tile3``     lane 3 control, bank 3 arbiter       69.50-77.22   21.06-22.95 74.09-84.73   20.52-22.41
-``tile4``     lane 4 control, bank 4 arbiter       95.42-105.14  20.52-22.14 92.72-100.98  20.79-22.95
+``tile1``     lane 1 control, bank 1 arbiter       28.62-35.37   19.71-21.60 27.59-33.21   24.03-26.46
+``tile2``     lane 2 control, bank 2 arbiter       51.57-60.48   20.25-22.95 50.65-58.16   17.55-19.17
+``tile3``     lane 3 control, bank 3 arbiter       69.44-77.60   21.06-22.95 74.57-84.73   20.52-22.41
+``tile4``     lane 4 control, bank 4 arbiter       95.63-105.30  20.79-22.14 92.72-100.98  20.79-22.95
 ``tile5``     lane 5 control, bank 5 arbiter       115.51-124.74 20.79-22.14 115.78-123.39 20.79-22.41
 ``tile6``     lane 6 control, bank 6 arbiter       136.03-143.26 20.25-22.14 134.57-141.91 21.33-24.03
-``tile7``     lane 7 control, bank 7 arbiter       156.87-165.13 20.25-21.60 153.68-159.35 22.14-23.76
+``tile7``     lane 7 control, bank 7 arbiter       156.87-165.13 20.25-21.60 153.58-159.35 22.14-23.76
 ``capture``   weight port capture                  81.81-88.83   4.32-5.67   79.16-86.13   2.43-3.24
 ``result``    requantizer and result port          141.70-148.82 76.68-78.03 144.67-150.88 75.33-76.41
 ``registers`` AHB-Lite slave, bridge and registers 50.33-57.78   79.92-81.81 51.08-58.16   81.00-82.08
@@ -622,15 +696,14 @@ The bank macro has only a typical timing view, which the constraints derate
 by 10% at every corner, and no power view. The following figures rest on it
 and are estimates:
 
-* the slack of every path into and out of the banks
-* the bank clock arrivals in section 5.2
+* the slack of every path into and out of the banks (section 5.4)
+* the bank clock arrivals in sections 5.2 and 5.4
 * the bank power of section 4.3 (4 mW a bank in the standard grade and 5 mW
   in the fast grade), and the static drop that follows from it
-* the minimum period of ``clk_core`` in the models, 959.5 ps at SS in the
-  standard grade and 759.9 ps in the fast grade, which a path into the first
-  multiplier stage of lane 6 sets in the standard grade and a path between
-  the first two requantizer stages in the fast grade, and a bank path could
-  set in another layout
+* the minimum period of ``clk_core`` in the models, 944.0 ps at SS in the
+  standard grade and 763.1 ps in the fast grade. On flat timing of both
+  final netlists the worst path runs from the result collector into the
+  requantizer, and a bank path could be the worst in another layout
 
 No data arc of the models passes through a bank, because every port meets a
 register first. The port figures of section 6 therefore do not rest on the
@@ -674,11 +747,11 @@ summary within 5 ps as well. That summary is ``hold/hold.rpt`` of the hold
 repair stage, whose database the final stage reads and only adds fill to.
 The model sessions are not compared with it, since their inputs have no
 driving cell. An ideal input edge reaches the capture registers at the ports
-early at FF, by 16.2 ps in the standard grade and 13.2 ps in the fast grade,
+early at FF, by 16.2 ps in the standard grade and 10.0 ps in the fast grade,
 so the model sessions read hold at FF that much below flat timing with
 driving cells, and a top with real drivers does not see that loss.
 
-All 27 checks passed on the layouts of both grades in run r26. The checks
+All 27 checks passed on the layouts of both grades in run r28. The checks
 and their results are listed in the following table.
 
 =============================================== ============================================= =============================================
@@ -690,7 +763,7 @@ Check                                           Standard grade                  
                                                 directions, layers and shapes
 ``spe.gds`` against the final GDS               byte for byte equal, top cell ``spe`` of      byte for byte equal, top cell ``spe`` of
                                                 171.18 um by 85.59 um                         171.18 um by 85.59 um
-``spe.v`` linked with the SS cells and the bank 34,457 instances (34,449 cells and 8 banks)   34,100 instances (34,092 cells and 8 banks)
+``spe.v`` linked with the SS cells and the bank 34,390 instances (34,382 cells and 8 banks)   34,119 instances (34,111 cells and 8 banks)
                                                 and 641 ports, no missing cell, instances,    and 641 ports, no missing cell, instances,
                                                 cells and ports equal to the final DEF        cells and ports equal to the final DEF
                                                 without tap, fill and decap cells             without tap, fill and decap cells
@@ -707,28 +780,28 @@ Scan arcs in the shift models                   setup and hold on all 16 bits of
                                                 and on ``scan_enable`` from both clocks,
                                                 clock to output on all 16 bits of
                                                 ``scan_out``
-Minimum period in the functional models         ``clk_core`` 959.5 ps at SS and 549.5 ps at   ``clk_core`` 759.9 ps at SS and 458.6 ps at
-                                                FF against 1,000 ps, ``hclk`` 525.9 ps and    FF against 800 ps, ``hclk`` 562.7 ps and
-                                                262.4 ps against 2,000 ps                     286.9 ps against 2,000 ps
+Minimum period in the functional models         ``clk_core`` 944.0 ps at SS and 538.8 ps at   ``clk_core`` 763.1 ps at SS and 460.1 ps at
+                                                FF against 1,000 ps, ``hclk`` 525.3 ps and    FF against 800 ps, ``hclk`` 563.0 ps and
+                                                262.1 ps against 2,000 ps                     287.6 ps against 2,000 ps
 Minimum period in the shift models              the same figures against 10,000 ps on both    the same figures against 10,000 ps on both
                                                 clocks                                        clocks
-Clock to output of ``weight_ready`` against     largest difference 0.2 ps at SS and 0.0 ps    largest difference 0.2 ps at SS and 0.1 ps
+Clock to output of ``weight_ready`` against     largest difference 0.1 ps at SS and 0.0 ps    largest difference 0.1 ps at SS and 0.2 ps
 flat timing                                     at FF                                         at FF
-Clock to output of ``scan_out`` against flat    largest difference 0.6 ps at SS               largest difference 0.5 ps at SS
-timing                                          (``scan_out[0]`` late) and 0.3 ps at FF       (``scan_out[1]`` late) and 0.3 ps at FF
-                                                (``scan_out[15]`` late)                       (``scan_out[8]`` late)
+Clock to output of ``scan_out`` against flat    largest difference 0.5 ps at SS               largest difference 0.6 ps at SS
+timing                                          (``scan_out[8]`` late) and 0.3 ps at FF       (``scan_out[7]`` late) and 0.2 ps at FF
+                                                (``scan_out[2]`` late)                        (``scan_out[7]`` late)
 Clock to output, FF against SS                  FF below SS at ``weight_ready``, late         FF below SS at ``weight_ready``, late
-                                                207.7 ps against 392.4 ps, early 177.8 ps     199.5 ps against 351.4 ps, early 171.0 ps
-                                                against 328.3 ps, and on all 16 bits of       against 296.2 ps, and on all 16 bits of
-                                                ``scan_out``, late SS at least 1.83 times FF  ``scan_out``, late SS at least 1.78 times FF
+                                                203.2 ps against 380.6 ps, early 173.7 ps     203.9 ps against 355.9 ps, early 174.9 ps
+                                                against 317.0 ps, and on all 16 bits of       against 300.5 ps, and on all 16 bits of
+                                                ``scan_out``, late SS at least 1.81 times FF  ``scan_out``, late SS at least 1.73 times FF
                                                 (20 ps, 5 fF, with the derates of the         (20 ps, 5 fF, with the derates of the
                                                 constraints)                                  constraints)
-Slack of the functional model sessions against  setup at SS 40.5 ps (flat 40.6 ps), hold at   setup at SS 40.1 ps (flat 43.6 ps), hold at
-flat timing                                     FF -7.6 ps (flat -8.1 ps)                     FF -3.9 ps (flat -4.7 ps)
-Slack of the shift model sessions against flat  setup at SS 189.3 ps (flat 187.6 ps), hold at setup at SS 83.7 ps (flat 83.5 ps), hold at
-timing                                          FF -7.6 ps (flat -8.1 ps)                     FF -3.9 ps (flat -4.7 ps)
-Flat timing under the sign-off constraints      setup at SS 40.6 ps (routing 40.7 ps), hold   setup at SS 43.6 ps (routing 40.2 ps), hold
-against routing                                 at FF 8.1 ps (routing 8.6 ps)                 at FF 8.5 ps (routing 8.5 ps)
+Slack of the functional model sessions against  setup at SS 56.0 ps (flat 56.0 ps), hold at   setup at SS 36.9 ps (flat 41.0 ps), hold at
+flat timing                                     FF -7.3 ps (flat -7.3 ps)                     FF -1.6 ps (flat -1.6 ps)
+Slack of the shift model sessions against flat  setup at SS 188.3 ps (flat 187.6 ps), hold at setup at SS 84.4 ps (flat 84.3 ps), hold at
+timing                                          FF -7.3 ps (flat -7.3 ps)                     FF -1.6 ps (flat -1.6 ps)
+Flat timing under the sign-off constraints      setup at SS 56.0 ps (routing 56.2 ps), hold   setup at SS 41.0 ps (routing 37.5 ps), hold
+against routing                                 at FF 8.9 ps (routing 8.6 ps)                 at FF 8.4 ps (routing 8.6 ps)
 =============================================== ============================================= =============================================
 
 10.2 Checks on faulty models
@@ -768,7 +841,7 @@ section 2.1. The views describe the same cell ``spe`` with the same pins,
 arcs and modes, so a top changes only the views it reads and the block's
 slot. The core rows start 1.08 um inside the die, as in ``spe``. The banks
 stand in two rows of four, and the figures below are those of the
-derivative's sign-off run of run record r26.
+derivative's sign-off run of run record r28.
 
 11.2 Pins
 ---------
@@ -816,32 +889,32 @@ VSS    11     1.6         x = 3.796 + 10.88 k, k = 0 to 10
 
 The following table gives the figures of the derivative that a top reads
 differently from those of ``spe`` in sections 4 and 5, from the final
-layouts and their sign-off runs (run record r26). The arrivals are means
+layouts and their sign-off runs (run record r28). The arrivals are means
 over the sinks at each corner.
 
 ========================================= ================ ================
 Figure                                    ``spe``          ``spe_square``
 ========================================= ================ ================
-worst setup slack at SS, functional       +50.9 ps         +31.0 ps
-worst hold slack at FF, functional        +7.4 ps          +6.7 ps
-block power at TT, workload               77.02 mW         76.91 mW
-logic power without the banks             21.85 mW         21.78 mW
-worst static drop on VDD                  10.3 mV          9.5 mV
-worst static drop on VSS                  9.8 mV           6.3 mV
-``clk_core`` at the registers, SS         218.4 ps         224.2 ps
-``clk_core`` at the registers, TT         159.5 ps         164.0 ps
-``clk_core`` at the registers, FF         126.7 ps         130.2 ps
-``clk_core`` at the gated registers, SS   218.3 ps         224.3 ps
-``clk_core`` at the free registers, SS    220.2 ps         222.6 ps
-``clk_core`` at the banks, SS             185.4 ps         191.9 ps
-register skew of ``clk_core``, SS         23.1 ps          23.1 ps
-``hclk`` at the registers, SS             69.4 ps          63.1 ps
-largest clock pin slew, SS                60.7 ps          50.3 ps
-hold buffers                              1,330            1,346
+worst setup slack at SS, functional       +64.1 ps         +59.1 ps
+worst hold slack at FF, functional        +7.0 ps          +7.5 ps
+block power at TT, workload               77.03 mW         76.80 mW
+logic power without the banks             21.85 mW         21.67 mW
+worst static drop on VDD                  8.7 mV           9.5 mV
+worst static drop on VSS                  9.9 mV           6.3 mV
+``clk_core`` at the registers, SS         218.4 ps         223.6 ps
+``clk_core`` at the registers, TT         159.7 ps         163.7 ps
+``clk_core`` at the registers, FF         126.9 ps         130.0 ps
+``clk_core`` at the gated registers, SS   218.3 ps         223.6 ps
+``clk_core`` at the free registers, SS    219.9 ps         223.6 ps
+``clk_core`` at the banks, SS             185.3 ps         189.4 ps
+register skew of ``clk_core``, SS         19.9 ps          20.1 ps
+``hclk`` at the registers, SS             69.4 ps          62.7 ps
+largest clock pin slew, SS                60.1 ps          50.5 ps
+hold buffers                              1,283            1,162
 ========================================= ================ ================
 
 The ``clk_core`` tree reaches about 180 um from its pin against 170 um in
-``spe``, and it is 6 ps later at SS. The routed stage of the derivative
+``spe``, and it is 5 ps later at SS. The routed stage of the derivative
 repairs hold to 8.5 ps, as in ``spe`` (design specification, section 4.12).
 A top that balances its own registers against the block must take the
 derivative's arrivals from its views, not those of ``spe``. Every drop
@@ -863,7 +936,7 @@ the same outline of 171.18 um by 85.59 um, the same clocks, modes, port
 budgets and pin edges, and its own layout and views in
 ``build/spe_parity/views`` with the files of section 2.1. The views describe
 the same cell ``spe``. The figures below are those of the derivative's
-sign-off run of run record r26.
+sign-off run of run record r28.
 
 12.2 What a top sees differently
 --------------------------------
@@ -903,28 +976,28 @@ reloads the token.
 
 The following table gives the figures of the derivative that a top reads
 differently from those of ``spe`` in sections 4 and 5, from the final
-layouts and their sign-off runs (run record r26). The arrivals are means
+layouts and their sign-off runs (run record r28). The arrivals are means
 over the sinks at each corner.
 
 ========================================= ================ ================
 Figure                                    ``spe``          ``spe_parity``
 ========================================= ================ ================
-worst setup slack at SS, functional       +50.9 ps         +56.0 ps
-worst hold slack at FF, functional        +7.4 ps          +8.3 ps
-block power at TT, workload               77.02 mW         77.92 mW
-logic power without the banks             21.85 mW         22.70 mW
-worst static drop on VDD                  10.3 mV          10.1 mV
-worst static drop on VSS                  9.8 mV           8.6 mV
-``clk_core`` at the registers, SS         218.4 ps         221.3 ps
-``clk_core`` at the registers, TT         159.5 ps         162.1 ps
-``clk_core`` at the registers, FF         126.7 ps         128.9 ps
-``clk_core`` at the gated registers, SS   218.3 ps         221.2 ps
-``clk_core`` at the free registers, SS    220.2 ps         223.8 ps
-``clk_core`` at the banks, SS             185.4 ps         187.2 ps
-register skew of ``clk_core``, SS         23.1 ps          25.0 ps
-``hclk`` at the registers, SS             69.4 ps          70.5 ps
-largest clock pin slew, SS                60.7 ps          47.3 ps
-hold buffers                              1,330            1,177
+worst setup slack at SS, functional       +64.1 ps         +81.8 ps
+worst hold slack at FF, functional        +7.0 ps          +6.4 ps
+block power at TT, workload               77.03 mW         77.95 mW
+logic power without the banks             21.85 mW         22.72 mW
+worst static drop on VDD                  8.7 mV           10.2 mV
+worst static drop on VSS                  9.9 mV           9.5 mV
+``clk_core`` at the registers, SS         218.4 ps         222.7 ps
+``clk_core`` at the registers, TT         159.7 ps         163.0 ps
+``clk_core`` at the registers, FF         126.9 ps         129.6 ps
+``clk_core`` at the gated registers, SS   218.3 ps         222.6 ps
+``clk_core`` at the free registers, SS    219.9 ps         225.1 ps
+``clk_core`` at the banks, SS             185.3 ps         189.4 ps
+register skew of ``clk_core``, SS         19.9 ps          27.7 ps
+``hclk`` at the registers, SS             69.4 ps          70.8 ps
+largest clock pin slew, SS                60.1 ps          47.7 ps
+hold buffers                              1,283            1,213
 ========================================= ================ ================
 
 The routed stage of the derivative repairs hold to 9.0 ps, against 8.5 ps

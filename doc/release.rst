@@ -1,11 +1,92 @@
 .. ============================================================================
 .. release.rst
-.. Release notes of spe 6.0 to 1.0
+.. Release notes of spe 6.1 to 1.0
 .. ============================================================================
 
 =============================================
 Sparse projection engine: release notes
 =============================================
+
+A release is known by its commit, since the repository carries no tags.
+Each release is rebuilt from a clean clone checked out at its commit, with
+an empty build folder, by ``make signoff``.
+
+Release 6.1
+===========
+
+6.1.1 What changed
+------------------
+
+Version 6.1 changes the bank clocks, the clock gates at the late end of
+each tree and the repair behind the tree in all four configurations, and
+no RTL, bench or test case. In 6.0 the bank buffers were hung before the
+leaf balance, which then moved the mean register clock, so the banks led
+it by 25.2 to 45.3 ps at SS against the aim of 25 ps, and nothing checked
+the lead. The lead is now set from the bank paths of the 6.0 sign-off: the
+write-data hold at FF is the only bank class that needed repair, and the
+fast grade's address setup the only class that loses with the lead and
+lies within 100 ps, so the aim is 35 ps, each bank within 30 to 40 ps
+(design specification, section 2.1, run record r27). The first taps aim at
+the mean that the balance will leave, the taps are set again against the
+balanced tree, and the routed stage sizes the bank buffers once more on its
+extracted wires. The clock report fails a bank outside the range, and
+``make bank-paths`` tables each bank's paths beside its lead.
+
+The clock gates above the latest leaves try other sizes and LVT, kept as a
+whole where the register spread narrows, and the repair behind the tree
+aims at 25 ps of setup (40 ps in the fast grade), since at 0 ps the
+standard grade's routed setup rested on whether the repair's last pass was
+kept (section 7.5). Run record r26 is corrected: its CI section now quotes
+a CI run on a clean clone of the 6.0 release commit whose log names the
+commit (671 s).
+
+6.1.2 Figures
+-------------
+
+On a clean checkout of ``7476508`` with an empty build folder, ``make
+signoff SIGNOFF_FLAGS=--record`` gave SIGNOFF PASS for all four, with every
+project check passing, the clock report's skew and bank lead checks
+included (run record r28, ``runs/r28_release_6_1.rst``). The views check
+passed in ``spe``, ``spe_1250`` and ``spe_square`` and failed two of its 27
+items in ``spe_parity`` (section 6.1.3), so the make run ended with status
+2. Release 6.1 is the commit that adds r28, which differs from ``7476508``
+only in records and documents. ``signoff run`` with ``--release`` ran for
+each configuration on the same build at the release commit. The figures of
+6.1 are given below, with those of 6.0 in parentheses.
+
+=========================== ================ ================ ================ ================
+Figure                      ``spe``          ``spe_1250``     ``spe_square``   ``spe_parity``
+=========================== ================ ================ ================ ================
+Bank clock lead, SS         32.3-35.1 ps     31.9-35.6 ps     30.8-37.0 ps     32.1-35.8 ps
+                            (25.2-38.4)      (29.0-45.3)      (26.4-41.2)      (30.4-37.6)
+Register skew, SS           19.9 (23.1) ps   20.7 (21.1) ps   20.1 (23.1) ps   27.7 (25.0) ps
+Insertion delay, SS         218.4 (218.4) ps 222.7 (223.8) ps 223.6 (224.2) ps 222.7 (221.3) ps
+Setup slack, SS, functional +64.1 (+50.9) ps +51.8 (+46.7) ps +59.1 (+31.0) ps +81.8 (+56.0) ps
+Hold slack, FF, both modes  +7.0 (+7.4) ps   +6.6 (+7.2) ps   +7.5 (+6.7) ps   +6.4 (+8.3) ps
+Read path setup, SS         +418.7 (+435.1)  +250.6 (+288.3)  +512.1 (+506.7)  +472.7 (+471.0)
+Hold buffers                1,283 (1,330)    984 (952)        1,162 (1,346)    1,213 (1,177)
+Clock power                 4.15 (4.16) mW   5.16 (5.16) mW   4.20 (4.18) mW   4.28 (4.26) mW
+``logic_power_mw``          21.85 (21.85) mW 27.39 (27.34) mW 21.67 (21.78) mW 22.72 (22.70) mW
+``cell_area_um2``           5,829.8 um2      5,828.0 um2      5,817.8 um2      6,107.0 um2
+Placed cells                34,382           34,111           34,383           35,858
+=========================== ================ ================ ================ ================
+
+Every other figure of the README's tables holds as in 6.0: the cycle counts,
+the mutants and coverage, the outline, the SLVT share within its limit, and
+no router, DRC or LVS violation.
+
+6.1.3 Open and not run
+----------------------
+
+The views check of ``spe_parity`` fails two items, the comparison of the
+router's worst setup slack with flat timing in OpenSTA, by 5.3 and 5.6 ps
+against a tolerance of 5 ps. On the worst path the router's timer adds
+12.5 ps to one ``OA332x1`` gate for inputs that switch together, which
+OpenSTA and sign-off do not model (run record r28, section 2). The
+derivative's register skew is 27.7 ps, within the target but 2.7 ps wider
+than in 6.0. No view was tried in a chip top, and no test patterns were
+generated. The bank paths' slack, the power and the drop rest on the bank's
+typical-only view and placeholder power and are estimates.
 
 Release 6.0
 ===========
@@ -47,7 +128,7 @@ On a clean checkout of ``e96de40`` with an empty build folder, ``make
 signoff SIGNOFF_FLAGS=--record`` gave SIGNOFF PASS for all four, with every
 project check, the clock report's skew check and the views check passing
 (run record r26, ``runs/r26_release_6_0.rst``). Release 6.0 is commit
-``b9a3d76`` (tag ``v6.0``), which differs from ``e96de40`` only in records
+``b9a3d76``, which differs from ``e96de40`` only in records
 and documents. ``signoff run`` with ``--release`` ran for each configuration
 on the same build at the release commit and gave SIGNOFF PASS for all four,
 29 checks each. The figures of 6.0 are given below, with those
@@ -124,8 +205,7 @@ was traced to the ungated registers arriving ahead of the gated ones
 On a clean checkout of ``1dd96f2`` with an empty build folder, ``make
 signoff SIGNOFF_FLAGS=--record`` gave SIGNOFF PASS for all four, with every
 project check and the views check passing (run record r24,
-``runs/r24_release_5_0.rst``). Release 5.0 is commit ``7bd1825`` (tag
-``v5.0``), which differs from ``1dd96f2`` only in records and documents.
+``runs/r24_release_5_0.rst``). Release 5.0 is commit ``7bd1825``, which differs from ``1dd96f2`` only in records and documents.
 ``signoff run`` with ``--release`` ran for each configuration on the same
 build at the release commit and gave SIGNOFF PASS for all four, 29 checks
 each. The derivative's figures are given below beside those of ``spe``.
@@ -196,8 +276,7 @@ signoff SIGNOFF_FLAGS=--record`` gave SIGNOFF PASS for all three, with every
 project check and the views check passing (run record r21,
 ``runs/r21_release_4_0.rst``). A first record at ``9f04735`` and its commit
 ``c218311`` were superseded by the grid fix. The final DEF and netlist of ``spe`` and
-``spe_1250`` are those of 3.0.1. Release 4.0 is commit ``888c08a`` (tag
-``v4.0``), which differs from ``9ee2ac6`` only in records and documents.
+``spe_1250`` are those of 3.0.1. Release 4.0 is commit ``888c08a``, which differs from ``9ee2ac6`` only in records and documents.
 ``signoff run`` with ``--release`` ran for each configuration on the same
 build at the release commit and gave SIGNOFF PASS for all three, 29 checks
 each. The derivative's figures are given below beside those of ``spe``.
@@ -280,7 +359,7 @@ signoff SIGNOFF_FLAGS=--record`` gave SIGNOFF PASS for both grades, with
 every project check and the views check passing, and every figure equal to
 release 3.0 (run record r19, ``runs/r19_release_3_0_1.rst``). The final DEF
 and netlist of both grades are those of 3.0. Release 3.0.1 is commit
-``9ab9318`` (tag ``v3.0.1``), which differs from ``bbabfa3`` only in
+``9ab9318``, which differs from ``bbabfa3`` only in
 records and documents. ``signoff run`` with
 ``--release`` ran for each grade on the same build at the release commit
 and gave SIGNOFF PASS for both, 29 checks each.
@@ -352,7 +431,7 @@ chip uses one grade. The integration notes give the figures of both.
 3.0.3 Figures
 -------------
 
-Release 3.0 is commit ``2c54d7f`` (tag ``v3.0``). On a clean checkout of ``2b9be56``, which
+Release 3.0 is commit ``2c54d7f``. On a clean checkout of ``2b9be56``, which
 differs from it only in records and documents, ``make signoff`` recorded
 both grades, and ``signoff run`` with ``--release`` ran for each on the same
 build at the release commit (release run r18, ``runs/r18_release_3_0.rst``).

@@ -164,20 +164,74 @@ estimate read about 14 ps better than sign-off (section 9.8). No step moves
 a register to another gate, so the function is unchanged, and the free
 registers are balanced like every other leaf. A delay on the free
 registers alone would not have served, because the gated leaves spread
-beyond the target on their own (run record r25). Leaves right behind a slow
-gate, which no size of the cells around them makes earlier, set the late end
-of the range.
+beyond the target on their own (run record r25).
+
+The balance sizes no clock gate, so leaves right behind a slow gate set the
+late end of the range. From version 6.1 the gates above the leaves that end
+after the window then try other masters of the same function (ICGx2 and
+ICGx1 to ICGx3 in LVT in place of the RVT ICGx1), latest first. Each keeps
+the master that brings its registers furthest into the window, where the
+worst setup slack at its enable and its registers stays at least 10 ps
+above the block's worst register path on the placement estimate or does not
+fall. The pass is kept as a whole only if the tree's register spread
+narrows by more than 0.5 ps and the clock cell power rises by at most
+0.05 mW (run record r27).
 
 The bank clock pins are kept off the tree while it is built, because the tree
 builder would balance them as a macro tree of their own. Each bank then gets a
 buffer beside its clock pin, driven from the ungated part of the tree near the
 bank, so that the bank clock arrives ahead of the mean register clock. The
-buffer keeps the bank's pin load and wire off the tree. An early bank clock
-gives the read path more time and the banks' 50 ps input hold more margin. The
-address and write-data paths lose the same amount, which they can afford
-because their registers stand beside the bank pins. Port registers hang on
-balanced branches of the tree, because the port budgets count from the mean
-clock arrival at the registers (section 4.5).
+buffer keeps the bank's pin load and wire off the tree. The first tap aims at
+the mean that the balance will leave, foreseen as the mean of the register
+clocks each held to the balance window, so that the balance sees the bank
+buffers' loads where they stay. Once the leaves are balanced and the gates
+sized, each bank whose clock lies more than 2 ps from the aimed lead tries
+the buffer sizes from BUFx2 to BUFx12f on its present net, where its clock
+pin slew stays within 45 ps; a bank clock still early then tries a delay
+buffer (BUFx2 to BUFx4) in front of its buffer, and one still off the
+nearest ungated nets within 40 um. A trial counts only if the register
+spread of the tree stays within 1 ps of its spread before the taps, since
+a tap that moves unloads one tree net and loads another. Routing moves a
+bank clock by 2 to 8 ps against the registers, the most behind the largest
+buffers, so the routed stage, ahead of its hold repair, sizes each bank
+buffer that lies more than 2 ps off on the extracted wires again, places it
+and routes its nets anew (run record r27). Port registers hang on balanced
+branches of the tree, because the port budgets count from the mean clock
+arrival at the registers (section 4.5).
+
+The lead trades between the bank's three path classes, one ps for each ps
+of lead: the read path from the bank clock through ``rd_out`` into the lane
+capture registers gains setup and loses hold, and the address (with
+``ce_in`` and ``we_in``) and write-data paths into the bank lose setup and
+gain hold, against the bank's 50 ps input hold. The following table gives
+the worst slack of each class over the eight banks in the 6.0 sign-off
+(run record r27, section 1), in ps, with the lead of the banks.
+
+=========================== ========= ========= ============ ============
+Class                       ``spe``   1250      square       parity
+=========================== ========= ========= ============ ============
+bank lead at SS             25.2-38.4 29.0-45.3 26.4-41.2    30.4-37.6
+read, setup SS              +435.1    +288.3    +506.7       +471.0
+read, hold FF               +198.5    +190.4    +184.5       +190.9
+address, setup SS           +126.8    +60.6     +113.9       +125.7
+address, hold FF            +44.4     +36.6     +40.7        +34.3
+write data, setup SS        +562.5    +390.9    +586.0       +580.8
+write data, hold FF         +7.9      +7.4      +6.7         +8.4
+hold buffers on bank inputs 219       62        376          98
+=========================== ========= ========= ============ ============
+
+Only the write-data hold needed repair: its slack is the repair margin,
+and the 62 to 376 hold buffers on the bank inputs were the cost. Each ps of
+lead takes one ps of that repair from each of the 256 write-data pins (272
+in ``spe_parity``). Of the classes that lose with the lead, the address
+setup of the fast grade is the only one within 100 ps: 60.6 ps, on banks
+whose clock led by 45 ps. The lead is therefore set to 35 ps, within 30 to
+40 ps for every bank. At 40 ps the fast grade's address setup keeps about
+65 ps, more than 15 ps above the block's worst setup path (+46.7 ps in
+6.0), so that no bank input path sets the block's setup figure; below
+30 ps the write-data pins need more repair for no gain that the table
+shows. The range also holds the few ps by which routing moves a bank clock
+against the registers after the tree stage.
 
 The trees are built to the targets in the following table.
 
@@ -185,16 +239,17 @@ The trees are built to the targets in the following table.
 Item                                            Target
 =============================================== =================================
 register clock skew within one tree, SS         30 ps, gated and free registers
-bank clock ahead of the mean register clock, SS 25 ps
+bank clock ahead of the mean register clock, SS 35 ps, each bank within 30 to 40 ps
 register clock pin slew, SS                     60 ps
 slew at every pin of a tree, TT                 60 ps, the sign-off limit
 =============================================== =================================
 
 The clock report of the final layout measures the register skew of each
 tree at SS over all its registers, spare flip-flops included, and fails a
-layout over 30 ps (``make clock-report``, part of ``make signoff``). The
-sign-off configuration of each grade and derivative holds ``clock_skew_ns``
-to the same 30 ps as a goal.
+layout over 30 ps (``make clock-report``, part of ``make signoff``). It
+also gives each bank's clock arrival and lead at SS, and fails a layout
+with a bank outside 30 to 40 ps. The sign-off configuration of each grade
+and derivative holds ``clock_skew_ns`` to the same 30 ps as a goal.
 
 2.2 Crossings
 -------------
@@ -831,7 +886,7 @@ port budgets outside the block      section 4.5                    section 7.2
 bound on crossings and reset pins   1.0 ns                         0.8 ns
 constraints                         ``spe_func.sdc``,              ``spe_1250_func.sdc``,
                                     ``spe_shift.sdc``              ``spe_1250_shift.sdc``
-setup margin of layout repair       0 ps                           25 ps (section 7.5)
+setup margin of layout repair       0 ps, 25 ps behind the tree    25 ps, 40 ps behind the tree (section 7.5)
 bank power assumed at sign-off      4 mW a bank                    5 mW a bank
 goals                               those of 2.0                   the table below
 hand-off views                      ``build/spe/views``            ``build/spe_1250/views``
@@ -1030,7 +1085,21 @@ At a margin of 0 ps the fast grade reached global route with +8 ps on its
 worst functional path, in RVT cells that LVT would speed up by a quarter
 (run record r17, E3). At 25 ps the same netlist reached it with +33.3 ps
 (E4). The fast grade therefore repairs to 25 ps and the standard grade to
-0 ps. The release layouts have the shares in the following table. SLVT
+0 ps at placement and global route.
+
+From version 6.1 the repair behind the clock tree aims at 25 ps in the
+standard grade and both derivatives and at 40 ps in the fast grade. At 0 ps
+the standard grade's routed setup rested on whether the repair's last pass,
+which sizes the cells of all paths together, was kept or taken back, and
+that turned on differences far from the paths it sped up: with the balanced
+tree of 6.1 it was taken back, and the adder tree paths of the lanes
+reached the routed stage with +12.9 ps against +40.7 ps in 6.0 on clock
+arrivals within 1 ps of those of 6.0 (run record r27). At 25 ps the
+standard grade reached +64.1 ps at sign-off, the square +59.1 ps and the
+parity derivative +81.8 ps, with logic power at most 0.03 mW above that of
+6.0. The fast grade at its 25 ps ended 5.1 ps under its 6.0 figure on
+the requantizer's input paths, and at 40 ps, 5% of its period, reached
++51.8 ps. The release layouts have the shares in the following table. SLVT
 stays well below the limit of 35% of all cells, which the Vt check judges
 on the final netlist, and leakage counts in the power figures at sign-off
 (1.08 mW in the fast grade against 1.06 mW in the standard one, run record
@@ -1058,8 +1127,10 @@ record r17, E6 and E7). Both grades therefore keep the cell.
 7.7 Bank clock lead at 0.8 ns
 -----------------------------
 
-The bank clock leads the mean register clock by 25 ps at SS in both grades
-(section 2.1). At 0.8 ns the lead was derived again from the two paths that
+Up to version 6.0 the bank clock aimed at a lead of 25 ps at SS in both
+grades; from version 6.1 it is 35 ps, within 30 to 40 ps, in every
+configuration (section 2.1), where the fast grade's address setup is the
+class that bounds the lead from above. At 0.8 ns the lead of 25 ps was derived again from the two paths that
 it trades between. The read path from the bank clock to the lane capture
 register had +277 ps at global route, and the address path from the
 arbitration to the bank pins +89 ps (run record r17, E2). Both setup paths
@@ -1408,7 +1479,9 @@ ones. The insertion delay at the registers is 224.2 ps at SS, against
 223.5 ps in 5.0 (run record r25). The south row's bank clock pins are at
 the south ends of its banks, and the north row's at the north ends, and each
 bank gets its own buffer from the ungated tree nearby with the lead of
-25 ps.
+section 2.1 (25 ps up to version 6.0, 35 ps from 6.1). In 6.1 the gate
+sizing of section 2.1 brings the register skew to 20.1 ps at SS, and the
+bank clocks lead the registers by 30.8 to 37.0 ps (run record r28).
 
 8.8 Hold repair margin
 ----------------------
@@ -1656,3 +1729,9 @@ setup at SS is +56.0 ps and the register skew 25.0 ps (run record r25).
 The routed stage repairs hold to 9.0 ps, the reserve of section 4.12 plus the
 largest loss of the derivative's own correlation on the balanced tree,
 3.66 ps, rounded up. That gave +8.3 ps at FF with 1,177 hold buffers.
+
+In 6.1 the gate sizing of section 2.1 was taken back in the derivative,
+whose late end lies behind leaves that no gate size moves, and its register
+skew is 27.7 ps at SS. With the repair margin behind the tree of section
+7.5, setup at SS is +81.8 ps and hold at FF +6.4 ps with 1,213 hold buffers
+(run record r28).

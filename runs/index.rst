@@ -58,4 +58,10 @@ r26  e96de40, spe          release   34,449      +50.9    0.0      +7.4   0 edge
 r26  e96de40, spe_1250     release   34,092      +46.7    0.0      +7.2   0 edges  0     5,834.5  r26_release_6_0.rst
 r26  e96de40, spe_square   release   34,536      +31.0    0.0      +6.7   0 edges  0     5,837.8  r26_release_6_0.rst
 r26  e96de40, spe_parity   release   35,818      +56.0    0.0      +8.3   0 edges  0     6,099.8  r26_release_6_0.rst
+r27  trial, spe            sign-off  n/a         +64.1    0.0      +7.0   n/a      n/a   n/a      r27_bank_lead.rst
+r27  trial, spe_1250 at 40 sign-off  n/a         +51.8    0.0      +6.6   n/a      n/a   n/a      r27_bank_lead.rst
+r28  7476508, spe          release   34,382      +64.1    0.0      +7.0   0 edges  0     5,829.8  r28_release_6_1.rst
+r28  7476508, spe_1250     release   34,111      +51.8    0.0      +6.6   0 edges  0     5,828.0  r28_release_6_1.rst
+r28  7476508, spe_square   release   34,383      +59.1    0.0      +7.5   0 edges  0     5,817.8  r28_release_6_1.rst
+r28  7476508, spe_parity   release   35,858      +81.8    0.0      +6.4   0 edges  0     6,107.0  r28_release_6_1.rst
 ==== ===================== ========= =========== ======== ======== ====== ======== ===== ======== ===============================

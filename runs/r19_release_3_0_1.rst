@@ -426,8 +426,7 @@ left 66 in each grade.
 8. Release runs
 ===============
 
-The records and documents were committed as ``9ab9318`` (tag
-``v3.0.1``), which changes only files under ``doc/`` and ``runs/`` and the
+The records and documents were committed as ``9ab9318``, which changes only files under ``doc/`` and ``runs/`` and the
 README against ``bbabfa3``. The folder of section 7 was moved to that
 commit with ``git pull``, and ``signoff run SIGNOFF.toml -D
 build=build/GRADE --out build/GRADE/release --release`` ran for the

@@ -113,8 +113,8 @@ buffers at 1,419 against 1,500.
 5. Release runs
 ===============
 
-The records and documents were committed as the release commit (tag
-``v4.0``), which changes only files under ``doc/`` and ``runs/`` and the
+The records and documents were committed as the release commit
+``888c08a``, which changes only files under ``doc/`` and ``runs/`` and the
 README against ``9ee2ac6``. The folder of section 3 was moved to that
 commit with ``git pull``, and ``signoff run SIGNOFF.toml -D
 build=build/GRADE --out build/GRADE/release --release`` ran for each

@@ -132,8 +132,8 @@ cell area at 6,099.8 against 6,125 um2.
 5. Release runs
 ===============
 
-The records and documents were committed as the release commit (tag
-``v5.0``), which changes only the README and files under ``doc/`` and
+The records and documents were committed as the release commit
+``7bd1825``, which changes only the README and files under ``doc/`` and
 ``runs/`` against ``1dd96f2``. The folder of section 3 was moved to that
 commit with ``git pull``, after its own copy of ``runs/signoff.csv``, which
 the record had written with the same content, was set back. ``signoff run

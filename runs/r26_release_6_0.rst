@@ -108,7 +108,7 @@ better. Clock power moved by -0.044 to +0.032 mW, logic power by -0.05 to
 4. Release runs
 ===============
 
-Release 6.0 is commit ``b9a3d76`` (tag ``v6.0``), which differs from
+Release 6.0 is commit ``b9a3d76``, which differs from
 ``e96de40`` in records and documents alone. In the same folder, with
 ``runs/signoff.csv`` restored as checked out and the checkout moved to
 ``b9a3d76``, ``signoff run`` with ``--release`` ran for each configuration
@@ -130,20 +130,18 @@ CI (``.ci/run``, ``make -k -j 3 ci``) on a clean clone of ``e96de40``
 with an empty ``HOME`` passed in 743 s, beside the sign-off run of section 2.
 The standard grade's bench, coverage and mutants ended after 404 s and the
 derivative's after 602 s, by the sign-off command's own times, and the four
-placement flows ran one after another beside them. CI_Release 6.0 is commit ``b9a3d76`` (tag ``v6.0``), which differs from
-``e96de40`` in records and documents alone. In the same folder, with
-``runs/signoff.csv`` restored as checked out and the checkout moved to
-``b9a3d76``, ``signoff run`` with ``--release`` ran for each configuration
-in turn, with nothing else run in the folder between the runs::
+placement flows ran one after another beside them.
 
-  --release, spe         SIGNOFF PASS spe: 29 passed; not applicable: frozen,
-                         antenna, rebuilt, levels, faults              (474 s)
-  --release, spe_1250    SIGNOFF PASS spe_1250: 29 passed; ...         (426 s)
-  --release, spe_square  SIGNOFF PASS spe_square: 29 passed; ...       (412 s)
-  --release, spe_parity  SIGNOFF PASS spe_parity: 29 passed; ...       (463 s)
-
-The record check passed 18 of 18, 18 of 18, 19 of 19 and 21 of 21 items,
-the figures of each run within 2% of the rows that the sign-off run wrote.
+This section first quoted a second run of 758 s on the release commit. Its
+log names the clone's folder but not its commit, and the clone is gone, so
+that figure is withdrawn. CI was run again on a new clean clone of the
+release commit ``b9a3d76`` with an empty ``HOME`` and an empty build folder
+(2026-12-25, 21:03 to 21:14 UTC, beside layout trials of the next version),
+its log opening with the commit's hash: ``rc 0``, 671 s. The standard
+grade's bench passed after 334 s, its coverage after 333 s and its mutants
+after 389 s; the derivative's coverage after 306 s and its mutants after
+564 s, by the sign-off command's own times. The README and the release
+notes quote this run.
 
 6. Open and not run
 ===================

@@ -21,11 +21,14 @@ specification, section 8). From version 6.0 the clock tree of every
 configuration balances its free registers against the gated ones, within
 the 30 ps of register skew of design specification section 2.1, and the
 block keeps a hold reserve of 5 ps at FF for a top that times it flat
-(section 4.12). All four are signed off.
+(section 4.12). From version 6.1 each bank clock leads the registers by 30
+to 40 ps at SS, a range set from the bank paths and checked on every final
+layout (section 2.1). All four are signed off by the sign-off command; the
+project's views check of `spe_parity` fails two of its items (open items).
 
 ![Layout of the 1.25 GHz grade: eight FS banks in one row, lane datapath slices west of each bank](doc/images/spe_1250_layout.png)
 
-The picture shows the routed block of the fast grade from run r26 (171.18 x
+The picture shows the routed block of the fast grade from run r28 (171.18 x
 85.59 um), with the lane datapath
 registers highlighted as bit-ordered slices beside each bank's read pins.
 The layouts of the standard grade, of `spe_square`
@@ -35,12 +38,13 @@ congestion of all four, are in `doc/images`.
 
 ## Targets and results
 
-Figures come from run r26 (`runs/r26_release_6_0.rst`): `make signoff
-SIGNOFF_FLAGS=--record` on a clean checkout of commit `e96de40` with an
+Figures come from run r28 (`runs/r28_release_6_1.rst`): `make signoff
+SIGNOFF_FLAGS=--record` on a clean checkout of commit `7476508` with an
 empty build folder, beside the locked limits, and `signoff run` with
-`--release` for each configuration on the same build at the release commit
-`b9a3d76` (tag `v6.0`). The layouts of all four changed from 5.0 with the clock tree
-and the hold margin (run record r25). Slow corner is SS 0.63 V
+`--release` for each configuration on the same build at the release
+commit, which adds that record. The layouts of all four changed from 6.0
+with the bank clock taps, the clock gate sizes and the repair margin behind
+the tree (run record r27). Slow corner is SS 0.63 V
 100 C, fast is FF, both with 5% OCV. Power and drop are taken at TT (0.70 V),
 and the sign-off check states the drop as a share of 0.70 V, so the mV
 figures are also given.
@@ -52,21 +56,22 @@ figures are also given.
 | Sign-off verdict (`make signoff`) | SIGNOFF PASS | SIGNOFF PASS, 28 checks |
 | `--release` | SIGNOFF PASS | SIGNOFF PASS, 29 checks |
 | `clk_core` period | 1.0 ns | 1.0 ns |
-| Setup, SS, func (30 ps uncertainty) | at least 0 | +50.9 ps |
-| Hold, FF, func and shift (8 ps uncertainty) | at least 0, goal +5 ps | +7.4 ps |
-| Setup, SS, shift at 100 MHz | at least 0 | +158.2 ps |
+| Setup, SS, func (30 ps uncertainty) | at least 0 | +64.1 ps |
+| Hold, FF, func and shift (8 ps uncertainty) | at least 0, goal +5 ps | +7.0 ps |
+| Setup, SS, shift at 100 MHz | at least 0 | +160.1 ps |
 | Port budgets outside (weight, load, result, AHB) | 65%, 45%, 40% of the period, 1.0 ns | 650, 450, 400 ps, 1.0 ns |
 | Equivalence | pass | sign-off equiv and rtl pass, netlists proved in CI |
 | Scan | full scan | 16 chains, shift simulated |
 | Clock gates | gated lanes | 6,717 of 6,821 registers gated, 104 listed |
-| Register skew of `clk_core`, SS | goal 30 ps | 23.1 ps |
-| SLVT share | at most 35% | 5.5% |
+| Register skew of `clk_core`, SS | goal 30 ps | 19.9 ps |
+| Bank clock lead ahead of the registers, SS | each bank 30 to 40 ps | 32.3 to 35.1 ps |
+| SLVT share | at most 35% | 5.7% |
 | `die_area_um2` | at most 14,652 (frozen) | 14,651 |
-| Static IR drop | at most 3% | 1.47% (10.3 mV, 1.64% of 0.63 V), 77.0 mW |
-| Placed cells | at most 70,000 | 34,449 |
+| Static IR drop | at most 3% | 1.41% (9.9 mV, 1.56% of 0.63 V), 77.0 mW |
+| Placed cells | at most 70,000 | 34,382 |
 | `logic_power_mw` | goal 22.0 | 21.85 mW |
-| `cell_area_um2` | goal 5,900 | 5,835.0 um2 |
-| Hold buffers (`make checks`) | goal 1,500 | 1,330 |
+| `cell_area_um2` | goal 5,900 | 5,829.8 um2 |
+| Hold buffers (`make checks`) | goal 1,500 | 1,283 |
 | `bench_cycles` | at most 16,512 | 16,471, 16.47 us |
 | `bench_cycles_loading` | at most 17,536 | 16,598, 16.60 us |
 | Mutants, coverage | at least 85% and 70%, 90% | 100% (30 of 30, 20 of 20), 100% lines and branches |
@@ -78,21 +83,22 @@ figures are also given.
 | Sign-off verdict (`make signoff`) | SIGNOFF PASS | SIGNOFF PASS, 28 checks |
 | `--release` | SIGNOFF PASS | SIGNOFF PASS, 29 checks |
 | `clk_core` period | 0.8 ns | 0.8 ns |
-| Setup, SS, func (30 ps uncertainty) | at least 0 | +46.7 ps |
-| Hold, FF, func and shift (8 ps uncertainty) | at least 0, goal +5 ps | +7.2 ps |
-| Setup, SS, shift at 100 MHz | at least 0 | +60.3 ps |
+| Setup, SS, func (30 ps uncertainty) | at least 0 | +51.8 ps |
+| Hold, FF, func and shift (8 ps uncertainty) | at least 0, goal +5 ps | +6.6 ps |
+| Setup, SS, shift at 100 MHz | at least 0 | +61.3 ps |
 | Port budgets outside (weight, load, result, AHB) | 65%, 45%, 40% of the period, 1.0 ns | 520, 360, 320 ps, 1.0 ns |
 | Equivalence | pass | sign-off equiv and rtl pass, netlists proved in CI |
 | Scan | full scan | 16 chains, shift simulated |
 | Clock gates | gated lanes | 6,717 of 6,821 registers gated, 104 listed |
-| Register skew of `clk_core`, SS | goal 30 ps | 21.1 ps |
-| SLVT share | at most 35% | 7.8% |
+| Register skew of `clk_core`, SS | goal 30 ps | 20.7 ps |
+| Bank clock lead ahead of the registers, SS | each bank 30 to 40 ps | 31.9 to 35.6 ps |
+| SLVT share | at most 35% | 7.9% |
 | `die_area_um2` | at most 14,652 (frozen) | 14,651 |
-| Static IR drop | at most 3% | 2.06% (14.5 mV, 2.30% of 0.63 V), 96.0 mW |
-| Placed cells | at most 70,000 | 34,092 |
-| `logic_power_mw` | goal 29.0 | 27.34 mW |
-| `cell_area_um2` | goal 6,400 | 5,834.5 um2 |
-| Hold buffers (`make checks`) | goal 1,500 | 952 |
+| Static IR drop | at most 3% | 2.06% (14.5 mV, 2.29% of 0.63 V), 96.1 mW |
+| Placed cells | at most 70,000 | 34,111 |
+| `logic_power_mw` | goal 29.0 | 27.39 mW |
+| `cell_area_um2` | goal 6,400 | 5,828.0 um2 |
+| Hold buffers (`make checks`) | goal 1,500 | 984 |
 | `bench_cycles` | at most 16,512 | 16,471, 13.18 us |
 | `bench_cycles_loading` | at most 17,536 | 16,598, 13.28 us |
 | Mutants, coverage (at 0.8 ns) | at least 85% and 70%, 90% | 100% (30 of 30, 20 of 20), 100% lines and branches |
@@ -104,22 +110,23 @@ figures are also given.
 | Sign-off verdict (`make signoff`) | SIGNOFF PASS | SIGNOFF PASS, 28 checks |
 | `--release` | SIGNOFF PASS | SIGNOFF PASS, 29 checks |
 | `clk_core` period | 1.0 ns | 1.0 ns |
-| Setup, SS, func (30 ps uncertainty) | at least 0 | +31.0 ps |
-| Hold, FF, func and shift (8 ps uncertainty) | at least 0, goal +5 ps | +6.7 ps |
-| Setup, SS, shift at 100 MHz | at least 0 | +163.9 ps |
+| Setup, SS, func (30 ps uncertainty) | at least 0 | +59.1 ps |
+| Hold, FF, func and shift (8 ps uncertainty) | at least 0, goal +5 ps | +7.5 ps |
+| Setup, SS, shift at 100 MHz | at least 0 | +158.7 ps |
 | Port budgets outside (weight, load, result, AHB) | 65%, 45%, 40% of the period, 1.0 ns | 650, 450, 400 ps, 1.0 ns |
 | Equivalence | pass | sign-off equiv and rtl pass, placed netlist proved in CI |
 | Scan | full scan | 16 chains, shift simulated |
 | Clock gates | gated lanes | 6,717 of 6,821 registers gated, 104 listed |
-| Register skew of `clk_core`, SS | goal 30 ps | 23.1 ps |
-| SLVT share | at most 35% | 5.6% |
+| Register skew of `clk_core`, SS | goal 30 ps | 20.1 ps |
+| Bank clock lead ahead of the registers, SS | each bank 30 to 40 ps | 30.8 to 37.0 ps |
+| SLVT share | at most 35% | 4.0% |
 | `die_area_um2` | at most 14,652 | 14,631 |
 | `die_aspect` (width over height) | 0.99 to 1.01 | 1.000 (120.96 x 120.96 um) |
-| Static IR drop | at most 3% | 1.36% (9.5 mV, 1.51% of 0.63 V), 76.9 mW |
-| Placed cells | at most 70,000 | 34,536 |
-| `logic_power_mw` | goal 22.0 | 21.78 mW |
-| `cell_area_um2` | goal 5,900 | 5,837.8 um2 |
-| Hold buffers (`make checks`) | goal 1,500 | 1,346 |
+| Static IR drop | at most 3% | 1.36% (9.5 mV, 1.51% of 0.63 V), 76.8 mW |
+| Placed cells | at most 70,000 | 34,383 |
+| `logic_power_mw` | goal 22.0 | 21.67 mW |
+| `cell_area_um2` | goal 5,900 | 5,817.8 um2 |
+| Hold buffers (`make checks`) | goal 1,500 | 1,162 |
 | Lane datapath flops script-placed, within one row | at least 90% | 100% of 2,192 at every stage |
 | `bench_cycles` | at most 16,512 | 16,471, 16.47 us |
 | `bench_cycles_loading` | at most 17,536 | 16,598, 16.60 us |
@@ -139,25 +146,26 @@ specification, section 9.6), and its cycle counts are held to those of
 
 | Target | Limit or goal | Result |
 |---|---|---|
-| Sign-off verdict (`make signoff`) | SIGNOFF PASS | SIGNOFF PASS, 28 checks |
+| Sign-off verdict (`make signoff`) | SIGNOFF PASS | SIGNOFF PASS, 28 checks; the project's views check failed 2 of 27 items (open items) |
 | `--release` | SIGNOFF PASS | SIGNOFF PASS, 29 checks |
 | `clk_core` period | 1.0 ns | 1.0 ns |
-| Setup, SS, func (30 ps uncertainty) | at least 0 | +56.0 ps |
-| Hold, FF, func and shift (8 ps uncertainty) | at least 0, goal +5 ps | +8.3 ps |
-| Setup, SS, shift at 100 MHz | at least 0 | +142.6 ps |
+| Setup, SS, func (30 ps uncertainty) | at least 0 | +81.8 ps |
+| Hold, FF, func and shift (8 ps uncertainty) | at least 0, goal +5 ps | +6.4 ps |
+| Setup, SS, shift at 100 MHz | at least 0 | +146.6 ps |
 | Port budgets outside (weight, load, result, AHB) | 65%, 45%, 40% of the period, 1.0 ns | 650, 450, 400 ps, 1.0 ns |
 | Equivalence | pass | sign-off equiv and rtl pass, placed netlist proved in CI |
 | Scan | full scan | 16 chains, shift simulated |
 | Clock gates | gated lanes | 7,025 of 7,129 registers gated, 104 listed |
-| Register skew of `clk_core`, SS | goal 30 ps | 25.0 ps |
-| SLVT share | at most 35% | 5.4% |
+| Register skew of `clk_core`, SS | goal 30 ps | 27.7 ps |
+| Bank clock lead ahead of the registers, SS | each bank 30 to 40 ps | 32.1 to 35.8 ps |
+| SLVT share | at most 35% | 5.9% |
 | `die_area_um2` | at most 14,652 (frozen) | 14,651 |
 | `die_aspect` (width over height) | 1.98 to 2.02 | 2.000 (171.18 x 85.59 um) |
-| Static IR drop, 4 mW a bank | at most 3% | 1.45% (10.1 mV, 1.61% of 0.63 V), 77.9 mW |
-| Placed cells | at most 70,000 | 35,818 |
-| `logic_power_mw` | goal 22.8 | 22.70 mW |
-| `cell_area_um2` | goal 6,125 | 6,099.8 um2 |
-| Hold buffers (`make checks`) | goal 1,545 | 1,177 |
+| Static IR drop, 4 mW a bank | at most 3% | 1.46% (10.2 mV, 1.62% of 0.63 V), 77.9 mW |
+| Placed cells | at most 70,000 | 35,858 |
+| `logic_power_mw` | goal 22.8 | 22.72 mW |
+| `cell_area_um2` | goal 6,125 | 6,107.0 um2 |
+| Hold buffers (`make checks`) | goal 1,545 | 1,213 |
 | Lane datapath flops script-placed, within one row | at least 90% | 100% of 2,400 at every stage |
 | `bench_cycles` | 16,471 as `spe` | 16,471, 16.47 us |
 | `bench_cycles_loading` | 16,598 as `spe` | 16,598, 16.60 us |
@@ -179,25 +187,27 @@ the specification's assumption of 4 mW a bank (5 mW in the fast grade).
 
 ## Releases
 
-| Version | Commit | Tag | Release run | Contents |
-|---|---|---|---|---|
-| 6.0 | `b9a3d76` | `v6.0` | r26 | clock trees of all four balanced leaf by leaf within 30 ps of register skew, a hold reserve of 5 ps at FF, the derivative's injection and recording tests, CI with the derivative's mutants; no RTL changed |
-| 5.0 | `7bd1825` | `v5.0` | r24 | the parity-protected derivative `spe_parity` signed off beside the three released configurations, selected by a define of its own design file; the grades' netlists and all three layouts unchanged; the square's register skew traced (r23) |
-| 4.0 | `888c08a` | `v4.0` | r21 | the square-outline derivative `spe_square` signed off beside both grades, two bank rows facing the crossbar band, 8.5 ps routed hold margin in the derivative; layouts of both grades unchanged |
-| 3.0.1 | `9ab9318` | `v3.0.1` | r19 | both grades signed off: the bench's set-at-clear boundary from both clock periods, constraints of both grades from one table, hold correlation of the fast grade |
-| 3.0 | `2c54d7f` | `v3.0` | r18 | the 1.25 GHz grade beside the standard one, accumulator prefix adder, denser M8 and M9 grid, with the fast grade's sign-off left open on the bench's set-at-clear sweep |
-| 2.0 | `e3d70aa` | `v2.0` | r16 | 1.1 function in the RTL, lane control and arbiter clock gates, hold and clock power recovery, shift-mode timing models |
-| 1.1 | `655afe1` | `v1.1` | r12 | saturation flag and `ID` revision as a metal-only change of the 1.0 layout |
-| 1.0 | `5c310f7` | `v1.0` | r09 | the block as first signed off |
+| Version | Commit | Release run | Contents |
+|---|---|---|---|
+| 6.1 | the commit that adds r28 | r28 | bank clocks held within 30 to 40 ps of lead by a check, late clock gates sized, the repair behind the tree at a margin of its own; no RTL changed |
+| 6.0 | `b9a3d76` | r26 | clock trees of all four balanced leaf by leaf within 30 ps of register skew, a hold reserve of 5 ps at FF, the derivative's injection and recording tests, CI with the derivative's mutants; no RTL changed |
+| 5.0 | `7bd1825` | r24 | the parity-protected derivative `spe_parity` signed off beside the three released configurations, selected by a define of its own design file; the grades' netlists and all three layouts unchanged; the square's register skew traced (r23) |
+| 4.0 | `888c08a` | r21 | the square-outline derivative `spe_square` signed off beside both grades, two bank rows facing the crossbar band, 8.5 ps routed hold margin in the derivative; layouts of both grades unchanged |
+| 3.0.1 | `9ab9318` | r19 | both grades signed off: the bench's set-at-clear boundary from both clock periods, constraints of both grades from one table, hold correlation of the fast grade |
+| 3.0 | `2c54d7f` | r18 | the 1.25 GHz grade beside the standard one, accumulator prefix adder, denser M8 and M9 grid, with the fast grade's sign-off left open on the bench's set-at-clear sweep |
+| 2.0 | `e3d70aa` | r16 | 1.1 function in the RTL, lane control and arbiter clock gates, hold and clock power recovery, shift-mode timing models |
+| 1.1 | `655afe1` | r12 | saturation flag and `ID` revision as a metal-only change of the 1.0 layout |
+| 1.0 | `5c310f7` | r09 | the block as first signed off |
 
-Each release is rebuilt from a clean checkout of its commit with an empty
-build folder, by `make signoff`, which builds and signs off every
-configuration of its commit: all four from 5.0, three from 4.0, both grades
-from 3.0 and the standard grade alone before it. 5.0 is rebuilt from its tag
-`v5.0` in the same way, and 5.0, 4.0 and 3.0.1 rebuild the layouts of `spe`
-and `spe_1250` of 3.0 unchanged, and 5.0 that of `spe_square` of 4.0. 6.0
-changes the layouts of all four. Main no longer builds the 1.0 database or
-the 1.1 change. `doc/release.rst` holds the release notes of all eight.
+A release is known by its commit, since the repository carries no tags.
+Each release is rebuilt from a clean clone checked out at its commit (`git checkout
+COMMIT`), with an empty build folder, by `make signoff`, which builds and
+signs off every configuration of that commit: all four from 5.0, three
+from 4.0, both grades from 3.0 and the standard grade alone before it.
+5.0, 4.0 and 3.0.1 rebuild the layouts of `spe` and `spe_1250` of 3.0
+unchanged, and 5.0 that of `spe_square` of 4.0. 6.0 and 6.1 each change
+the layouts of all four. Main no longer builds the 1.0 database or the 1.1
+change. `doc/release.rst` holds the release notes of all nine.
 
 ## Status
 
@@ -205,72 +215,80 @@ The RTL of 1.0 was frozen at commit `c1d3579`. Version 3.0 changed only the
 lane accumulator's adder (commits `fc7fb4a`, `37aa691`, `2b9be56`), and
 3.0.1 and 4.0 change no RTL, bench or test. Version 5.0 adds the parity
 derivative's RTL and tests under the define `SPE_PARITY` alone. Version 6.0
-changes no RTL: it changes the clock tree and the routed hold margin of all
-four configurations, and adds two tests to the derivative's bench under the
-define (`git diff 7bd1825 -- tb/spe_tb.sv` adds only lines under it). The
-2:1 outline of 171.18 x 85.59 um (14,651 um2) stays frozen in both grades
-and in `spe_parity`. The figures of this README come from run r26 on commit
-`e96de40` and the release runs from `b9a3d76` (tag `v6.0`), which
-changes only records and documents against it.
+changes no RTL and adds two tests to the derivative's bench under the
+define. Version 6.1 changes no RTL, bench or test case: it changes the bank
+clock taps, the clock gates at the late end of each tree and the repair
+margin behind the tree of all four configurations. The 2:1 outline of
+171.18 x 85.59 um (14,651 um2) stays frozen in both grades and in
+`spe_parity`. The figures of this README come from run r28 on commit
+`7476508` and the release runs from the release commit that adds r28,
+which changes only records and documents against it.
 
 Closed:
 
-- All four configurations are signed off: `make signoff` gave SIGNOFF PASS
-  for `spe`, `spe_1250`, `spe_square` and `spe_parity`, with every project
-  check (the clock report's skew check included) and the views check
-  passing in each, and `--release` gave SIGNOFF PASS for each (r26).
-- The clock tree of every configuration balances the free registers of
-  `clk_core` against the gated ones. A leaf balance behind the tree builder
-  sizes each leaf, or gives an early one a second buffer, until the register
-  clocks lie in a window of 14 ps at the tree stage, after a pass that gives
-  the leaves inside smaller buffers to keep the clock power (design
-  specification, section 2.1, run record r25). The register skew at SS is
-  23.1, 21.1, 23.1 and 25.0 ps against 28.5, 34.9, 36.1 and 29.8 ps in 5.0,
-  within the target of 30 ps, which the clock report now enforces and each
-  sign-off configuration holds as a goal. The fast grade's 34.9 ps of 3.0
-  to 5.0 and the square's 36.1 ps are closed with it.
-- The block keeps a hold reserve of 5 ps at FF in every mode for a top that
-  times it flat, as a goal of each configuration (design specification,
-  section 4.12). Each routed stage repairs to the reserve plus the largest
-  loss of its own hold correlation on the new tree: 8.5 ps in the grades
-  and the square and 9.0 ps in the derivative. Hold at FF is +7.4, +7.2,
-  +6.7 and +8.3 ps, within the goals on hold buffers, logic power and cell
-  area.
-- Setup at SS is +50.9, +46.7, +31.0 and +56.0 ps against +30.7, +46.9,
-  +31.9 and +29.4 ps in 5.0. The derivative keeps a setup floor in the leaf
-  balance, without which its requantizer paths lost 7.8 ps (r25, section
-  3.5).
-- The derivative's bench checks a `PARITY_INJECT` write inside a token's
-  load beat by beat against interface section 8.5, and the recording edge
-  of reads that lost arbitration against section 8.4, which now says that
-  each read is recorded on its own. Each new check failed on wrong copies
-  of the RTL (r25, section 7), and the derivative's coverage and mutants
-  stay at 100%.
-- CI runs the derivative's mutants and took 758 s in three lanes side by
-  side on the release commit (r26).
+- All four configurations are signed off by the sign-off command: `make
+  signoff` gave SIGNOFF PASS for `spe`, `spe_1250`, `spe_square` and
+  `spe_parity` (r28), with every project check passing in each, the clock
+  report's skew and bank lead checks included, and the views check passing
+  in the first three.
+- The bank clock lead is set from the bank paths of the 6.0 sign-off (run
+  record r27, section 1): write-data hold at FF was the only bank class
+  that needed repair, and the fast grade's address setup, at +60.6 ps, the
+  only class within 100 ps that loses with the lead. The aim is 35 ps, each
+  bank within 30 to 40 ps at SS (design specification, section 2.1). The
+  first taps aim at the mean that the leaf balance will leave, the taps are
+  set again against the balanced tree, and the routed stage sizes the bank
+  buffers once more on its extracted wires. Every bank now leads by 30.8 to
+  37.0 ps, against 25.2 to 45.3 ps in 6.0. The clock report fails a bank
+  outside the range; it failed the 6.0 layouts of `spe`, `spe_1250` and
+  `spe_square` and two trial layouts (r27, section 2). `make bank-paths`
+  tables each bank's read, address and write-data slack beside its lead.
+- The clock gates above the latest leaves try other sizes and LVT, kept as
+  a whole where the register spread narrows by more than 0.5 ps within
+  0.05 mW of clock power. Kept in `spe`, `spe_1250` and `spe_square`
+  (spread at the tree stage 18.9 to 15.6, 19.9 to 14.2 and 22.6 to 16.9 ps)
+  and taken back in `spe_parity`, where no gate size moved its late end.
+  Register skew at SS is 19.9, 20.7, 20.1 and 27.7 ps.
+- Setup at SS is +64.1, +51.8, +59.1 and +81.8 ps against +50.9, +46.7,
+  +31.0 and +56.0 ps in 6.0. The repair behind the tree aims at 25 ps (40
+  ps in the fast grade): at 0 ps the standard grade's routed setup rested
+  on whether the repair's last pass was kept, and one trial lost 27.8 ps at
+  the routed stage for it (r27, section 6).
+- Hold at FF is +7.0, +6.6, +7.5 and +6.4 ps in both modes, above the 5 ps
+  reserve, within the goals on hold buffers, logic power and cell area.
+- Run record r26's CI section now quotes a CI run on a clean clone of the
+  6.0 release commit whose log names the commit (671 s); releases are named
+  by their commits, since the repository carries no tags.
+- CI took 697 s on a clean clone of `7476508` with an empty `HOME`, beside
+  the sign-off run (r28).
 - The limits of all four are copied unchanged into `signoff/` and the lock
   check passes.
 
 Open items:
 
-- The bank clocks lead the mean register clock at SS by 33.0, 34.8, 32.3 and
-  34.1 ps, against the aim of 25 ps of design specification section 2.1 and
-  30.8, 30.1, 31.4 and 32.7 ps in 5.0. The bank buffers are hung before the
-  leaf balance, which then lifts the early registers and with them the mean.
-  The read path and the banks' input hold gain the difference, and the
-  address and write-data paths, which meet setup, lose it.
-- Leaves right behind a slow clock gate set the late end of every tree. No
-  size of the cells around them makes them earlier, because a larger buffer
-  loads the gate more (r25, section 3.3).
+- The views check of `spe_parity` fails two of its 27 items, which compare
+  the router's worst setup slack (routed stage 68.2 ps, timing model
+  session 67.9 ps) with flat timing of the final netlist in OpenSTA
+  (73.5 ps), by 5.3 and 5.6 ps against a tolerance of 5 ps, so `make
+  signoff` ends with status 2 although the sign-off command passes. On the
+  worst path the router's timer adds 12.5 ps to one `OA332x1` gate for
+  inputs that switch together, which OpenSTA and sign-off do not model
+  (r28, section 2). The check is kept as it is.
+- The register skew of `spe_parity` is 27.7 ps, within 30 ps but 2.7 ps
+  wider than in 6.0; its late end lies behind leaves that no gate size
+  moves.
+- The fast grade's read path lost 21.6 to 51.3 ps per bank against 6.0 in
+  its crossbar and capture paths, not in its bank clocks, and keeps
+  +250.6 ps; it was not traced further.
 - No chip-top trial of any configuration's views was made, and no test
   patterns were generated.
-- Sign-off's own RTL comparison rests up to 494 of 27,045 compare points on
-  20,000 random cycles, a set that changes between runs of the same
-  netlist. The project's equivalence check proves each synthesized netlist
-  equal to the RTL at every output and bank pin (a checked certificate), and
-  sign-off's equiv check proves the final netlist equal to the synthesized
-  one register by register, so those points are covered in full by the two
-  together.
+- Sign-off's own RTL comparison rests 66 or 67 of 25,823 compare points
+  (66 of 27,045 in `spe_parity`) on 20,000 random cycles in r28, a set that
+  changes between runs of the same netlist. The project's equivalence check proves each synthesized
+  netlist equal to the RTL at every output and bank pin (a checked
+  certificate), and sign-off's equiv check proves the final netlist equal
+  to the synthesized one register by register, so those points are covered
+  in full by the two together.
 - Sign-off adds the specification's bank power on top of the bank view's
   own, so power and drop are judged above the specification's assumption;
   the bank view is typical-only, so bank paths, power and drop are estimates.
@@ -296,9 +314,9 @@ constraints check, the model's unit tests and the proofs of the arbiters'
 round-robin bound and of the accumulator adder. The third runs, for each of
 the four in turn, the flow through placement with its checks, the
 equivalence of the placed netlist with the RTL, the early sign-off run, the
-floorplan and scan check and the spare cell check. CI took 758 s (12.6 minutes) on a clean clone of
-the release commit `b9a3d76` with an empty `HOME`, beside its release runs,
-and 743 s on `e96de40` beside its sign-off run (r26).
+floorplan and scan check and the spare cell check. CI took 697 s (11.6
+minutes) on a clean clone of `7476508` with an empty `HOME`, beside its
+sign-off run (r28).
 
 `make signoff` builds the four configurations from the RTL to GDS in
 `build/spe`, `build/spe_1250`, `build/spe_square` and `build/spe_parity`,
@@ -312,9 +330,9 @@ the layout. `make constraints` writes the constraint files from
 `constraints/grades.json` and the mode templates, `make endpoint-classes`,
 `make accumulator-loop`, `make crossbar-wires` and `make read-path` write
 the path class, accumulator loop, crossbar wire and bank read path tables of
-r17, r18, r20 and r22, and `make diagnosis`, after `make signoff`, writes
-the hold buffer, hold correlation and power tables of r14, r15, r19 and
-r22.
+r17, r18, r20 and r22, and `make diagnosis` and `make bank-paths`, after
+`make signoff`, write the hold buffer, hold correlation and power tables of
+r14, r15, r19 and r22 and the bank path tables of r27 and r28.
 
 ## Tools
 
