@@ -49,9 +49,10 @@ project check passing, the clock report's skew and bank lead checks
 included (run record r28, ``runs/r28_release_6_1.rst``). The views check
 passed in ``spe``, ``spe_1250`` and ``spe_square`` and failed two of its 27
 items in ``spe_parity`` (section 6.1.3), so the make run ended with status
-2. Release 6.1 is the commit that adds r28, which differs from ``7476508``
-only in records and documents. ``signoff run`` with ``--release`` ran for
-each configuration on the same build at the release commit. The figures of
+2. Release 6.1 is commit ``09ca0f7``, which differs from ``7476508`` only
+in records and documents. ``signoff run`` with ``--release`` ran for each
+configuration on the same build at the release commit and gave SIGNOFF
+PASS for all four, 29 checks each. The figures of
 6.1 are given below, with those of 6.0 in parentheses.
 
 =========================== ================ ================ ================ ================

@@ -242,7 +242,23 @@ worst 32.1..35.8 472.7  193.2  145.6  42.6   42.6      565.1 6.5  6.4     151
 7. Release runs
 ===============
 
-RELEASE_RUNS
+Release 6.1 is commit ``09ca0f7``, which differs from ``7476508`` in
+records and documents alone. In the same folder, with ``runs/signoff.csv``
+restored as checked out and the checkout moved to ``09ca0f7``, ``signoff
+run`` with ``--release`` ran for each configuration in turn, with nothing
+else run in the folder between the runs (the bank path tables of section 6
+read the folder and wrote outside it)::
+
+  --release, spe         SIGNOFF PASS spe: 29 passed; not applicable: frozen,
+                         antenna, rebuilt, levels, faults              (377 s)
+  --release, spe_1250    SIGNOFF PASS spe_1250: 29 passed; ...         (394 s)
+  --release, spe_square  SIGNOFF PASS spe_square: 29 passed; ...       (369 s)
+  --release, spe_parity  SIGNOFF PASS spe_parity: 29 passed; ...       (566 s)
+
+The record check passed 18 of 18, 18 of 18, 19 of 19 and 21 of 21 items.
+After the release runs the pictures of ``doc/images`` were drawn by ``make
+doc-pictures`` from a copy of the release build, which drew the pictures
+and ran no layout stage.
 
 8. CI
 =====

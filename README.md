@@ -42,7 +42,7 @@ Figures come from run r28 (`runs/r28_release_6_1.rst`): `make signoff
 SIGNOFF_FLAGS=--record` on a clean checkout of commit `7476508` with an
 empty build folder, beside the locked limits, and `signoff run` with
 `--release` for each configuration on the same build at the release
-commit, which adds that record. The layouts of all four changed from 6.0
+commit `09ca0f7`, which adds that record. The layouts of all four changed from 6.0
 with the bank clock taps, the clock gate sizes and the repair margin behind
 the tree (run record r27). Slow corner is SS 0.63 V
 100 C, fast is FF, both with 5% OCV. Power and drop are taken at TT (0.70 V),
@@ -189,7 +189,7 @@ the specification's assumption of 4 mW a bank (5 mW in the fast grade).
 
 | Version | Commit | Release run | Contents |
 |---|---|---|---|
-| 6.1 | the commit that adds r28 | r28 | bank clocks held within 30 to 40 ps of lead by a check, late clock gates sized, the repair behind the tree at a margin of its own; no RTL changed |
+| 6.1 | `09ca0f7` | r28 | bank clocks held within 30 to 40 ps of lead by a check, late clock gates sized, the repair behind the tree at a margin of its own; no RTL changed |
 | 6.0 | `b9a3d76` | r26 | clock trees of all four balanced leaf by leaf within 30 ps of register skew, a hold reserve of 5 ps at FF, the derivative's injection and recording tests, CI with the derivative's mutants; no RTL changed |
 | 5.0 | `7bd1825` | r24 | the parity-protected derivative `spe_parity` signed off beside the three released configurations, selected by a define of its own design file; the grades' netlists and all three layouts unchanged; the square's register skew traced (r23) |
 | 4.0 | `888c08a` | r21 | the square-outline derivative `spe_square` signed off beside both grades, two bank rows facing the crossbar band, 8.5 ps routed hold margin in the derivative; layouts of both grades unchanged |
@@ -221,8 +221,8 @@ clock taps, the clock gates at the late end of each tree and the repair
 margin behind the tree of all four configurations. The 2:1 outline of
 171.18 x 85.59 um (14,651 um2) stays frozen in both grades and in
 `spe_parity`. The figures of this README come from run r28 on commit
-`7476508` and the release runs from the release commit that adds r28,
-which changes only records and documents against it.
+`7476508` and the release runs from the release commit `09ca0f7`, which
+changes only records and documents against it.
 
 Closed:
 
@@ -230,7 +230,8 @@ Closed:
   signoff` gave SIGNOFF PASS for `spe`, `spe_1250`, `spe_square` and
   `spe_parity` (r28), with every project check passing in each, the clock
   report's skew and bank lead checks included, and the views check passing
-  in the first three.
+  in the first three; `--release` at `09ca0f7` gave SIGNOFF PASS for all
+  four, 29 checks each.
 - The bank clock lead is set from the bank paths of the 6.0 sign-off (run
   record r27, section 1): write-data hold at FF was the only bank class
   that needed repair, and the fast grade's address setup, at +60.6 ps, the
