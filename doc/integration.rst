@@ -686,8 +686,9 @@ A top that instantiates the block must not do any of the following:
   leave ``scan_in`` undriven
 * time the reset pins as synchronous inputs, or assert a reset for less than
   8 ns
-* count on a transfer accepted in the first three cycles after a reset pin
-  falls, whose effect may be lost (interface specification, section 7.1)
+* count on a transfer accepted at or before the edge at which a reset takes
+  effect, the third or fourth rising edge of its clock after the pin falls,
+  whose effect is lost (interface specification, section 7.1)
 
 9. Estimates
 ============

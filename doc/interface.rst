@@ -154,8 +154,10 @@ produces no result and sets no error flag. Its row, scale and shift fields are
 ignored. Its last bit is a token end mark (section 5.4).
 
 Every entry, vector, header or idle, occupies one beat. All lanes advance in
-lockstep: the entries of one beat are issued together, and the next beat is
-issued only after every lane has issued its entry of the current beat.
+lockstep: the next beat is issued only after every lane has issued its entry
+of the current beat. While one lane's entry waits (sections 5.2, 5.4, 5.6),
+the other lanes of the beat issue theirs, and the waiting lane requests no
+bank until it issues.
 
 5.2 Slot of a row
 -----------------
@@ -163,9 +165,8 @@ issued only after every lane has issued its entry of the current beat.
 A row's slot is bit 10 of its first vector's slice index. The first vector
 waits while that slot is not ready (section 5.4), and also while its own lane
 has recorded a token end mark for that slot that has not yet released it,
-because the slot then still holds the finished token. The whole beat and every
-later beat wait with it. Later vectors of the row are not checked against slot
-readiness.
+because the slot then still holds the finished token. Every later beat waits
+with it. Later vectors of the row are not checked against slot readiness.
 
 A later vector of the row whose index names the other slot sets the
 ``err_slot`` flag, reads nothing and adds zero to the accumulator. It still
@@ -194,8 +195,9 @@ After reset both slots are empty and the loader fills slot 0 first. The loader
 writes 256 beats into the slot that it points to. When every bank write of the
 256th beat has been done, that slot becomes ready and the loader points to the
 other slot. ``load_ready`` is low while the slot that the loader points to is
-ready, and while the core is in reset. It may also be low for a few cycles
-while bank writes of earlier beats are pending.
+ready, and while the core is in reset. It may also be low for up to ``LANES``
+cycles at a time while bank writes of earlier beats are pending, and it is low
+from the 256th beat of a token until the cycle after that slot becomes ready.
 
 Each lane keeps a token parity bit, 0 after reset. A token end mark is either
 the completion of a row whose header had ``last`` set, or the issue of an idle
@@ -244,8 +246,8 @@ cycles in which at least one lane lost arbitration.
 Each lane has one finished-row register, reserved when the lane issues a row's
 final vector and freed when the result collector takes the row. A lane whose
 finished-row register is still reserved holds its next final vector, and with
-it the beat (section 5.1). Short rows and a stopped result port therefore stall
-the weight port and lose no result.
+it every later beat (section 5.1). Short rows and a stopped result port
+therefore stall the weight port and lose no result.
 
 Results of one lane leave in the order of its rows. The order between results
 of different lanes is free. A checker must match results to expected rows by
@@ -309,8 +311,9 @@ edge at which ``ahb_sel``, ``ahb_trans[1]`` and ``ahb_ready`` are high. Only
 IDLE and BUSY transfers get a zero-wait OKAY response. Each access is carried
 into the ``clk_core`` domain by a four-phase handshake, so it takes several
 wait states, during which ``ahb_readyout`` is low. The number of wait states is
-not fixed, because it depends on the phase between the clocks, but it is the
-same for every address and for reads and writes.
+not fixed. It depends on the phase between the clocks and, for an access whose
+address phase comes less than three ``hclk`` cycles after the previous access
+completes, also on that gap, but never on the address or on the direction.
 
 An access completes with a two-cycle ERROR response in the following cases:
 the size is not 32 bits, the address is not word-aligned, or the core domain is
@@ -394,9 +397,12 @@ Both resets are active low and asynchronous at the pins. Each is taken through
 a two-stage synchronizer into the logic that it clears, and every register
 inside has a synchronous reset. Because the pin is asynchronous, a reset
 takes effect at the third or fourth rising edge of its clock after the pin
-falls, and ends at the third or fourth rising edge after the pin rises. A
-transfer offered in the first three cycles after the pin falls may be accepted,
-and its effect is lost.
+falls, the first edge that clears the logic, and ends at the third or fourth
+rising edge after the pin rises, the first edge that does not. A transfer at
+or before the edge at which the reset takes effect may be accepted, and its
+effect is lost, except that an AHB write may still take effect in the core
+(section 7.3). ``weight_ready`` and ``load_ready`` rise at the edge at which
+the core reset ends.
 
 The minimum length of each reset is 8 ns with both clocks running, which is 8
 cycles of ``clk_core`` (10 in the 1.25 GHz grade) and 4 of ``hclk``. That covers the synchronizer and one
@@ -418,10 +424,11 @@ either with OKAY and correct read data or with ERROR. A write in flight may or
 may not have been performed before the reset cleared the registers.
 
 The ``hclk`` side learns of the core reset through its own two-stage
-synchronizer of ``rst_core_n``. It sees the reset end at the second or third
-rising edge of ``hclk`` after the pin rises, which is later than the core
-logic leaves reset. An access whose address phase is at or after that edge
-completes normally. One that starts earlier completes with ERROR.
+synchronizer of ``rst_core_n``. It sees the reset begin at the second or third
+rising edge of ``hclk`` after the pin falls, and end at the second or third
+after the pin rises. An access whose address phase is at or after the first of
+these edges and before the second completes with ERROR. One whose address
+phase is at or after the second completes normally.
 
 7.3 Fabric reset alone
 ----------------------
@@ -542,17 +549,17 @@ several reads in error are recorded at the same edge, ``PARITY_COUNT`` adds
 all of them and ``PARITY_FIRST`` takes the one of the lowest lane. A read's
 error is recorded at the third ``clk_core`` edge after its own data is
 captured, so each read is recorded on its own. For a vector accepted at E0
-whose beat had no lost arbitration that is E7 of section 5.7. A read that
-waits for its bank is captured one edge later for each retry cycle of its
-own, and is recorded that much later, so the reads of one beat that lost
-arbitration are recorded at different edges. The row that made the read
+whose beat had no lost arbitration and no wait, that is E7 of section 5.7. A
+read that waits for its bank is captured one edge later for each retry cycle
+of its own, and is recorded that much later, so the reads of one beat that
+lost arbitration are recorded at different edges. The row that made the read
 reaches the result register at E15 or later, so a result that is taken with
 bit 24 set is always preceded by the recording of its read.
 
 When a lane of a beat lost arbitration, the reads of that beat are made in
 the free order of section 5.5, so ``PARITY_FIRST`` may hold any read in error
-of that beat. For a beat without a lost arbitration it holds the one of the
-lowest lane.
+of that beat. For a beat in which no lane lost arbitration or waited, it holds
+the one of the lowest lane.
 
 Writing 1 to bit 0 of ``PARITY_STATUS`` clears ``parity_error``,
 ``PARITY_COUNT`` and ``PARITY_FIRST`` together. Reads in error that are

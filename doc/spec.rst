@@ -88,12 +88,15 @@ the accumulator (E8) follow. The final vector of a row also writes the lane's
 finished-row register (E9), from which the result chain, the four requantizer
 stages and the result register take the row to the east pins.
 
-All lanes issue the entries of one beat together. A bank serves one requester
-a cycle, and a lane that loses arbitration requests again in the next cycle,
-while the lanes that won keep their reads. The next beat issues only when every
-lane has been served. The lanes are held in lockstep because a bank-balanced
-beat is free of conflicts only while every lane is on the same beat. Lanes that
-drift apart by one beat collide after every lost cycle.
+All lanes advance in lockstep: the next beat is issued only after every lane
+has issued its entry of the current beat. While one lane's entry waits
+(interface specification, sections 5.2, 5.4 and 5.6), the other lanes of the
+beat issue theirs, and the waiting lane requests no bank until it issues. A
+bank serves one requester a cycle, and a lane that loses arbitration requests
+again in the next cycle, while the lanes that won keep their reads. The lanes
+are held in lockstep because a bank-balanced beat is free of conflicts only
+while every lane is on the same beat. Lanes that drift apart by one beat
+collide after every lost cycle.
 
 The loss of a cycle is registered before it reaches the lanes and the weight
 port. The combinational path from a lane's request through the farthest
@@ -268,7 +271,7 @@ address, write flag, write data    hclk       clk_core   held from request rise 
 read data                          clk_core   hclk       held from acknowledge rise until the
                                                          request falls, sampled after the
                                                          synchronized acknowledge
-core reset                         clk_core   hclk       two-stage synchronizer
+``rst_core_n`` pin                 (pin)      hclk       two-stage synchronizer
 ``rst_core_n`` pin                 (pin)      clk_core   two-stage synchronizer
 ``hresetn`` pin                    (pin)      hclk       two-stage synchronizer
 ================================== ========== ========== =========================================
@@ -292,11 +295,12 @@ carry no reset because clearing them while the other side samples them would
 complete an access with wrong data.
 
 The synchronized core reset is distributed through a buffered tree and timed
-as an ordinary ``clk_core`` path. It is also synchronized into ``hclk``, so the
-AHB slave can answer with ERROR while the core is in reset. The wire from each
-reset pin to its first synchronizer stage is bounded to 1 ns. The minimum
-length of each reset and what a reset of one domain alone does are given in
-section 7 of the interface specification.
+as an ordinary ``clk_core`` path. The ``rst_core_n`` pin also has a two-stage
+synchronizer of its own on ``hclk``, so the AHB slave can answer with ERROR
+while the core is in reset. The wire from each reset pin to its first
+synchronizer stage is bounded to 1 ns. The minimum length of each reset and
+what a reset of one domain alone does are given in section 7 of the interface
+specification.
 
 2.4 Clock gates
 ---------------

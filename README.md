@@ -222,7 +222,8 @@ margin behind the tree of all four configurations. The 2:1 outline of
 171.18 x 85.59 um (14,651 um2) stays frozen in both grades and in
 `spe_parity`. The figures of this README come from run r28 on commit
 `7476508` and the release runs from the release commit `09ca0f7`, which
-changes only records and documents against it.
+changes only records and documents against it. The commits after the
+release change only records, pictures and documents.
 
 Closed:
 
@@ -264,6 +265,15 @@ Closed:
   the sign-off run (r28).
 - The limits of all four are copied unchanged into `signoff/` and the lock
   check passes.
+- The interface specification states what the block does where it was
+  silent or wrong: a lane whose entry waits does not hold back the other
+  lanes of its beat, only the next beat (sections 5.1, 5.2, 5.6, and 8.4 for
+  `PARITY_FIRST`); the edges at which a reset takes effect and ends, and the
+  edge at which `weight_ready` and `load_ready` rise (7.1); when the `hclk`
+  side sees the core reset begin (7.2); what the AHB wait states depend on
+  (6.1); and how long `load_ready` may be low while a slot is free (5.4).
+  The design specification (1.3, 2.2, 2.3) and the integration notes
+  (section 8) agree with it. No RTL, bench or test changed.
 
 Open items:
 
@@ -295,6 +305,10 @@ Open items:
   the bank view is typical-only, so bank paths, power and drop are estimates.
 - The bank pointer gate's enable comes from lanes across the die, the one
   exception to the clock plan's rule (design review, G1).
+- The bench's exact check of the first `PARITY_FIRST` record and the case
+  generator's condition for it exclude a lost arbitration in that beat but
+  not a lane that waits, which interface section 8.4 now also excludes. The
+  cases pass; the bench and the generator were not changed.
 - A pointer gate held open, tried by hand, is not caught by the bench,
   since it changes only the grant order that the interface leaves free. The
   arbiter proof catches it (design review, G2).
