@@ -21,7 +21,11 @@ HOLD_REPAIR_DIR = $(BUILD_DIR)/hold
 FINAL_DIR     = $(BUILD_DIR)/final
 SLICE_SITES   = $(SCAN_DIR)/slice_sites.tsv
 
-FLOW_COMMON = flow/load.tcl
+# Timer settings beyond OpenROAD's commands, which flow/load.tcl sources in
+# every laypnr session; the layout stages and views count them as an input.
+export LAYOUT_TIMING = tools/layout_timing.tcl
+
+FLOW_COMMON = flow/load.tcl $(LAYOUT_TIMING)
 FLOW_REPORT = flow/report.tcl
 
 # Settings reach the scripts through the environment. Each stamp holds the

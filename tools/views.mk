@@ -14,7 +14,7 @@ SHIFT_SDC_FILE = constraints/$(GRADE)_shift.sdc
 
 LAYOUT_TOOL ?= laypnr
 FINAL_DIR   ?= $(BUILD_DIR)/final
-FLOW_COMMON ?= flow/load.tcl
+FLOW_COMMON ?= flow/load.tcl $(LAYOUT_TIMING)
 
 .PHONY: views views-clean FORCE
 .PRECIOUS: $(VIEWS_DIR)/timing_%.sha256 $(VIEWS_DIR)/timing_shift_%.sha256
