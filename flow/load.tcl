@@ -71,6 +71,12 @@ read_sdc $::env(SDC_FILE)
 source $platform/setRC.tcl
 set_dont_use $::env(DONT_USE)
 
+# Timer settings of the layout tool beyond OpenROAD's commands, from the
+# script that the make files name in LAYOUT_TIMING
+if {[info exists ::env(LAYOUT_TIMING)]} {
+  source $::env(LAYOUT_TIMING)
+}
+
 set block [ord::get_db_block]
 set tech  [[ord::get_db] getTech]
 set dbu   [$block getDbUnitsPerMicron]
