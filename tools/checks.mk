@@ -74,12 +74,31 @@ else \
 fi
 endef
 
-.PHONY: checks xcheck xcheck-rtl xcheck-netlist scan-check vt-check gate-check hold-check layer-check
+.PHONY: checks restart-check xcheck xcheck-rtl xcheck-netlist scan-check vt-check gate-check hold-check layer-check
 
-checks: xcheck scan-check vt-check gate-check hold-check layer-check
+checks: restart-check xcheck scan-check vt-check gate-check hold-check layer-check
 
 $(CELL_MODELS): scripts/cell_models.py
 	@$(PYTHON) scripts/cell_models.py --out $@ $(KIT_MODELS)
+
+# ----------------------------------------------------------------------------
+# Core reset across traffic
+# ----------------------------------------------------------------------------
+
+# tb/spe_restart_tb.sv in four states at the grade's core period, on two
+# seeds. The sign-off configurations plant a fault in each port's ready
+# register and expect this target to fail.
+RESTART_DIR    = $(CHECKS_DIR)/restart
+RESTART_SEEDS  = 1 2
+RESTART_PERIOD = $(shell $(PYTHON) -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["clocks"][0]["period_ns"])')
+
+restart-check:
+	@mkdir -p $(RESTART_DIR)
+	@for seed in $(RESTART_SEEDS); do \
+	  status=0; $(POPPY) sim $(SIM_OPTIONS) $(RAM_MODEL) $(GATE_MODEL) $(XCHECK_RTL) $(TB_DIR)/spe_restart_tb.sv \
+	    --top spe_restart_tb +seed=$$seed +period_ns=$(RESTART_PERIOD) > $(RESTART_DIR)/seed$$seed.log 2>&1 || status=$$?; \
+	  $(call simulation_result,restart seed $$seed,$(RESTART_DIR)/seed$$seed.log); \
+	done
 
 # ----------------------------------------------------------------------------
 # Four-state reset simulation
