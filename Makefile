@@ -119,7 +119,9 @@ early: $(PLACE_DEF)
 # The square derivative runs the standard grade's period, so its
 # configuration is checked for the lock and the design alone. The parity
 # derivative has RTL and bench code of its own, so it runs bench, coverage
-# and mutants too.
+# and mutants too. The faults check of each grade that runs the bench plants
+# the faults of its configuration in a copy and runs the test that must
+# catch them.
 CI_JOBS ?= 3
 
 .PHONY: ci-grade ci-lane-spe ci-lane-configurations ci-lane-layouts $(addprefix ci-grade-,$(GRADES))
@@ -127,13 +129,13 @@ CI_JOBS ?= 3
 ci: ci-lane-spe ci-lane-configurations ci-lane-layouts
 
 ci-lane-spe:
-	$(SIGNOFF) run signoff/spe.toml -j $(CI_JOBS) --only lock,design,bench,coverage,mutants --out build/spe/ci
+	$(SIGNOFF) run signoff/spe.toml -j $(CI_JOBS) --only lock,design,bench,coverage,mutants,faults --out build/spe/ci
 
 ci-lane-configurations:
 	status=0; \
-	$(SIGNOFF) run signoff/spe_parity.toml -j $(CI_JOBS) --only lock,design,bench,coverage,mutants \
+	$(SIGNOFF) run signoff/spe_parity.toml -j $(CI_JOBS) --only lock,design,bench,coverage,mutants,faults \
 	  --out build/spe_parity/ci || status=1; \
-	$(SIGNOFF) run signoff/spe_1250.toml -j $(CI_JOBS) --only lock,design,bench --out build/spe_1250/ci || status=1; \
+	$(SIGNOFF) run signoff/spe_1250.toml -j $(CI_JOBS) --only lock,design,bench,faults --out build/spe_1250/ci || status=1; \
 	$(SIGNOFF) run signoff/spe_square.toml -j $(CI_JOBS) --only lock,design --out build/spe_square/ci || status=1; \
 	$(MAKE) -j 1 constraints-check || status=1; \
 	$(MAKE) -j 1 model-test || status=1; \

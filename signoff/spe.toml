@@ -108,6 +108,30 @@ files    = ["tb/spe_tb.sv"]
 plusargs = ["+test=registers +verilator+rand+reset+1", "+test=registers +verilator+rand+reset+2"]
 
 # ----------------------------------------------------------------------------
+# Core reset across traffic
+# ----------------------------------------------------------------------------
+
+# A core reset in the middle of traffic, with both ports offered noise up to
+# and including the edge at which the reset ends, then a token and one row a
+# lane, run by the sign-off benches and by make restart-check. Each fault
+# leaves one port's capture-side ready register out of the reset, which no
+# run of tb/spe_tb.sv catches.
+[[extra_bench]]
+top      = "spe_restart_tb"
+files    = ["tb/spe_restart_tb.sv"]
+plusargs = ["+seed=1", "+seed=2"]
+
+[[fault]]
+patch   = "tests/faults/load_ready_capture_reset.patch"
+command = "make GRADE=spe restart-check"
+says    = "restart seed 1: FAIL"
+
+[[fault]]
+patch   = "tests/faults/weight_ready_capture_reset.patch"
+command = "make GRADE=spe restart-check"
+says    = "restart seed 1: FAIL"
+
+# ----------------------------------------------------------------------------
 # Logic added after synthesis
 # ----------------------------------------------------------------------------
 
