@@ -11,6 +11,10 @@
 # together". Sign-off and the flat timing of the views check take every arc
 # from the Liberty tables, one input at a time. On the 6.1 layout of
 # spe_parity that made 12.5 ps of difference on one OA332x1 gate of the
-# worst path (run record r28, section 2). Every stage, report and model
-# therefore times such inputs one by one, as sign-off does.
-set_joint_inputs 0
+# worst path (run record r28, section 2). The repairs keep laypnr's reading,
+# the more pessimistic one. The routed stage's final timing and the timing
+# models call this procedure first, so that they read such inputs as
+# sign-off does.
+proc time_as_signoff {} {
+  set_joint_inputs 0
+}
