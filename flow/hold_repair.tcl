@@ -113,6 +113,10 @@ write_def $out_dir/spe.def.part
 # Timing on extracted wires
 # ----------------------------------------------------------------------------
 
+# The figures of the stage read each gate as sign-off does, where the repair
+# above took the layout tool's own, more pessimistic reading of inputs that
+# carry one signal.
+time_as_signoff
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $out_dir/spe.spef
 read_spef  $out_dir/spe.spef

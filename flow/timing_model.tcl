@@ -10,6 +10,7 @@ set timing_corners [string tolower $model_corner]
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] load.tcl]
 set out_dir $build/views
+time_as_signoff
 
 # ----------------------------------------------------------------------------
 # Extracted wires and constraints
