@@ -62,7 +62,8 @@ are given in the design specification, with the fast grade's differences in
 its section 7. The figures of the layouts and views in these notes come
 from run r28 (release 6.1), in which ``make signoff`` on a clean checkout
 built all four configurations and ran the sign-off of each, and from the
-views and reports written from their layouts.
+views and reports written from their layouts. Run r29 (release 6.2) built
+the same layouts to the bit.
 
 Version 3.0 keeps the function, ports, pins and outline of 2.0. It replaces
 the lane accumulator's adder by a prefix adder that is proved equal to it
@@ -87,6 +88,11 @@ specification, section 2.1). The repair behind the clock tree has a setup
 margin of its own (design specification, section 7.5). All four layouts
 were made afresh, so their clock latencies, bank paths, port timing and
 timing models are new (section 5.4).
+
+Version 6.2 keeps the layouts of 6.1 to the bit. Its timing models read
+every gate with one input switching at a time, as a top's sign-off does, so
+an arc through a gate whose inputs carry one signal can be a few ps faster
+than in the models of 6.1.
 
 2. Hand-off views
 =================
@@ -138,7 +144,10 @@ clock pin inside the block as its reference. The two files serve flat timing
 of the block's own netlist with ``spe.spef``, not the timing of a top.
 
 Each timing model is written in a session of its own, with only the
-libraries of its corner loaded and parasitics from ``spe.spef``. Each is
+libraries of its corner loaded and parasitics from ``spe.spef``, and with
+every arc taken from the Liberty tables one input at a time, as sign-off
+times the block flat. The layout's repairs read a gate whose inputs carry
+one signal as switching together, which is the more pessimistic reading. Each is
 written from a copy of its mode's constraints without ``set_driving_cell``,
 so every arc starts at the block's pin and carries no driver of the block's
 own choice. The latency of each clock tree is in the models as clock-tree

@@ -1,6 +1,6 @@
 .. ============================================================================
 .. release.rst
-.. Release notes of spe 6.1 to 1.0
+.. Release notes of spe 6.2 to 1.0
 .. ============================================================================
 
 =============================================
@@ -10,6 +10,58 @@ Sparse projection engine: release notes
 A release is known by its commit, since the repository carries no tags.
 Each release is rebuilt from a clean clone checked out at its commit, with
 an empty build folder, by ``make signoff``.
+
+Release 6.2
+===========
+
+6.2.1 What changed
+------------------
+
+Version 6.2 changes how the routed stage's final timing and the timing
+models read a gate whose inputs carry one signal, and adds a bench and two
+planted faults for a core reset in mid-traffic. It changes no RTL, no
+locked bench or test case, no constraint and no layout. In 6.1 the views
+check of ``spe_parity`` failed two items, so ``make signoff`` ended with
+status 2: the layout tool timed two inputs of one ``OA332x1`` gate on the
+worst path as switching together and gave it 12.5 ps more than sign-off
+and flat timing give (run record r29, section 2). The routed stage's final
+timing and the timing model sessions now read such inputs one at a time,
+as sign-off does, and the repairs keep the tool's more pessimistic reading,
+so the layouts of all four are those of 6.1 to the bit. Reading every
+session that way changed every layout, and the clock reports of
+``spe_square`` and ``spe_parity`` then failed, so that was taken back.
+
+The bench ``tb/spe_restart_tb.sv`` pulls the core reset in mid-traffic and
+offers both ports noise with valid high up to and including the edge at
+which the reset ends, then loads a token and checks one row a lane. A
+capture-side ready register left out of the core reset, in the load port or
+in the weight port, passed all runs of ``tb/spe_tb.sv``; both are now
+planted by the faults check of every configuration and fail this bench
+(r29, section 3). It runs as an extra bench of all four and as ``make
+restart-check``, and CI runs the faults check.
+
+6.2.2 Figures
+-------------
+
+On a clean checkout of ``dbc71dc`` with an empty build folder, ``make
+signoff SIGNOFF_FLAGS=--record`` gave SIGNOFF PASS for all four, 29 checks
+each with the faults check, every project check passed, the views check 27
+of 27 in each, and the run ended with status 0 (run record r29,
+``runs/r29_release_6_2.rst``). The final DEF and netlist of each equal
+those of 6.1, so every figure of 6.1 holds. Release 6.2 is the commit
+that adds run record r29, at which ``--release`` runs for each
+configuration (r29, section 5).
+
+6.2.3 Open and not run
+----------------------
+
+The layout's repairs time inputs of a gate that carry one signal as
+switching together, and sign-off and the views time each input alone, so
+no figure of the hand-off shows that effect. The derivative's register
+skew is 27.7 ps, the fast grade's read path loss of 6.1 was not traced, no
+view was tried in a chip top and no test patterns were generated. The bank
+paths' slack, the power and the drop rest on the bank's typical-only view
+and placeholder power and are estimates.
 
 Release 6.1
 ===========

@@ -23,12 +23,13 @@ the 30 ps of register skew of design specification section 2.1, and the
 block keeps a hold reserve of 5 ps at FF for a top that times it flat
 (section 4.12). From version 6.1 each bank clock leads the registers by 30
 to 40 ps at SS, a range set from the bank paths and checked on every final
-layout (section 2.1). All four are signed off by the sign-off command; the
-project's views check of `spe_parity` fails two of its items (open items).
+layout (section 2.1). All four are signed off by the sign-off command, and
+every project check passes in each.
 
 ![Layout of the 1.25 GHz grade: eight FS banks in one row, lane datapath slices west of each bank](doc/images/spe_1250_layout.png)
 
-The picture shows the routed block of the fast grade from run r28 (171.18 x
+The picture shows the routed block of the fast grade from run r28, which
+run r29 rebuilt to the bit (171.18 x
 85.59 um), with the lane datapath
 registers highlighted as bit-ordered slices beside each bank's read pins.
 The layouts of the standard grade, of `spe_square`
@@ -38,13 +39,14 @@ congestion of all four, are in `doc/images`.
 
 ## Targets and results
 
-Figures come from run r28 (`runs/r28_release_6_1.rst`): `make signoff
-SIGNOFF_FLAGS=--record` on a clean checkout of commit `7476508` with an
+Figures come from run r29 (`runs/r29_release_6_2.rst`): `make signoff
+SIGNOFF_FLAGS=--record` on a clean checkout of commit `dbc71dc` with an
 empty build folder, beside the locked limits, and `signoff run` with
 `--release` for each configuration on the same build at the release
-commit `09ca0f7`, which adds that record. The layouts of all four changed from 6.0
-with the bank clock taps, the clock gate sizes and the repair margin behind
-the tree (run record r27). Slow corner is SS 0.63 V
+commit that adds that record, the release commit of 6.2. The layouts of all four are those of
+6.1 to the bit, so every layout figure equals that of run r28; the
+routed stage's final timing and the timing models now read each gate as
+sign-off does (r29, section 2). Slow corner is SS 0.63 V
 100 C, fast is FF, both with 5% OCV. Power and drop are taken at TT (0.70 V),
 and the sign-off check states the drop as a share of 0.70 V, so the mV
 figures are also given.
@@ -53,8 +55,8 @@ figures are also given.
 
 | Target | Limit or goal | Result |
 |---|---|---|
-| Sign-off verdict (`make signoff`) | SIGNOFF PASS | SIGNOFF PASS, 28 checks |
-| `--release` | SIGNOFF PASS | SIGNOFF PASS, 29 checks |
+| Sign-off verdict (`make signoff`) | SIGNOFF PASS | SIGNOFF PASS, 29 checks |
+| `--release` | SIGNOFF PASS | run at the release commit (r29, section 5) |
 | `clk_core` period | 1.0 ns | 1.0 ns |
 | Setup, SS, func (30 ps uncertainty) | at least 0 | +64.1 ps |
 | Hold, FF, func and shift (8 ps uncertainty) | at least 0, goal +5 ps | +7.0 ps |
@@ -80,8 +82,8 @@ figures are also given.
 
 | Target | Limit or goal | Result |
 |---|---|---|
-| Sign-off verdict (`make signoff`) | SIGNOFF PASS | SIGNOFF PASS, 28 checks |
-| `--release` | SIGNOFF PASS | SIGNOFF PASS, 29 checks |
+| Sign-off verdict (`make signoff`) | SIGNOFF PASS | SIGNOFF PASS, 29 checks |
+| `--release` | SIGNOFF PASS | run at the release commit (r29, section 5) |
 | `clk_core` period | 0.8 ns | 0.8 ns |
 | Setup, SS, func (30 ps uncertainty) | at least 0 | +51.8 ps |
 | Hold, FF, func and shift (8 ps uncertainty) | at least 0, goal +5 ps | +6.6 ps |
@@ -107,8 +109,8 @@ figures are also given.
 
 | Target | Limit or goal | Result |
 |---|---|---|
-| Sign-off verdict (`make signoff`) | SIGNOFF PASS | SIGNOFF PASS, 28 checks |
-| `--release` | SIGNOFF PASS | SIGNOFF PASS, 29 checks |
+| Sign-off verdict (`make signoff`) | SIGNOFF PASS | SIGNOFF PASS, 29 checks |
+| `--release` | SIGNOFF PASS | run at the release commit (r29, section 5) |
 | `clk_core` period | 1.0 ns | 1.0 ns |
 | Setup, SS, func (30 ps uncertainty) | at least 0 | +59.1 ps |
 | Hold, FF, func and shift (8 ps uncertainty) | at least 0, goal +5 ps | +7.5 ps |
@@ -146,8 +148,8 @@ specification, section 9.6), and its cycle counts are held to those of
 
 | Target | Limit or goal | Result |
 |---|---|---|
-| Sign-off verdict (`make signoff`) | SIGNOFF PASS | SIGNOFF PASS, 28 checks; the project's views check failed 2 of 27 items (open items) |
-| `--release` | SIGNOFF PASS | SIGNOFF PASS, 29 checks |
+| Sign-off verdict (`make signoff`) | SIGNOFF PASS | SIGNOFF PASS, 29 checks |
+| `--release` | SIGNOFF PASS | run at the release commit (r29, section 5) |
 | `clk_core` period | 1.0 ns | 1.0 ns |
 | Setup, SS, func (30 ps uncertainty) | at least 0 | +81.8 ps |
 | Hold, FF, func and shift (8 ps uncertainty) | at least 0, goal +5 ps | +6.4 ps |
@@ -189,6 +191,7 @@ the specification's assumption of 4 mW a bank (5 mW in the fast grade).
 
 | Version | Commit | Release run | Contents |
 |---|---|---|---|
+| 6.2 | the commit that adds r29 | r29 | routed figures and timing models read each gate as sign-off does, so the views check passes in all four; a bench and two planted faults for a core reset with beats across its end; layouts, RTL and locked files unchanged |
 | 6.1 | `09ca0f7` | r28 | bank clocks held within 30 to 40 ps of lead by a check, late clock gates sized, the repair behind the tree at a margin of its own; no RTL changed |
 | 6.0 | `b9a3d76` | r26 | clock trees of all four balanced leaf by leaf within 30 ps of register skew, a hold reserve of 5 ps at FF, the derivative's injection and recording tests, CI with the derivative's mutants; no RTL changed |
 | 5.0 | `7bd1825` | r24 | the parity-protected derivative `spe_parity` signed off beside the three released configurations, selected by a define of its own design file; the grades' netlists and all three layouts unchanged; the square's register skew traced (r23) |
@@ -206,8 +209,9 @@ signs off every configuration of that commit: all four from 5.0, three
 from 4.0, both grades from 3.0 and the standard grade alone before it.
 5.0, 4.0 and 3.0.1 rebuild the layouts of `spe` and `spe_1250` of 3.0
 unchanged, and 5.0 that of `spe_square` of 4.0. 6.0 and 6.1 each change
-the layouts of all four. Main no longer builds the 1.0 database or the 1.1
-change. `doc/release.rst` holds the release notes of all nine.
+the layouts of all four, and 6.2 rebuilds those of 6.1 unchanged. Main no
+longer builds the 1.0 database or the 1.1 change. `doc/release.rst` holds
+the release notes of all ten.
 
 ## Status
 
@@ -218,21 +222,43 @@ derivative's RTL and tests under the define `SPE_PARITY` alone. Version 6.0
 changes no RTL and adds two tests to the derivative's bench under the
 define. Version 6.1 changes no RTL, bench or test case: it changes the bank
 clock taps, the clock gates at the late end of each tree and the repair
-margin behind the tree of all four configurations. The 2:1 outline of
-171.18 x 85.59 um (14,651 um2) stays frozen in both grades and in
-`spe_parity`. The figures of this README come from run r28 on commit
-`7476508` and the release runs from the release commit `09ca0f7`, which
-changes only records and documents against it. The commits after the
-release change only records, pictures and documents.
+margin behind the tree of all four configurations. Version 6.2 changes no
+RTL, locked bench, test case or layout: the routed stage's final timing and
+the timing models read each gate as sign-off does, and a bench of its own
+with two planted faults tests a core reset with beats offered across its
+end. The 2:1 outline of 171.18 x 85.59 um (14,651 um2) stays frozen in both
+grades and in `spe_parity`. The figures of this README come from run r29
+on commit `dbc71dc`, and the release runs from the release commit, which
+changes only records and documents against it.
 
 Closed:
 
 - All four configurations are signed off by the sign-off command: `make
   signoff` gave SIGNOFF PASS for `spe`, `spe_1250`, `spe_square` and
-  `spe_parity` (r28), with every project check passing in each, the clock
-  report's skew and bank lead checks included, and the views check passing
-  in the first three; `--release` at `09ca0f7` gave SIGNOFF PASS for all
-  four, 29 checks each.
+  `spe_parity` (r29), 29 checks each with the faults check, and ended with
+  status 0, every project check passing in each, the clock report's skew
+  and bank lead checks and the views check included; `--release` runs at
+  the release commit (r29, section 5).
+- The views check passes 27 of 27 in all four. In 6.1 it failed two items
+  in `spe_parity`, because the layout tool timed two inputs of one
+  `OA332x1` gate that carry one signal as switching together and gave the
+  gate 12.5 ps more than sign-off and flat timing do. The routed stage's
+  final timing and the timing models now read each gate as sign-off does
+  (`time_as_signoff` in `tools/layout_timing.tcl`), while the repairs keep
+  the tool's more pessimistic reading, so the layouts stay those of 6.1.
+  Reading every session that way changed every layout and failed the
+  clock reports of `spe_square` (a bank lead of 40.1 ps) and `spe_parity`
+  (clock pins at 62.1 ps at TT), and was taken back (r29, section 2).
+- A core reset in mid-traffic with beats offered across its end is tested
+  by `tb/spe_restart_tb.sv`: both ports get noise with valid high up to and
+  including the edge at which the reset ends, both readies must be low
+  until then, and a token and one row a lane follow, checked against the
+  bench's own requantizer. A capture-side ready register left out of the
+  core reset, in the load port (`rtl/spe_load_port.sv` line 211) or in the
+  weight port, passed every run of `tb/spe_tb.sv`. The faults check of
+  every configuration plants both (`tests/faults`) and each fails
+  `make restart-check`; the bench also runs as an extra bench in coverage
+  and mutants, and CI runs the faults check (r29, section 3).
 - The bank clock lead is set from the bank paths of the 6.0 sign-off (run
   record r27, section 1): write-data hold at FF was the only bank class
   that needed repair, and the fast grade's address setup, at +60.6 ps, the
@@ -261,8 +287,8 @@ Closed:
 - Run record r26's CI section now quotes a CI run on a clean clone of the
   6.0 release commit whose log names the commit (671 s); releases are named
   by their commits, since the repository carries no tags.
-- CI took 697 s on a clean clone of `7476508` with an empty `HOME`, beside
-  the sign-off run (r28).
+- CI took 1,083 s on a clean clone of `dbc71dc` with an empty `HOME`, beside
+  the sign-off run (r29).
 - The limits of all four are copied unchanged into `signoff/` and the lock
   check passes.
 - The interface specification states what the block does where it was
@@ -277,14 +303,18 @@ Closed:
 
 Open items:
 
-- The views check of `spe_parity` fails two of its 27 items, which compare
-  the router's worst setup slack (routed stage 68.2 ps, timing model
-  session 67.9 ps) with flat timing of the final netlist in OpenSTA
-  (73.5 ps), by 5.3 and 5.6 ps against a tolerance of 5 ps, so `make
-  signoff` ends with status 2 although the sign-off command passes. On the
-  worst path the router's timer adds 12.5 ps to one `OA332x1` gate for
-  inputs that switch together, which OpenSTA and sign-off do not model
-  (r28, section 2). The check is kept as it is.
+- Sign-off times each input of a gate alone. The layout's repairs time the
+  inputs of a gate that carry one signal as switching together, which gave
+  one gate of `spe_parity` 12.5 ps more in 6.1, and the views read them as
+  sign-off does, so no figure of the hand-off shows that effect.
+- The restart bench runs on the RTL alone, in Verilator as an extra bench
+  of coverage and mutants, which do not count it at a release, and in four
+  states in `make checks`; sign-off's gate-level runs use the design's own
+  bench.
+- Timing every session as sign-off does gave new layouts in which a bank
+  of `spe_square` led by 40.1 ps and clock pins of `spe_parity` slewed up
+  to 62.1 ps at TT (r29, section 2), so some bank taps and leaf nets have
+  little room in a new layout; neither was traced further.
 - The register skew of `spe_parity` is 27.7 ps, within 30 ps but 2.7 ps
   wider than in 6.0; its late end lies behind leaves that no gate size
   moves.
@@ -293,8 +323,9 @@ Open items:
   +250.6 ps; it was not traced further.
 - No chip-top trial of any configuration's views was made, and no test
   patterns were generated.
-- Sign-off's own RTL comparison rests 66 or 67 of 25,823 compare points
-  (66 of 27,045 in `spe_parity`) on 20,000 random cycles in r28, a set that
+- Sign-off's own RTL comparison rests 477, 621, 483 and 496 compare
+  points (of 25,823, and 27,045 in `spe_parity`) on 20,000 random cycles in
+  r29, against 66 to 67 in r28 on the same netlists, a set that
   changes between runs of the same netlist. The project's equivalence check proves each synthesized
   netlist equal to the RTL at every output and bank pin (a checked
   certificate), and sign-off's equiv check proves the final netlist equal
@@ -308,7 +339,7 @@ Open items:
 - The bench's exact check of the first `PARITY_FIRST` record and the case
   generator's condition for it exclude a lost arbitration in that beat but
   not a lane that waits, which interface section 8.4 now also excludes. The
-  cases pass; the bench and the generator were not changed.
+  cases pass; the bench is locked and the generator was not changed.
 - A pointer gate held open, tried by hand, is not caught by the bench,
   since it changes only the grant order that the interface leaves free. The
   arbiter proof catches it (design review, G2).
@@ -321,17 +352,18 @@ The test command, which CI runs through `.ci/run`, is:
 
 It runs three lanes side by side, each on a fixed number of cores so that
 its results repeat. The first runs the sign-off command's lock, design,
-bench, coverage and mutant checks (with the two random-start runs) on the
-standard grade. The second runs the lock, design, bench, coverage and
-mutant checks of `spe_parity`, the lock, design and bench checks of the
-fast grade at 0.8 ns, the lock and design checks of `spe_square`, the
+bench, coverage, mutant and faults checks (with the two random-start runs
+and the restart bench) on the standard grade. The second runs the lock,
+design, bench, coverage, mutant and faults checks of `spe_parity`, the
+lock, design, bench and faults checks of the fast grade at 0.8 ns, the lock
+and design checks of `spe_square`, the
 constraints check, the model's unit tests and the proofs of the arbiters'
 round-robin bound and of the accumulator adder. The third runs, for each of
 the four in turn, the flow through placement with its checks, the
 equivalence of the placed netlist with the RTL, the early sign-off run, the
-floorplan and scan check and the spare cell check. CI took 697 s (11.6
-minutes) on a clean clone of `7476508` with an empty `HOME`, beside its
-sign-off run (r28).
+floorplan and scan check and the spare cell check. CI took 1,083 s on a
+clean clone of `dbc71dc` with an empty `HOME`, beside its sign-off run
+(r29).
 
 `make signoff` builds the four configurations from the RTL to GDS in
 `build/spe`, `build/spe_1250`, `build/spe_square` and `build/spe_parity`,
@@ -347,7 +379,9 @@ the layout. `make constraints` writes the constraint files from
 the path class, accumulator loop, crossbar wire and bank read path tables of
 r17, r18, r20 and r22, and `make diagnosis` and `make bank-paths`, after
 `make signoff`, write the hold buffer, hold correlation and power tables of
-r14, r15, r19 and r22 and the bank path tables of r27 and r28.
+r14, r15, r19 and r22 and the bank path tables of r27 and r28. `make
+restart-check` runs the restart bench in four states at the grade's
+period.
 
 ## Tools
 
@@ -361,10 +395,11 @@ and equivalence tools listed with their versions in `tools/README.rst`.
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file |
-| `tb/` | self-checking testbench, reset and scan benches |
+| `tb/` | self-checking testbench, reset, restart and scan benches |
 | `formal/` | proofs of the bank arbiters' round-robin bound and pointer, and of the accumulator adder |
 | `model/` | Python reference model, case generator and unit tests |
 | `tests/cases/` | bench cases, generated by `model/gen_cases.py` |
+| `tests/faults/` | faults that the sign-off configurations plant to check their tests |
 | `constraints/` | grade table, mode templates and the SDC of each grade and mode written from them |
 | `flow/` | layout scripts by stage, settings, and the settings of the fast grade and the two derivatives |
 | `designs/` | the design descriptions of the fast grade and of the parity derivative |
