@@ -48,9 +48,11 @@ signoff SIGNOFF_FLAGS=--record`` gave SIGNOFF PASS for all four, 29 checks
 each with the faults check, every project check passed, the views check 27
 of 27 in each, and the run ended with status 0 (run record r29,
 ``runs/r29_release_6_2.rst``). The final DEF and netlist of each equal
-those of 6.1, so every figure of 6.1 holds. Release 6.2 is the commit
-that adds run record r29, at which ``--release`` runs for each
-configuration (r29, section 5).
+those of 6.1, so every figure of 6.1 holds. Release 6.2 is commit
+``f1037d9``, which differs from ``dbc71dc`` only in records and documents.
+``signoff run`` with ``--release`` ran for each configuration on the same
+build at the release commit and gave SIGNOFF PASS for all four, 30 checks
+each.
 
 6.2.3 Open and not run
 ----------------------

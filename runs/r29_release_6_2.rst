@@ -189,10 +189,21 @@ same netlists.
 5. Release runs
 ===============
 
-Release 6.2 is the commit that adds this record, which differs from
-``dbc71dc`` in records and documents alone. ``signoff run`` with
-``--release`` runs for each configuration on the build of section 4 at that
-commit.
+Release 6.2 is commit ``f1037d9``, which differs from ``dbc71dc`` in
+records and documents alone. In the same folder, with ``runs/signoff.csv``
+restored as checked out and the checkout moved to ``f1037d9``, ``signoff
+run`` with ``--release`` ran for each configuration in turn, with nothing
+else run in the folder between the runs::
+
+  --release, spe         SIGNOFF PASS spe: 30 passed; not applicable: frozen,
+                         antenna, rebuilt, levels                      (665 s)
+  --release, spe_1250    SIGNOFF PASS spe_1250: 30 passed; ...         (668 s)
+  --release, spe_square  SIGNOFF PASS spe_square: 30 passed; ...       (655 s)
+  --release, spe_parity  SIGNOFF PASS spe_parity: 30 passed; ...       (682 s)
+
+The record check passed 18 of 18, 18 of 18, 19 of 19 and 21 of 21 items,
+and the faults check 2 of 2 in each. The layout pictures of
+``doc/images`` are those of r28, since the layouts are the same.
 
 6. CI
 =====

@@ -43,7 +43,7 @@ Figures come from run r29 (`runs/r29_release_6_2.rst`): `make signoff
 SIGNOFF_FLAGS=--record` on a clean checkout of commit `dbc71dc` with an
 empty build folder, beside the locked limits, and `signoff run` with
 `--release` for each configuration on the same build at the release
-commit that adds that record, the release commit of 6.2. The layouts of all four are those of
+commit `f1037d9`, which adds that record. The layouts of all four are those of
 6.1 to the bit, so every layout figure equals that of run r28; the
 routed stage's final timing and the timing models now read each gate as
 sign-off does (r29, section 2). Slow corner is SS 0.63 V
@@ -56,7 +56,7 @@ figures are also given.
 | Target | Limit or goal | Result |
 |---|---|---|
 | Sign-off verdict (`make signoff`) | SIGNOFF PASS | SIGNOFF PASS, 29 checks |
-| `--release` | SIGNOFF PASS | run at the release commit (r29, section 5) |
+| `--release` | SIGNOFF PASS | SIGNOFF PASS, 30 checks |
 | `clk_core` period | 1.0 ns | 1.0 ns |
 | Setup, SS, func (30 ps uncertainty) | at least 0 | +64.1 ps |
 | Hold, FF, func and shift (8 ps uncertainty) | at least 0, goal +5 ps | +7.0 ps |
@@ -83,7 +83,7 @@ figures are also given.
 | Target | Limit or goal | Result |
 |---|---|---|
 | Sign-off verdict (`make signoff`) | SIGNOFF PASS | SIGNOFF PASS, 29 checks |
-| `--release` | SIGNOFF PASS | run at the release commit (r29, section 5) |
+| `--release` | SIGNOFF PASS | SIGNOFF PASS, 30 checks |
 | `clk_core` period | 0.8 ns | 0.8 ns |
 | Setup, SS, func (30 ps uncertainty) | at least 0 | +51.8 ps |
 | Hold, FF, func and shift (8 ps uncertainty) | at least 0, goal +5 ps | +6.6 ps |
@@ -110,7 +110,7 @@ figures are also given.
 | Target | Limit or goal | Result |
 |---|---|---|
 | Sign-off verdict (`make signoff`) | SIGNOFF PASS | SIGNOFF PASS, 29 checks |
-| `--release` | SIGNOFF PASS | run at the release commit (r29, section 5) |
+| `--release` | SIGNOFF PASS | SIGNOFF PASS, 30 checks |
 | `clk_core` period | 1.0 ns | 1.0 ns |
 | Setup, SS, func (30 ps uncertainty) | at least 0 | +59.1 ps |
 | Hold, FF, func and shift (8 ps uncertainty) | at least 0, goal +5 ps | +7.5 ps |
@@ -149,7 +149,7 @@ specification, section 9.6), and its cycle counts are held to those of
 | Target | Limit or goal | Result |
 |---|---|---|
 | Sign-off verdict (`make signoff`) | SIGNOFF PASS | SIGNOFF PASS, 29 checks |
-| `--release` | SIGNOFF PASS | run at the release commit (r29, section 5) |
+| `--release` | SIGNOFF PASS | SIGNOFF PASS, 30 checks |
 | `clk_core` period | 1.0 ns | 1.0 ns |
 | Setup, SS, func (30 ps uncertainty) | at least 0 | +81.8 ps |
 | Hold, FF, func and shift (8 ps uncertainty) | at least 0, goal +5 ps | +6.4 ps |
@@ -191,7 +191,7 @@ the specification's assumption of 4 mW a bank (5 mW in the fast grade).
 
 | Version | Commit | Release run | Contents |
 |---|---|---|---|
-| 6.2 | the commit that adds r29 | r29 | routed figures and timing models read each gate as sign-off does, so the views check passes in all four; a bench and two planted faults for a core reset with beats across its end; layouts, RTL and locked files unchanged |
+| 6.2 | `f1037d9` | r29 | routed figures and timing models read each gate as sign-off does, so the views check passes in all four; a bench and two planted faults for a core reset with beats across its end; layouts, RTL and locked files unchanged |
 | 6.1 | `09ca0f7` | r28 | bank clocks held within 30 to 40 ps of lead by a check, late clock gates sized, the repair behind the tree at a margin of its own; no RTL changed |
 | 6.0 | `b9a3d76` | r26 | clock trees of all four balanced leaf by leaf within 30 ps of register skew, a hold reserve of 5 ps at FF, the derivative's injection and recording tests, CI with the derivative's mutants; no RTL changed |
 | 5.0 | `7bd1825` | r24 | the parity-protected derivative `spe_parity` signed off beside the three released configurations, selected by a define of its own design file; the grades' netlists and all three layouts unchanged; the square's register skew traced (r23) |
@@ -228,8 +228,9 @@ the timing models read each gate as sign-off does, and a bench of its own
 with two planted faults tests a core reset with beats offered across its
 end. The 2:1 outline of 171.18 x 85.59 um (14,651 um2) stays frozen in both
 grades and in `spe_parity`. The figures of this README come from run r29
-on commit `dbc71dc`, and the release runs from the release commit, which
-changes only records and documents against it.
+on commit `dbc71dc`, and the release runs from the release commit
+`f1037d9`, which changes only records and documents against it. The
+commits after the release change only records and documents.
 
 Closed:
 
@@ -237,8 +238,8 @@ Closed:
   signoff` gave SIGNOFF PASS for `spe`, `spe_1250`, `spe_square` and
   `spe_parity` (r29), 29 checks each with the faults check, and ended with
   status 0, every project check passing in each, the clock report's skew
-  and bank lead checks and the views check included; `--release` runs at
-  the release commit (r29, section 5).
+  and bank lead checks and the views check included; `--release` at
+  `f1037d9` gave SIGNOFF PASS for all four, 30 checks each.
 - The views check passes 27 of 27 in all four. In 6.1 it failed two items
   in `spe_parity`, because the layout tool timed two inputs of one
   `OA332x1` gate that carry one signal as switching together and gave the
